@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each
+fault below was shown with a concrete failing case and has been fixed in
+:doc:`spec`. A second reading added S1 to S4. The last column names the bench run
+(``+test=NAME``), assertion or layout run that covers the case.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Item
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - An adjacency word addressed by edge and bin served two distances. A real
+       target of beam 3 at bin 1 (power 450) was dropped against beam 2 at bin 33
+       (1000, gain 0.5), or a leak of 500 was kept with a gain of 0.001.
+     - The word is addressed by edge and distance j from the edge and holds a gain
+       and an owner bit for each direction. Bin 0 is never tested.
+     - Run ``adjacency_bins`` (bins 1, 28, 33, 60 on adjacent beams).
+   * - R2
+     - One pass in beam order tested half the bins against undecided sources. At bin
+       34 with gain 0.5, beam 2 (real, 2000) was dropped against beam 3's leak (5000)
+       before beam 3 was dropped against beam 4 (10000).
+     - Bins below 32 are decided in a rising pass over the beams, bins from 32 in a
+       falling pass. A copy of each entry's valid bit and bin half skips
+       non-candidates.
+     - Run ``chain`` (real, leak, real at one bin, in each half).
+   * - R3
+     - With strobes 514 samples apart, one slot-3 write held beams 6 and 7 of one
+       time index and 0 and 1 of the next, two of them in one bank. A fixed schedule
+       also transformed a set that had never been written.
+     - An eight-word staging buffer writes only complete half-groups in slot 3. The
+       engine transforms only sets completed since reset or enable. An early strobe
+       restarts the partial frame in the same set and is counted.
+     - Run ``strobes`` (spacings 513, 514, 515, a mid-frame strobe, the first frame
+       after enable); assertion that no slot writes one bank twice.
+   * - R4
+     - The frame's final candidate (beam 7, bin 40, power 300) was dropped, so no word
+       carried last. A frame without survivors sent nothing, and a full FIFO could
+       drop the flagged word.
+     - Each word waits in a one-word register until the next target or the frame's
+       end. A frame without survivors sends an end-of-frame word. One FIFO place is
+       kept for words with last set.
+     - Runs ``last_word`` and ``fifo_full`` (stalled stream).
+   * - R5
+     - A fabric reset 12 ns after a write's request cleared the held address and data,
+       and the core wrote 0 to address 0x000. A core reset just before the fabric
+       sampled the read data returned mixed bits with OKAY.
+     - Held payload registers have no reset and load only while request and
+       synchronized acknowledge are low. After either reset the fabric waits for the
+       acknowledge to be low. The core reset is marked in the fabric domain, and the
+       transfer ends with SLVERR.
+     - Run ``resets`` (each reset in each cycle of a write and of a read, at minimum
+       length, and an access in the first cycle after each reset).
+   * - R6
+     - The column east of the banks (about 317 um) could not hold the 416.6 um
+       adjacency SRAM, and turning it would leave its Metal4 supply pins parallel to
+       the Metal5 straps.
+     - No macro is turned. The adjacency SRAM sits in the east block's northeast
+       corner, the FIFO along its south edge, both MX with pins north.
+     - Floorplan check in CI (macro orientation), peak-table footprint report of each
+       placement run.
+   * - S1
+     - The core-in-reset mark is asserted asynchronously. With both readies high and
+       ``core_rst_n`` falling at a ``fabric_clk`` edge, the master took its address
+       and data phases while the slave's state flip-flops saw the mark and took no
+       transfer, so no response ever came.
+     - The mark passes two more fabric flip-flops before any logic uses it. The core
+       reset's minimum length (8 ``fabric_clk`` periods) lets the fabric see it
+       before the core leaves reset.
+     - Run ``resets`` (core reset in each cycle of a transfer).
+   * - S2
+     - The plan clocked the SRAM 0.6 ns after its port rows. With 0.35 ns of
+       clock-to-output and 1.0 ns of hold, the hold slack at every data input fell from
+       -0.65 ns to -1.25 ns, and the read path lost 0.6 ns.
+     - The SRAM clock pins are clocked about 0.6 ns before their port rows, which
+       leaves about -0.08 ns of hold at the data pins and about 2.0 ns on the read path.
+     - Clock tree and hold at both corners in the first full sign-off run.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Item
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7
+     - AWREADY was taken in one cycle and the core reset in the next, so WREADY
+       stayed low and no response could be given.
+     - AWREADY and WREADY rise together, only with both valids.
+     - Run ``resets`` (address phase before data phase with a core reset between).
+   * - R8
+     - A moved entry of beam 2 at bin 30 (4000) dropped beam 3's real target (3000,
+       gain 0.8), though the moved tone lies 1.5 channels away.
+     - Only entries that are valid and not moved act as sources.
+     - Run ``moved_source``.
+   * - R9
+     - SRAM data inputs missed hold by about 0.7 ns at the slow corner, at 473 pins.
+     - Superseded by S2: the SRAM clocks lead their port rows, and delay cells take
+       the rest.
+     - Hold at both corners in the first full sign-off run, with the count of hold
+       cells.
+   * - R10
+     - At about 300 um the channel held about 290,000 um2 of logic, 69 to 78% before
+       the clock tree, while the northwest corner was nearly empty.
+     - The channel is widened to about 370 um, and the engine may spread west of
+       banks 0 and 2.
+     - Placement density map of the trial placement.
+   * - R11
+     - Leaving test mode did not force a reset, so the bypassed reset synchronizers
+       could keep a released state from the last shift.
+     - Both resets are held asserted while ``test_mode`` falls and for their minimum
+       length after it.
+     - The scan shift simulation ends that way; run ``resets`` checks the exit.
+   * - R12
+     - An adjacency write in mid-frame landed on an unpredictable candidate.
+     - Adjacency accesses wait until the assignment is idle, coefficient writes are
+       accepted only while disabled, and the threshold is sampled once per frame.
+     - Runs ``adjacency_change`` and ``registers``.
+   * - S3
+     - The threshold was sampled at frame start, which happens while beam 7 of the
+       frame before last is still in the detector, so one frame could use two
+       thresholds.
+     - The threshold is sampled when a frame's first stage 3 result enters the
+       detector and held to its last beam.
+     - Run ``threshold_change``.
+   * - S4
+     - The FIR history after a strobe was not defined. Zero fill, one delay line and
+       per-branch memories all fit the plan and gave different first three points
+       when the strobe phase was not a multiple of eight.
+     - Taps before the latest strobe read as zero, and later frames of the same chirp
+       keep their history.
+     - Run ``strobes`` (strobes at all eight sample phases, with a completed frame
+       still in the pipeline).

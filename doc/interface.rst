@@ -1,0 +1,224 @@
+Wetland-DEMUX interface
+=======================
+
+This document gives everything that is seen at the ports and registers of
+``wetland_demux``, with the outcome wherever two requests can meet on one address
+or resource. The function behind the ports is in :doc:`spec`.
+
+Ports
+-----
+
+=================  =====  =====  ============  ===========================================
+Port               Dir    Width  Clock         Description
+=================  =====  =====  ============  ===========================================
+``core_clk``       in     1                    datapath clock, 7.5 ns
+``core_rst_n``     in     1      async         core reset, active low
+``fabric_clk``     in     1                    control clock, 15.0 ns
+``fabric_rst_n``   in     1      async         fabric reset, active low
+``adc_i``          in     10     core_clk      sample I, signed
+``adc_q``          in     10     core_clk      sample Q, signed
+``adc_chirp``      in     1      core_clk      chirp-start strobe, with sample 0
+``tgt_valid``      out    1      core_clk      target word valid
+``tgt_ready``      in     1      core_clk      target word accepted
+``tgt_data``       out    32     core_clk      target word
+``s_axi_awaddr``   in     12     fabric_clk    write address (byte address)
+``s_axi_awprot``   in     3      fabric_clk    ignored
+``s_axi_awvalid``  in     1      fabric_clk
+``s_axi_awready``  out    1      fabric_clk
+``s_axi_wdata``    in     32     fabric_clk
+``s_axi_wstrb``    in     4      fabric_clk    must be 4'b1111
+``s_axi_wvalid``   in     1      fabric_clk
+``s_axi_wready``   out    1      fabric_clk
+``s_axi_bresp``    out    2      fabric_clk
+``s_axi_bvalid``   out    1      fabric_clk
+``s_axi_bready``   in     1      fabric_clk
+``s_axi_araddr``   in     12     fabric_clk    read address (byte address)
+``s_axi_arprot``   in     3      fabric_clk    ignored
+``s_axi_arvalid``  in     1      fabric_clk
+``s_axi_arready``  out    1      fabric_clk
+``s_axi_rdata``    out    32     fabric_clk
+``s_axi_rresp``    out    2      fabric_clk
+``s_axi_rvalid``   out    1      fabric_clk
+``s_axi_rready``   in     1      fabric_clk
+``irq``            out    1      fabric_clk    interrupt, active high, level
+``scan_en``        in     1      test          scan shift enable
+``test_mode``      in     1      test          bypasses the reset synchronizers
+``scan_in``        in     8      test          scan chain inputs
+``scan_out``       out    8      test          scan chain outputs
+=================  =====  =====  ============  ===========================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+ADC input
+---------
+
+One sample is taken in every ``core_clk`` cycle while ``ENABLE`` is set and the
+core is out of reset. A sample with ``adc_chirp`` high starts a chirp. The
+framing rules are in :doc:`spec`. ``adc_chirp`` is a one-cycle strobe, and a
+strobe in two consecutive cycles is two strobes (the second discards a one-sample
+frame and counts as early).
+
+Target stream
+-------------
+
+``tgt_valid`` and ``tgt_ready`` follow the usual valid and ready rules: a word is
+transferred in a cycle where both are high, and ``tgt_data`` stays stable while
+``tgt_valid`` is high and ``tgt_ready`` is low. The word format is:
+
+=======  ========  ================================================
+Bits     Field     Value
+=======  ========  ================================================
+31       last      1 on the final word of a frame
+30       moved     1 when the target was reassigned to a neighbour
+29:25    frame     low 5 bits of the frame number
+24:22    beam      beam of the target
+21:16    bin       FFT bin, 0 to 63
+15:0     power     upper 16 bits of I^2 + Q^2
+=======  ========  ================================================
+
+Every frame ends with exactly one word with last set. A frame with no surviving
+target sends one word with last set, its frame number and every other field zero.
+The stream may stall for any time. The path holds at most 256 words. When it is
+full a word is dropped, ``DROP_COUNT`` is incremented and ``STATUS.OVERFLOW`` is
+set. One place is kept for words with last set, so a frame's last word is dropped
+only when all 256 places are taken.
+
+AXI4-Lite transfers
+-------------------
+
+- ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, only when
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. An address phase without
+  its data phase waits.
+- ``s_axi_arready`` rises for one cycle when ``s_axi_arvalid`` is high.
+- One transfer is handled at a time. When a write and a read are both valid in an
+  idle cycle, the write is taken first.
+- The readies stay low while either clock domain is in reset, and after a reset
+  until the handshake is idle.
+- Responses: OKAY (2'b00), SLVERR (2'b10), DECERR (2'b11). Read data is zero with
+  any error response.
+
+A transfer takes about four ``fabric_clk`` and four ``core_clk`` cycles of
+handshake, plus the wait for the assignment unit on an adjacency access (at most
+one frame, 512 ``core_clk`` cycles).
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Reserved bits read zero and ignore writes.
+
+=============  ============  ==============  ===========  ===================================================
+Address        Name          Access          Reset        Bits
+=============  ============  ==============  ===========  ===================================================
+0x000          ID            RO              0x57440001   identification
+0x004          CTRL          RW              0            [0] ENABLE
+0x008          STATUS        RO, W1C [2:0]   0            [0] OVERFLOW, [1] EARLY, [2] FRAME, [3] ASSIGN_BUSY
+0x00C          IRQ_ENABLE    RW              0            [2:0] mask for STATUS[2:0]
+0x010          THRESHOLD     RW              0            [15:0] peak threshold
+0x014          FRAME_COUNT   RO, write clears 0           [31:0] frames whose assignment ended, wrapping
+0x018          DROP_COUNT    RO, write clears 0           [15:0] dropped target words, saturating
+0x01C          EARLY_COUNT   RO, write clears 0           [15:0] early strobes, saturating
+0x100 + 4 i    COEF[i]       RW              0            [11:0] coefficient h[i], i = 0 to 31, signed
+0x400 + 4 a    ADJ[a]        RW              not reset    [31:0] adjacency word a = {edge, distance}
+=============  ============  ==============  ===========  ===================================================
+
+STATUS bits:
+
+- OVERFLOW is set when a target word is dropped.
+- EARLY is set when an early strobe discards a partial frame.
+- FRAME is set when a frame's last word is pushed or dropped.
+- ASSIGN_BUSY shows that the assignment unit is deciding a frame.
+
+Writing 1 to bits 2:0 clears them, and a bit that is set again in the same cycle
+stays set. ``irq`` is high while any of STATUS[2:0] AND IRQ_ENABLE[2:0] is set. It
+is synchronized into ``fabric_clk`` and registered, so it follows STATUS by up to
+three ``fabric_clk`` cycles.
+
+ENABLE starts and stops the datapath. While it is clear, the ADC input, the
+channelizer, the frame store control, the FFT engine, the detector, the
+assignment unit and the target-word register are held in a synchronous clear. The
+target FIFO, the registers and the counters are not cleared, and words already in
+the FIFO keep draining. A frame cut by ENABLE falling sends no further words.
+After ENABLE rises, processing starts with the next strobe.
+
+The adjacency word at address a = {e[2:0], j[4:0]} holds the gain and owner bit for
+the edge between beams e and e + 1 (mod 8) at distance j from it:
+
+=======  ===========  ==================================================
+Bits     Field        Use
+=======  ===========  ==================================================
+31       owner_down   reassign a candidate of beam e to beam e + 1
+30:16    gain_down    leakage gain for a candidate of beam e, bin 32 + j
+15       owner_up     reassign a candidate of beam e + 1 to beam e
+14:0     gain_up      leakage gain for a candidate of beam e + 1, bin 32 - j
+=======  ===========  ==================================================
+
+Gains are unsigned with 15 fraction bits.
+
+Requests that meet
+------------------
+
+==============================================  ================================================================
+Case                                            Outcome
+==============================================  ================================================================
+W0 and W1 on one peak-table entry in a cycle    W0 is written, W1 is lost.
+Read of an entry written in the cycle before    The read returns the written value.
+ADJ access while the assignment runs            Waits until the assignment is idle, then is performed. The
+                                                frame in progress uses the old word and the next frame the new.
+Assignment due during an ADJ access             The assignment starts after the access, at most 2 cycles later.
+COEF write while ENABLE is set                  Ignored, SLVERR.
+THRESHOLD write while frames run                Applies from the first frame whose first FFT stage 3 result
+                                                reaches the detector after the write is performed.
+CTRL write clearing ENABLE in mid-frame         The datapath is cleared at once, see ENABLE.
+Write with WSTRB other than 4'b1111             Ignored, SLVERR (DECERR on an unmapped address).
+Unmapped address                                DECERR, read data zero, write ignored.
+Write and read valid in one idle cycle          The write is taken first, the read after its response.
+Target path full                                The word is dropped and counted, see Target stream.
+Strobe in mid-frame                             The partial frame is discarded and restarts in the same set,
+                                                EARLY_COUNT and STATUS.EARLY are updated. Frames already
+                                                completed are still transformed and reported.
+Strobe while a completed frame is still in      The completed frame is finished from its own samples. The new
+the channelizer                                 frame's taps before the strobe read zero.
+AXI access during a core reset                  Readies stay low. A transfer accepted before the core reset was
+                                                seen ends with SLVERR, see Resets.
+STATUS W1C in the cycle a bit is set            The bit stays set.
+==============================================  ================================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock through two flip-flops.
+
+============================  ==================================================================
+Event                         Effect
+============================  ==================================================================
+``core_rst_n`` alone          Every core register, counter and the datapath are cleared, the
+                              target FIFO is emptied and ``tgt_valid`` is low. The adjacency SRAM
+                              keeps its contents. ADC samples are ignored until ENABLE is set
+                              again. The fabric side sees the core in reset within four
+                              ``fabric_clk`` cycles: its readies go low, and a transfer whose
+                              request is up without an acknowledge ends with SLVERR. A write that
+                              the core had performed just before the reset may still have taken
+                              effect (only an ADJ write survives a core reset).
+``fabric_rst_n`` alone        The AXI slave returns to idle and gives no response for a transfer
+                              in flight. A write already requested may still take effect in the
+                              core, exactly once, with its own address and data. Core registers
+                              are not changed. ``irq`` is low until the reset ends.
+both                          Both of the above. The first transfer after the later reset is
+                              accepted once the handshake is idle, within about four cycles of
+                              each clock.
+============================  ==================================================================
+
+Minimum assertion lengths: ``fabric_rst_n`` 4 ``fabric_clk`` periods (60 ns),
+``core_rst_n`` 8 ``fabric_clk`` periods (120 ns). No port accepts a transfer while
+the logic behind it is in reset.
+
+Test mode
+---------
+
+In test mode (``test_mode`` high) the reset synchronizers pass ``core_rst_n`` and
+``fabric_rst_n`` directly. With ``scan_en`` high every flip-flop shifts from
+``scan_in[i]`` to ``scan_out[i]`` along chain i, and every clock gate is open.
+Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``fabric_clk``. To leave
+test mode, hold both resets asserted while ``test_mode`` falls and for their
+minimum length after it.

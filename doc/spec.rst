@@ -1,0 +1,489 @@
+Wetland-DEMUX specification
+===========================
+
+Wetland-DEMUX separates the beat tones of eight lidar beams that share one
+photodiode channel, finds the strongest spectral peaks of each beam, removes the
+copies that leak between neighbouring channels and streams the surviving targets
+to the ranging DSP. It is one flat hard macro on IHP SG13G2, closed at 7.5 ns at
+the slow corner (1.08 V, 125 C), with about 33,000 standard cells and six SRAM
+macros. The receiver chip places four copies, one per photodiode channel.
+
+This document is the plan of the block: its function, number formats, clocking,
+timing budgets and floorplan. The ports, registers and the outcome of every
+collision are in :doc:`interface`. The faults found in the plan and their fixes
+are in :doc:`design_review`. The reference model (``model/wetland_model.py``)
+implements this document bit for bit, and the testbench compares the RTL with it.
+
+Data flow
+---------
+
+The ADC front end delivers one complex sample per ``core_clk`` cycle, 10-bit I
+and Q, with a chirp-start strobe. Eight beams are split by a polyphase
+channelizer, each beam is transformed by a 64-point FFT, and peaks are detected
+and then cleaned of leakage before they leave as 32-bit target words.
+
+=====================  =============================================  ==========================
+Unit                   Function                                       Rate
+=====================  =============================================  ==========================
+``adc_input``          pin registers, frame and strobe logic          1 sample a cycle
+``coef_bank``          32 coefficients of 12 bits, loaded over AXI    static while enabled
+``chan_polyphase``     8-branch polyphase FIR, 4 taps a branch        1 branch output a cycle
+``chan_dft8``          8-point DFT across the branches                8 beam samples in 8 cycles
+``fft_banks``          four two-port 256x32 SRAM banks, two sets      see the port schedule
+``fft_engine``         in-place 64-point radix-4 FFT, 3 stages        one frame in 512 cycles
+``peak_detect``        four power lanes, local maxima, top list       4 bins a cycle
+``peak_table``         8 x ``PEAK_DEPTH`` entries of 24 bits          5 ports every cycle
+``assign_unit``        leakage test and reassignment                  at most 7 cycles a candidate
+``adjacency_ram``      one single-port 256x32 SRAM, gains and owners  1 read a candidate
+``target_fifo``        one two-port 256x32 SRAM, output skid buffer   1 word a cycle
+``axi_lite_slave``     AXI4-Lite on ``fabric_clk``                    one transfer at a time
+``cdc_handshake``      four-phase request and acknowledge             one transfer at a time
+``csr``                registers, status, counters, interrupt         core domain
+=====================  =============================================  ==========================
+
+``PEAK_DEPTH`` is the number of peak-table entries per beam. It is the main
+area lever, may be set from 3 to 6, and is 4 in this design. Throughput does not
+depend on it.
+
+Frames and the chirp strobe
+---------------------------
+
+A sample that arrives with ``adc_chirp`` high is sample 0 of a new chirp. Let n
+count the samples since the latest strobe. Frame k of the chirp holds samples
+512k to 512k + 511, and frames follow each other without a gap until the next
+strobe. Within a frame, sample 8t + p belongs to time index t (0 to 63) and
+branch p (0 to 7).
+
+A strobe that arrives while a frame is partial (n mod 512 is not 0) discards the
+partial frame, which restarts in the same frame set, and increments
+``EARLY_COUNT``. A strobe on a frame boundary is not early. Samples before the
+first strobe after ``ENABLE`` rises are ignored. The FFT engine only transforms a
+frame set that was completed since the last reset or since ``ENABLE`` rose.
+
+Taps of the channelizer that reach before the latest strobe read as zero. Later
+frames of the same chirp keep their history, so their first three time indices
+use samples of the frame before.
+
+Number formats
+--------------
+
+All arithmetic is on two's complement integers. Two operations are used after
+every stage:
+
+- ``rne(x, s)`` divides x by 2^s and rounds half to even: take
+  q = floor(x / 2^s) and r = x - q 2^s, and add 1 to q when r > 2^(s-1), or when
+  r = 2^(s-1) and q is odd.
+- ``sat16(x)`` clamps x to the range -32768 to 32767.
+
+Complex values are pairs (I, Q). A 32-bit word holds I in bits 31:16 and Q in
+bits 15:0. A complex product is computed exactly and each part is rounded once.
+
+Polyphase FIR
+~~~~~~~~~~~~~
+
+Coefficient h[i] (i = 0 to 31) is 12-bit signed and is held in register
+``COEF[i]``. For the sample with index g since the latest strobe, in branch
+p = g mod 8, each of I and Q is filtered as
+
+.. code-block:: text
+
+   acc = h[p] x[g] + h[8+p] x[g-8] + h[16+p] x[g-16] + h[24+p] x[g-24]
+   v_p = sat16(rne(acc, 7))
+
+with x[g] = 0 for g < 0.
+
+8-point DFT
+~~~~~~~~~~~
+
+The eight branch outputs v_0 to v_7 of one time index are transformed by a
+radix-2 decimation-in-frequency DFT in three stages. Each stage scales by 1/2
+and rounds once. The twiddles are Q11 constants:
+
+=====  ======================  ===========================
+Name   Value (I, Q)            Meaning
+=====  ======================  ===========================
+C0     (2048, 0)               exactly 1, no multiplier
+C1     (1448, -1448)           W8^1, W8 = exp(-j 2 pi / 8)
+C2     (0, -2048)              exactly -j, no multiplier
+C3     (-1448, -1448)          W8^3
+=====  ======================  ===========================
+
+A butterfly on (a, b) with twiddle C gives ``sat16(rne((a + b) 2048, 12))`` on
+its upper leg and ``sat16(rne((a - b) C, 12))`` on its lower leg. The stages are:
+
+1. For n = 0 to 3, (a, b) = (v[n], v[n+4]) with twiddle W8^n, results to n and n+4.
+2. In each half (offset 0 and 4), for n = 0 and 1, (a, b) = (s[n], s[n+2]) with
+   twiddle W8^2n, results to n and n+2.
+3. Each pair (s[2i], s[2i+1]) with twiddle C0.
+
+Beam b is the output at position bitrev3(b), the 3-bit reversal of b. It is
+point t of beam b's 64-point spectrum input.
+
+64-point FFT
+~~~~~~~~~~~~
+
+Each beam's 64 points are transformed in place by a radix-4
+decimation-in-frequency FFT in three stages. Point m = 16 m2 + 4 m1 + m0 is the
+time index.
+
+=======  ======  ========================  =====================================
+Stage    Stride  Butterfly inputs          Twiddle exponent e of output k
+=======  ======  ========================  =====================================
+1        16      m = p + 16n, p = 4m1+m0   e = k p
+2        4       m = 16m2 + m0 + 4n        e = 4 k m0
+3        1       m = 16m2 + 4m1 + n        e = 0
+=======  ======  ========================  =====================================
+
+A butterfly forms y_k = sum over n of a_n (-j)^(nk) for k = 0 to 3 exactly, then
+``z_k = sat16(rne(y_k T(e), 13))``, where T(e) is the 12-bit twiddle
+(round(2048 cos(2 pi e / 64)), round(-2048 sin(2 pi e / 64))). For e = 0 the
+factor is exactly 2048 and no multiplier is used, so z_k = sat16(rne(y_k, 2)).
+Every stage therefore scales by 1/4. z_k is written back to the position of
+input k. After stage 3, position 16 m2 + 4 m1 + m0 holds bin 16 m0 + 4 m1 + m2.
+
+Power
+~~~~~
+
+Power is the upper 16 bits of the 32-bit unsigned sum I^2 + Q^2 of a bin's
+16-bit FFT output.
+
+Frame store and engine schedule
+-------------------------------
+
+The frame store is four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` banks, which hold two
+frame sets of eight beams by 64 points. Point m of beam b in set s lies in bank
+(m2 + m1 + m0 + b) mod 4 at row {s, b, m2, m1}. The four points of every
+radix-4 butterfly, at every stage, then lie in four different banks, and so do
+the points of beams b to b+3 at one time index.
+
+The engine runs a free-running four-cycle pattern. In slots 0 to 2 port A of
+every bank reads one butterfly's four words. In slot 3 port A writes one complete
+half-group (beams 0 to 3, or 4 to 7, of one time index) from an eight-word
+staging buffer into the set being filled. Port B writes back the results of
+stages 1 and 2 in place, trailing the reads by the butterfly latency. Stage 3
+results are not written back: they go to the four power lanes.
+
+Per bank and frame, port A carries 384 reads and 128 writes, which fills all 512
+cycles, and port B carries 256 writes. One frame is therefore transformed in
+exactly 512 cycles, which matches the input rate of one frame in 512 samples.
+The strobe can arrive at any phase of the pattern, so the staging buffer holds
+one half-group that waits for slot 3 while the next one fills.
+
+Inside one 512-cycle window the engine runs stage 1 of beams 0 to 7, then
+stage 2, then stage 3 of beams 0 to 7, each beam's stage 3 in the order
+k3 = 4 m1 + m2. Stage 3 of beam 0 starts about 341 cycles into the window. Lane d
+(0 to 3) receives bin 16 d + k3 in rising k3.
+
+SRAM timing
+~~~~~~~~~~~
+
+SRAM read data arrives 5.3 ns after the clock at the slow corner. It is captured
+by a row of flip-flops along each bank's pin edge with no logic in between, and
+addresses, data and controls are launched from flip-flops on the same rows. The
+data inputs need about 1.03 ns of hold at the slow corner (the macro's Liberty
+tables at fast slew) against about 0.35 ns of clock-to-output of the row
+flip-flops. The SRAM clock pins are therefore clocked about 0.6 ns before their
+port rows:
+
+==============================  ==========================================
+Path                            Margin with the SRAM clock 0.6 ns early
+==============================  ==========================================
+read, clock to DOUT to row      7.5 - 0.225 - 5.3 + 0.6 - setup, about 2.0 ns
+hold at ``A_DIN``               0.35 + 0.6 - 1.03, about -0.08 ns
+hold at ``A_ADDR``              0.35 + 0.6 - 0.37, about +0.58 ns
+==============================  ==========================================
+
+The remaining hold at the data pins is fixed with delay cells, at most one per
+pin. Clocking the SRAM later than its rows would double the hold miss.
+
+Peak detection
+--------------
+
+The detector squares the four lanes, keeps the first two bins of each lane until
+the neighbouring lane's last bin arrives, and tests every bin f of a beam:
+
+- f is a peak when P[f] > P[f-1], P[f] >= P[f+1] and P[f] > ``THRESHOLD``, with
+  bin indices taken modulo 64 (bin 0's left neighbour is bin 63). On a plateau
+  the leftmost bin of the rising edge is the peak.
+- The ``PEAK_DEPTH`` largest peaks are kept, sorted by power with the strongest
+  first. Equal powers are ordered by the lower bin.
+
+``THRESHOLD`` is sampled once per frame, when the frame's first stage 3 result
+enters the detector, and held until the frame's last beam is finished. A write
+takes effect from the first frame whose first stage 3 result arrives after it.
+
+After a beam's last bin the detector writes all ``PEAK_DEPTH`` entries of that
+beam through write port W0, the unused ranks as zero.
+
+Peak table
+----------
+
+An entry is {valid, moved, bin[5:0], power[15:0]} (bits 23 to 0). Entry
+beam x ``PEAK_DEPTH`` + rank belongs to that beam and rank. The table is a
+standard-cell array with two write ports and three read ports, all usable in
+every cycle:
+
+- A write presented in cycle c is held by the entry from cycle c + 1.
+- If W0 and W1 write one entry in one cycle, W0 wins.
+- Each read port registers its address at the end of cycle c and its data at the
+  end of cycle c + 1. A read sees every write presented in cycle c or earlier.
+
+Assignment
+----------
+
+A tone leaks into the neighbouring channel at the same bin index, because the
+channels are critically sampled. The assignment unit starts when beam 7 of a
+frame has been written and decides every valid entry once, in two passes:
+
+1. Entries with bin k < 32, beams 0, 1, ... 7, ranks in table order.
+2. Entries with bin k >= 32, beams 7, 6, ... 0, ranks in table order.
+
+Candidates are decided one at a time, and the next candidate sees every earlier
+write-back. Only the wrap (beam 0 in pass 1, beam 7 in pass 2) tests against a
+source that is not decided yet. A copy of each entry's valid bit and bin half is
+kept by the sequencer, so no cycle is spent on an entry that is not a candidate
+of the current pass.
+
+For a candidate in beam c at bin k with power P_c:
+
+===============  ================  =================  ============  ==========
+Bin              Source beam n     Distance j          Edge e        Word half
+===============  ================  =================  ============  ==========
+k = 0            none, kept        none               none          none
+1 <= k < 32      (c - 1) mod 8     32 - k             n             [15:0]
+k >= 32          (c + 1) mod 8     k - 32             c             [31:16]
+===============  ================  =================  ============  ==========
+
+The adjacency word at address {e, j} holds, in each half, an owner bit (bit 15
+of the half) and a 15-bit gain g with 15 fraction bits. Edge e lies between
+beams e and e + 1 (mod 8). The candidate is:
+
+- dropped (valid cleared) if an entry of beam n that is valid, not moved and at
+  bin k has P_n x g >= P_c x 2^15, compared exactly,
+- otherwise reassigned to beam n (moved set) if the owner bit is 1,
+- otherwise kept.
+
+The decision is written back through W1. The candidate reads take R0, the source
+beam's entries are read two at a time on R1 and R2, and the adjacency word is read
+from the single-port SRAM. The cycle budget at ``PEAK_DEPTH`` = 6 is:
+
+=====  ================================================
+Cycle  Step
+=====  ================================================
+0      candidate address on R0
+1      candidate data, source beam selected
+2      first source pair on R1 and R2, SRAM address
+3-5    source data and gain
+4-6    products
+7      compare and write back on W1
+=====  ================================================
+
+A frame's 8 x ``PEAK_DEPTH`` candidates take at most 336 cycles at depth 6. The
+next frame's detector writes begin about 362 cycles after beam 7 of a frame is
+written (stage 3 of beam 0 starts 341 cycles into the window and lasts about 21),
+so the assignment always ends first. RTL assertions check the 7-cycle bound and
+that no detector write meets a busy assignment.
+
+Target words
+------------
+
+Every kept or reassigned candidate becomes one target word, in decision order:
+
+=======  ========  ================================================
+Bits     Field     Value
+=======  ========  ================================================
+31       last      1 on the frame's final word
+30       moved     1 for a reassigned candidate
+29:25    frame     low 5 bits of the frame number
+24:22    beam      c when kept, n when reassigned
+21:16    bin       k
+15:0     power     P_c
+=======  ========  ================================================
+
+The frame number counts the frames whose assignment began since ``ENABLE``
+rose, from 0. Whether a word is the frame's last is known only after the frame's
+final decision, so each word waits in a one-word register until the next target
+(it is then pushed with last clear) or the frame's end (it is pushed with last
+set). A frame with no surviving target sends one end-of-frame word with last set,
+frame filled in and every other field zero. Power 0 marks it, because no real
+target can have zero power above a threshold.
+
+Target path
+-----------
+
+The target FIFO is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with an output skid
+buffer. The path holds at most 256 words, counting the word on ``tgt_data``. A
+word with last clear is pushed only while fewer than 255 words are held, and a
+word with last set while fewer than 256, so a frame's end is never lost to its
+targets. A word that cannot be pushed is dropped and counted. The datapath never
+stalls, because the ADC cannot.
+
+Control
+-------
+
+AXI4-Lite (12-bit address, 32-bit data) runs on ``fabric_clk``. Every transfer
+crosses to ``core_clk`` by a four-phase request and acknowledge through two-stage
+synchronizers, one transfer at a time. All registers, the coefficient bank and
+the adjacency port are in the core domain. Coefficient writes are accepted only
+while the datapath is disabled, the threshold is sampled at each frame, and
+adjacency accesses wait until the assignment unit is idle between frames, so no
+frame mixes two settings. The register map and the transfer rules are in
+:doc:`interface`.
+
+Clocks and resets
+-----------------
+
+==============  ========  ==============================================
+Clock           Period    Domain
+==============  ========  ==============================================
+``core_clk``    7.5 ns    datapath, SRAMs, registers, core side of the crossing
+``fabric_clk``  15.0 ns   AXI4-Lite slave, fabric side of the crossing, ``irq``
+==============  ========  ==============================================
+
+The two clocks are asynchronous. Every signal between them passes a
+``sync_2ff``, or is a payload held stable by the handshake while the other side
+samples it. Setup uncertainty is 225 ps on ``core_clk`` and 450 ps on
+``fabric_clk``, hold uncertainty 50 ps on both. Crossings are bounded by a
+maximum delay of one ``core_clk`` period (7.5 ns).
+
+``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously and
+released through a ``reset_sync`` of two flip-flops in their own domain.
+``core_rst_n`` also drives a ``reset_sync`` in the fabric domain, whose output
+passes two more fabric flip-flops before the AXI slave uses it, so that its
+asynchronous assertion is sampled cleanly. The minimum lengths are:
+
+================  ==========================  =======================================
+Reset             Minimum assertion           Reason
+================  ==========================  =======================================
+``fabric_rst_n``  4 ``fabric_clk`` periods    fabric synchronizers and handshake
+``core_rst_n``    8 ``fabric_clk`` periods    the fabric side must see the core in
+                  (120 ns)                    reset (4 fabric cycles) before it ends
+================  ==========================  =======================================
+
+In test mode the reset synchronizers pass the raw reset. Before you leave test
+mode, both resets must be asserted while ``test_mode`` falls and stay asserted for
+their minimum length after it.
+
+Timing budgets
+--------------
+
+At the slow corner a ``core_clk`` stage has 7.5 ns, less 0.225 ns of
+uncertainty, about 0.3 ns for 5% derating and about 0.2 ns for the scan
+multiplexer of the capturing flip-flop, which leaves about 6.7 ns for clock to
+output, logic and setup. Every multiplier is pipelined: 10 x 12 in two stages,
+the 18 x 12 complex twiddle product in three, the 16 x 16 squares in two and the
+16 x 15 leakage products in two.
+
+==========================  ===============  ========================================
+Interface                   Budget           Reference
+==========================  ===============  ========================================
+``adc_*`` inputs            2.7 ns input     ``core_clk``
+``tgt_*``                   3.75 ns each way ``core_clk``
+``s_axi_*``, ``irq``        6.75 ns each way ``fabric_clk``
+scan ports in shift mode    10 ns each way   40 ns scan clock
+==========================  ===============  ========================================
+
+Every port is registered directly at the pin, so each budget leaves at least
+half of its period to the flip-flop.
+
+Floorplan
+---------
+
+The outline is an L: a 1.6:1 box with its southwest quarter removed for the ADC's
+digital correction block. With a cell area A_c, the six macros' area
+A_m = 5 x 702.8 x 137.0 + 416.6 x 118.8 = 530,900 um2 and a utilization of 52%,
+the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
+
+.. code-block:: text
+
+   box height H = sqrt(4/3 x (A_c + A_m) / 0.52 / 1.6)
+   box width  W = 1.6 H
+   notch        = W/2 x H/2 at the southwest corner
+
+With the first estimate A_c = 630,000 um2 this gives an L of about 2.23 mm2 in a
+box of about 2,180 x 1,365 um with a 1,090 x 682 um notch. The trial synthesis
+replaces A_c, and the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+    north edge: clocks, resets, AXI, scan; core_clk at the gap
+   +------------------------------------------------------------------+
+   | AXI, CDC  | bank 0 (R0, pins south) | | bank 1 (R0, pins south) | peak table,
+   | registers |  FFT engine, port rows, power lanes, peak detector ->  assignment
+   |           | bank 2 (MX, pins north) |g| bank 3 (MX, pins north) | adjacency RAM
+   +-----------------------------------+ a +------------------------+ (MX, pins north)
+   |                                   | p channelizer, coefficients  |
+   |  notch (ADC correction block)     |<- adc_i, adc_q               |
+   |                                   |           target FIFO -> tgt_* (east)
+   +-----------------------------------+------------------------------+
+
+The four banks form a 2 x 2 block across the north strip with their pins facing a
+channel of about 370 um, which holds the FFT engine, the bank port rows and the
+power lanes. A gap of about 100 um between the bank columns, above the notch's
+inner corner, carries the channelizer's output up to the engine and the clock
+trunk down from the north edge. The channelizer fills the east block's corner
+against both inner edges of the notch, where the samples enter. The peak table
+fills the column east of banks 1 and 3 at the channel's east mouth, so W0 comes
+straight from the detector. The adjacency SRAM sits in the northeast corner of
+the east block with its pins north, and the assignment unit lies between its pins
+and the peak table. The target FIFO lies along the south edge of the east block at
+its east end, and the targets leave on the east edge next to its read port. The
+fabric logic stays in the northwest corner by the AXI pins.
+
+No macro is turned by 90 degrees. Their supply pins are upright Metal4 stripes,
+which only horizontal Metal5 straps can cross, and a turned two-port bank
+(702.8 um) would not fit the east block's 682 um height either. Macros keep a
+halo of at least 20 um, and the placer is kept out of the channel mouths where
+global routing would overflow.
+
+Pins
+~~~~
+
+================================  ========================================  =====
+Edge                              Ports                                     Count
+================================  ========================================  =====
+north                             clocks, resets, ``s_axi_*``, ``irq``,     135
+                                  ``scan_en``, ``test_mode``, ``scan_in``,
+                                  ``scan_out``
+notch, west-facing inner edge     ``adc_i``, ``adc_q``, near the corner     20
+notch, south-facing inner edge    ``adc_chirp``, near the corner            1
+east                              ``tgt_valid``, ``tgt_ready``,             34
+                                  ``tgt_data``
+================================  ========================================  =====
+
+The order of the pins on the notch's two inner edges is given in
+:doc:`integration`, so that the correction block's owner can mirror it.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run under every row. Vertical TopMetal1 straps form the block's
+supply pins, which the chip reaches from TopMetal2. Horizontal Metal5 straps
+cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and tie them
+to TopMetal1. Nothing is drawn on TopMetal2. Signals use Metal1 to Metal5. The
+static drop stays within 3% of the supply on each rail.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the north end of the gap and is balanced to the
+flip-flops and the SRAM clock pins together, with the SRAM clock pins about
+0.6 ns ahead of their port rows. ``fabric_clk`` enters in the northwest and
+clocks only the AXI side. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+``clock_gate`` wrapper, and their test enable (``scan_en``) holds them open in
+shift. The kit's fanout limit of 8 applies to the trees too.
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold the core domain and
+chain 7 the fabric domain, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage. The flip-flops are swapped to scan flip-flops after
+the floorplan and the chains are stitched by location after global placement.
+
+Verification
+------------
+
+The reference model implements this document and generates the test cases in
+``tests/cases/``. The self-checking testbench compares the target stream and the
+register reads with them word for word. One run is a sustained workload that
+prints ``FIGURE frame_cycles N``, the mean number of core cycles between frames,
+which must be at most 512, and gives the switching activity for the power
+estimate.
