@@ -1,0 +1,51 @@
+# Wetland-DEMUX synthesis
+
+set out_dir [lindex $argv 0]
+set sources [lrange $argv 1 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Read slow-corner libraries, macros last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Keep cells of later steps out
+# Scan flops are swapped in after the floorplan, hold delay cells come from layout repair, and the
+# design has no latch or three-state bus.
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold}
+
+# Keep every register of the RTL
+# Sign-off pairs registers by name from reset on, so constant and duplicate registers must stay.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+set_reset_inputs {core_rst_n fabric_rst_n}
+read_rtl -top wetland_demux $sources
+set_thread_count 4
+read_sdc -read_dir /opt/signoff constraints/wetland_demux_func.sdc
+
+# Synthesize
+synthesize -stages $out_dir/stages
+
+# Write netlist and reports
+write_netlist $out_dir/wetland_demux.v
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 -format end > $out_dir/endpoints.txt
+report_checks > $out_dir/worst_path.txt
+
+# Report worst paths per unit
+set units {}
+foreach cell [get_cells *] {
+  if {[regexp {^(u_[A-Za-z0-9_]+)\.} [get_full_name $cell] -> unit]} {
+    dict set units $unit 1
+  }
+}
+close [open $out_dir/unit_paths.txt w]
+foreach unit [lsort [dict keys $units]] {
+  report_checks -to [get_cells $unit.*] -format end -path_count 3 >> $out_dir/unit_paths.txt
+}

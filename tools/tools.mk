@@ -1,0 +1,75 @@
+# Tool commands
+
+TOP ?= wetland_demux
+DESIGN_JSON ?= design.json
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Slow-corner views, macros last
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Sources named by the design file
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*$(1))')
+RTL_FILES = $(call design_list,d["files"])
+BENCH_FILES = $(call design_list,(d["bench"] or {}).get("files") or [])
+BENCH_TOP = $(call design_list,[(d["bench"] or {}).get("top") or ""])
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) sources to $@"
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Count cells as sign-off does, buffers, delay cells, ties and macros aside
+synth: $(SYNTH_NETLIST)
+	@grep -h "FLOW-040\|FLOW-042\|MAP-008" $(SYNTH_DIR)/synth.log || true
+	@gatesyn counts $(addprefix --lib ,$(SLOW_LIBS)) --top $(TOP) -o $(SYNTH_DIR)/counts.txt $(SYNTH_NETLIST) 2> /dev/null
+	@awk '$$3 ~ /^sg13g2_/ { all += $$1; if ($$3 !~ /^sg13g2_(buf|dlygate|tie)/) logic += $$1 } \
+		END { if (!all) exit 1; printf "synth: %d cells, %d logic cells (buffers, delay cells and ties aside)\n", all, logic }' $(SYNTH_DIR)/counts.txt
+	@echo "synth: worst endpoints per unit in $(SYNTH_DIR)/unit_paths.txt"
+
+# Equivalence of the last netlist against the RTL
+# The checker refuses paths through symbolic links, so it runs in the resolved build folder.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_RUN = $(shell mkdir -p $(SYNTH_DIR)/eqcheck && cd $(SYNTH_DIR)/eqcheck && pwd -P)
+EQ_WALL ?= 900
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
+	rm -rf $(EQ_RUN)/in && mkdir -p $(EQ_RUN)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		-o $(EQ_RUN)/in/ref.v --findings $(EQ_RUN)/in/ref.findings $(RTL_FILES) 2> $(EQ_RUN)/ref.log
+	python3 tools/eqcheck/make_job.py --run $(EQ_RUN) --top $(TOP) --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+		$(addprefix --lib ,$(SLOW_LIBS)) --clock core_clk --clock fabric_clk --constant scan_en=0 \
+		--remove-port scan_out --wall $(EQ_WALL)
+	cd $(EQ_RUN) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+		echo "eqcheck: exit $$status (0 is a proof)"; exit $$status
+
+# Simulation of the bench on the RTL and on the synthesized netlist
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 7.5
+BENCH_RUNS = python3 -c 'import json; [print(run) for run in (json.load(open("$(DESIGN_JSON)"))["bench"] or {}).get("plusargs", [])]'
+GATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+.PHONY: sim sim-gates
+sim:
+	@$(BENCH_RUNS) | while read -r run; do \
+		echo "sim: $$run"; \
+		poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 2 $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+	done
+
+sim-gates: $(SYNTH_NETLIST)
+	@$(BENCH_RUNS) | while read -r run; do \
+		echo "sim-gates: $$run"; \
+		poppy sim -nospecify --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 2 $(GATE_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES) \
+			$$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+	done
