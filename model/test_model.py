@@ -9,6 +9,7 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_cases  # noqa: E402
 import wetland_model as wm  # noqa: E402
 
 results = {"passed": 0, "failed": 0}
@@ -265,14 +266,7 @@ def tone_samples(count, beam, k, amplitude=200, strobes=(0,), offset=0):
 
 
 def prototype():
-    taps = []
-    for n in range(32):
-        x = n - 15.5
-        window = 0.54 - 0.46 * math.cos(2 * math.pi * n / 31)
-        taps.append(math.sin(math.pi * x / 8) / (math.pi * x) * window)
-    scale = 2047 / max(taps)
-    natural = [int(round(t * scale)) for t in taps]
-    return [natural[8 * (i // 8) + 7 - i % 8] for i in range(32)]
+    return gen_cases.coefficient_registers(gen_cases.prototype_taps())
 
 
 def test_channelizer():
@@ -330,10 +324,28 @@ def test_run():
     check("stalled stream of three words drops nothing", result.dropped == 0 and len(result.words) == 3)
 
 
+def test_derived_gains():
+    print("-- derived adjacency map")
+    config = wm.Config(prototype(), gen_cases.THRESHOLD, gen_cases.ADJACENCY)
+    for source, k in ((3, 24), (3, 28), (3, 31), (5, 33), (5, 36), (5, 40), (0, 30), (7, 34)):
+        samples = tone_samples(gen_cases.LEAD_IN + 512, source, k, amplitude=160,
+                               strobes=(gen_cases.LEAD_IN,))
+        result = wm.run(config, samples, keep_detail=True)
+        neighbour = (source + 1) % 8 if k < 32 else (source - 1) % 8
+        detected = [wm.entry_fields(e) for e in result.tables[0][0][neighbour * 4:neighbour * 4 + 4]]
+        leak_seen = any(f[0] and f[2] == k for f in detected)
+        kept = survivors(result.words)
+        check(f"leak of beam {source} bin {k} seen in beam {neighbour} and dropped",
+              leak_seen and kept == [(source, k, 0)], (detected, kept))
+    far = [gen_cases.adjacency_half(gen_cases.TAPS, j) for j in (28, 29, 30, 31)]
+    check("gains fall to zero far from the edge", all(g < 4 for g in far), far)
+    check("gain saturates at the edge", gen_cases.ADJACENCY[0] >> 16 == 0x7FFF)
+
+
 def main():
     for test in (test_rounding, test_fir, test_dft8, test_fft, test_power, test_peaks, test_review_r1,
                  test_review_r2, test_review_r4, test_review_r8, test_bin_zero_and_equality, test_capacity,
-                 test_channelizer, test_run):
+                 test_channelizer, test_run, test_derived_gains):
         test()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
