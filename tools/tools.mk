@@ -10,10 +10,16 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Sources named by the design file
-design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*$(1))')
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*$(1))' 2> /dev/null)
 RTL_FILES = $(call design_list,d["files"])
 BENCH_FILES = $(call design_list,(d["bench"] or {}).get("files") or [])
 BENCH_TOP = $(call design_list,[(d["bench"] or {}).get("top") or ""])
+
+# Layout, picture and sign-off commands
+# Pictures are drawn by the open layout tool, which needs an offscreen display here.
+LAYOUT ?= laypnr -no_init -no_splash -exit
+LAYOUT_VIEW ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+SIGNOFF ?= signoff
 
 # Synthesis
 SYNTH_DIR ?= build/synth
