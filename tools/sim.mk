@@ -1,0 +1,97 @@
+# Simulator and router runs of the project's own checks
+
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_DIR ?= build/flow
+CHECKS_DIR ?= build/checks
+SIM_SEED ?= 1
+
+# Kit models, read in place
+# FUNCTIONAL selects the SRAMs' behavioral core, whose timed wrapper needs the specify blocks that
+# -nospecify turns off.
+CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 2 $(CHECK_MODELS)
+
+# Run a command that must fail with the bench's own verdict
+# $(1) target, $(2) log, $(3) verdict, $(4) command
+define expect_failure
+if $(4) > $(2) 2>&1; then echo "$(1): passed where it must fail, log $(2)"; exit 1; fi; \
+grep -q "$(3)" $(2) || { tail -20 $(2); echo "$(1): failed without the verdict '$(3)'"; exit 1; }; \
+grep -m 3 "ERROR\|FAIL" $(2); \
+echo "$(1): failed as it must"
+endef
+
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-rtl xcheck-gates xcheck-broken clock-trees clock-trees-broken
+
+# Scan shift through every chain
+# The chains are stitched after global placement, so the final netlist is taken, else the placed one.
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/6_place.v)
+SCAN_BENCH = $(CHECK_SIM) --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv
+
+scan-shift:
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@flops=$$(python3 tests/scan/scan_netlist.py count $(SCAN_NETLIST)) || exit 1; \
+	echo "scan-shift: $(SCAN_NETLIST) with $$flops scan flops"; \
+	$(SCAN_BENCH) $(SCAN_NETLIST) +scan_flops=$$flops
+
+# Break one chain of a copy, once by a cut and once by a swap
+scan-shift-broken:
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-shift-broken: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	@flops=$$(python3 tests/scan/scan_netlist.py count $(SCAN_NETLIST)) || exit 1; \
+	for fault in cut swap; do \
+		python3 tests/scan/scan_netlist.py $$fault $(SCAN_NETLIST) $(CHECKS_DIR)/scan/$$fault.v || exit 1; \
+		$(call expect_failure,scan-shift-broken,$(CHECKS_DIR)/scan/$$fault.log,scan: FAIL,\
+			$(SCAN_BENCH) $(CHECKS_DIR)/scan/$$fault.v +scan_flops=$$flops); \
+	done
+
+# Four-state reset check on the RTL and the synthesized netlist
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_SEEDS ?= 1 2 3
+XCHECK_BENCH = $(CHECK_SIM) --top reset_xcheck_tb tests/xcheck/reset_xcheck_tb.sv
+
+xcheck: xcheck-rtl xcheck-gates
+
+xcheck-rtl:
+	@test -n "$(RTL_FILES)" || { echo "xcheck-rtl: no RTL sources"; exit 1; }
+	@for seed in $(XCHECK_SEEDS); do \
+		echo "xcheck-rtl: seed $$seed"; \
+		$(XCHECK_BENCH) --seed $$seed $(RTL_FILES) || exit 1; \
+	done
+
+xcheck-gates:
+	@test -f "$(XCHECK_NETLIST)" || { echo "xcheck-gates: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@for seed in $(XCHECK_SEEDS); do \
+		echo "xcheck-gates: $(XCHECK_NETLIST), seed $$seed"; \
+		$(XCHECK_BENCH) --seed $$seed $(XCHECK_NETLIST) || exit 1; \
+	done
+
+# Tie the core reset synchronizer's reset pins high in a copy
+xcheck-broken:
+	@test -f "$(XCHECK_NETLIST)" || { echo "xcheck-broken: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@python3 tests/xcheck/tie_reset.py $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck/tied.v
+	@$(call expect_failure,xcheck-broken,$(CHECKS_DIR)/xcheck/tied.log,xcheck: FAIL,\
+		$(XCHECK_BENCH) --seed $(SIM_SEED) $(CHECKS_DIR)/xcheck/tied.v)
+
+# Clock tree figures at both corners in both modes
+CLOCK_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_CHECK = laypnr -exit -no_splash -threads 2 scripts/check_clock_trees.tcl
+
+clock-trees:
+	DEF=$(CLOCK_DEF) SPEF_SLOW=$(CLOCK_SPEF_SLOW) SPEF_FAST=$(CLOCK_SPEF_FAST) $(CLOCK_CHECK)
+
+# Read a layout with only the core clock, then an unreadable one
+clock-trees-broken:
+	@mkdir -p $(CHECKS_DIR)/clock_trees
+	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/one_clock.log,clock fabric_clk is missing,\
+		DEF=$(CLOCK_DEF) CONSTRAINTS_DIR=tests/cases/one_clock $(CLOCK_CHECK))
+	@echo "not a layout" > $(CHECKS_DIR)/clock_trees/unreadable.def
+	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/unreadable.log,cannot read,\
+		DEF=$(CHECKS_DIR)/clock_trees/unreadable.def $(CLOCK_CHECK))
