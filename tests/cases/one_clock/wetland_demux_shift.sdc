@@ -1,0 +1,3 @@
+# Clock check case without the fabric clock
+
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
