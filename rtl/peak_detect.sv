@@ -44,7 +44,7 @@ module peak_detect #(
       in_beam <= '0;
       in_k <= '0;
       in_data <= '0;
-    end else if (lane_valid) begin
+    end else begin
       in_beam <= lane_beam;
       in_k <= lane_k;
       in_data <= lane_data;
@@ -59,63 +59,8 @@ module peak_detect #(
     end
   end
 
-  // squarers, first stage: byte products of I and Q, summed across I and Q
-  logic               square_valid;
-  logic [2:0]         square_beam;
-  logic [3:0]         square_k;
-  logic [15:0]        high_sum [LANES];
-  logic signed [16:0] cross_sum [LANES];
-  logic [16:0]        low_sum [LANES];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_valid <= 1'b0;
-      square_beam <= '0;
-      square_k <= '0;
-    end else begin
-      square_valid <= in_valid && !clear;
-      square_beam <= in_beam;
-      square_k <= in_k;
-    end
-  end
-
-  for (genvar d = 0; d < LANES; d++) begin : g_square
-    logic signed [7:0]  i_high;
-    logic signed [7:0]  q_high;
-    logic [7:0]         i_low;
-    logic [7:0]         q_low;
-    logic [15:0]        i_high_square;
-    logic [15:0]        q_high_square;
-    logic signed [15:0] i_cross;
-    logic signed [15:0] q_cross;
-    logic [15:0]        i_low_square;
-    logic [15:0]        q_low_square;
-
-    assign i_high = in_data[32 * d + 31 -: 8];
-    assign i_low = in_data[32 * d + 23 -: 8];
-    assign q_high = in_data[32 * d + 15 -: 8];
-    assign q_low = in_data[32 * d + 7 -: 8];
-    assign i_high_square = i_high * i_high;
-    assign q_high_square = q_high * q_high;
-    assign i_cross = i_high * $signed({1'b0, i_low});
-    assign q_cross = q_high * $signed({1'b0, q_low});
-    assign i_low_square = i_low * i_low;
-    assign q_low_square = q_low * q_low;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        high_sum[d] <= '0;
-        cross_sum[d] <= '0;
-        low_sum[d] <= '0;
-      end else if (in_valid) begin
-        high_sum[d] <= i_high_square + q_high_square;
-        cross_sum[d] <= i_cross + q_cross;
-        low_sum[d] <= i_low_square + q_low_square;
-      end
-    end
-  end
-
-  // squarers, second stage: upper 16 bits of I*I + Q*Q
+  // power lanes
+  // I*I + Q*Q lies in 0 to 2^31, so its upper 16 bits are bits 31:16 of an unsigned sum.
   logic        power_valid;
   logic [2:0]  power_beam;
   logic [3:0]  power_k;
@@ -127,29 +72,26 @@ module peak_detect #(
       power_beam <= '0;
       power_k <= '0;
     end else begin
-      power_valid <= square_valid && !clear;
-      power_beam <= square_beam;
-      power_k <= square_k;
+      power_valid <= in_valid && !clear;
+      power_beam <= in_beam;
+      power_k <= in_k;
     end
   end
 
-  // I*I + Q*Q = high * 2^16 + cross * 2^9 + low, which lies in 0 to 2^31
   for (genvar d = 0; d < LANES; d++) begin : g_power
-    logic [31:0] high_part;
-    logic [31:0] cross_part;
-    logic [31:0] low_part;
-    logic [31:0] total;
+    logic signed [15:0] i_value;
+    logic signed [15:0] q_value;
+    logic [31:0]        square_sum;
 
-    assign high_part = {high_sum[d], 16'h0000};
-    assign cross_part = {{6{cross_sum[d][16]}}, cross_sum[d], 9'h000};
-    assign low_part = {15'h0000, low_sum[d]};
-    assign total = high_part + cross_part + low_part;
+    assign i_value = in_data[32 * d + 31 -: 16];
+    assign q_value = in_data[32 * d + 15 -: 16];
+    assign square_sum = i_value * i_value + q_value * q_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         power[d] <= '0;
-      end else if (square_valid) begin
-        power[d] <= total[31:16];
+      end else if (in_valid) begin
+        power[d] <= square_sum[31:16];
       end
     end
   end
