@@ -15,7 +15,7 @@ module backend_tb;
   localparam int MAX_ERRORS = 20;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #3.75 clk = ~clk;
 
@@ -192,10 +192,14 @@ module backend_tb;
 
   always @(negedge clk) begin
     if (rst_n) begin
+      if ($isunknown({w0_en, frame_detected, w1_en, adj_rd_en, adj_busy, axi_done, push_valid, assign_busy,
+                      frame_end, tgt_valid, drop})) begin
+        fail("a control output is unknown");
+      end
       if (w0_en) begin
         if (w0_seen >= w0_count) begin
           fail($sformatf("extra W0 write %02x %06x", w0_addr, w0_data));
-        end else if ({2'b00, w0_addr, w0_data} != expected[1 + w0_seen]) begin
+        end else if ({2'b00, w0_addr, w0_data} !== expected[1 + w0_seen]) begin
           fail($sformatf("W0 write %0d: got %02x %06x, expected %08x", w0_seen, w0_addr, w0_data,
                          expected[1 + w0_seen]));
         end
@@ -205,14 +209,14 @@ module backend_tb;
       if (tgt_valid && tgt_ready) begin
         if (targets_seen >= target_count) begin
           fail($sformatf("extra target word %08x", tgt_data));
-        end else if (tgt_data != expected[target_base + targets_seen]) begin
+        end else if (tgt_data !== expected[target_base + targets_seen]) begin
           fail($sformatf("target word %0d: got %08x, expected %08x", targets_seen, tgt_data,
                          expected[target_base + targets_seen]));
         end
         targets_seen++;
       end
 
-      if (stalled && !(tgt_valid && tgt_data == stalled_data)) begin
+      if (stalled && !(tgt_valid === 1'b1 && tgt_data === stalled_data)) begin
         fail("target word changed or withdrawn while stalled");
       end
       stalled = tgt_valid && !tgt_ready;
@@ -311,7 +315,7 @@ module backend_tb;
         end while (!(detections == frame && assign_busy));
         adj_access(1'b1, stim[base + 2][7:0], stim[base + 3], read_data);
         adj_access(1'b0, stim[base + 2][7:0], '0, read_data);
-        if (read_data != stim[base + 3]) begin
+        if (read_data !== stim[base + 3]) begin
           fail($sformatf("adjacency word %02x reads %08x after a write of %08x", stim[base + 2][7:0],
                          read_data, stim[base + 3]));
         end
@@ -416,7 +420,7 @@ module backend_tb;
     if (rst_n && table_armed > 2) begin
       for (int p = 0; p < 3; p++) begin
         table_checks++;
-        if (check_read_data[p] != table_expect[1][p]) begin
+        if (check_read_data[p] !== table_expect[1][p]) begin
           fail($sformatf("table port R%0d: got %06x, expected %06x", p, check_read_data[p],
                          table_expect[1][p]));
         end
@@ -447,8 +451,9 @@ module backend_tb;
     $display("depth %0d: %0d frames, %0d W0 writes, %0d target words, %0d drops expected", PEAK_DEPTH,
              frame_count, w0_count, target_count, expected_drops);
 
-    // reset
-    repeat (4) @(negedge clk);
+    // reset for the specified minimum of 16 cycles
+    #1 rst_n = 1'b0;
+    repeat (16) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
@@ -458,7 +463,7 @@ module backend_tb;
     end
     for (int a = 0; a < ADJ_WORDS; a++) begin
       adj_access(1'b0, 8'(a), '0, read_data);
-      if (read_data != stim[2 + a]) begin
+      if (read_data !== stim[2 + a]) begin
         fail($sformatf("adjacency word %02x reads %08x, loaded %08x", a, read_data, stim[2 + a]));
       end
     end
