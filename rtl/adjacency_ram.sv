@@ -19,8 +19,9 @@ module adjacency_ram (
   output logic        adj_busy
 );
 
-  // A register access holds axi_req and its payload until axi_done. It starts only
-  // while the assignment is idle, and the assignment waits while adj_busy is high.
+  // Start a register access only while the assignment is idle, and hold the
+  // assignment off while adj_busy is high, so every frame uses one version of the
+  // model. The request and its payload stay until axi_done.
   logic axi_start;
   logic axi_issued;
   logic axi_reading;
@@ -40,7 +41,7 @@ module adjacency_ram (
     end
   end
 
-  // input row
+  // Register the macro inputs
   logic        sram_enable;
   logic        sram_write;
   logic [7:0]  sram_addr;
@@ -76,7 +77,7 @@ module adjacency_ram (
     .rdata(sram_rdata)
   );
 
-  // output row, straight from the macro pins
+  // Capture the read data
   logic [31:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -38,8 +38,8 @@ module assign_unit #(
   localparam int PAIRS = (PEAK_DEPTH + 1) / 2;
   localparam int POSITION_BITS = $clog2(ORDER);
 
-  // Candidate order: the rising pass takes table positions 0 to ENTRIES-1, the
-  // falling pass positions ENTRIES and up, beam 7 first.
+  // Number the candidates in decision order. The rising pass takes positions 0 to
+  // ENTRIES-1 and the falling pass the positions above, from beam 7 down.
   function automatic int order_beam(input int position);
     if (position < ENTRIES) begin
       return position / PEAK_DEPTH;
@@ -58,7 +58,9 @@ module assign_unit #(
     return order_beam(position) * PEAK_DEPTH + position % PEAK_DEPTH;
   endfunction
 
-  // shadow of each entry's valid bit and bin half, from the detector's writes
+  // Copy valid bits and bin halves
+  // Copy only the detector's writes. A write-back clears the valid bit of a candidate
+  // already decided, and the two passes never share a candidate.
   logic [ENTRIES-1:0] shadow_valid;
   logic [ENTRIES-1:0] shadow_upper;
 
@@ -76,7 +78,7 @@ module assign_unit #(
     end
   end
 
-  // frame control
+  // Sequence the frame
   logic       waiting;
   logic       running;
   logic [3:0] step;
@@ -112,8 +114,8 @@ module assign_unit #(
     end
   end
 
-  // A candidate takes seven steps from its R0 address (step 7 of the one before)
-  // to its W1 write (step 7), so the next candidate's reads see that write.
+  // Issue a candidate at step 7 and write it back at the next step 7, seven cycles
+  // later, in the cycle that issues the next one, whose reads then see the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -137,7 +139,7 @@ module assign_unit #(
     end
   end
 
-  // pending candidates in decision order
+  // Track pending candidates
   logic [ORDER-1:0] pending;
   logic [ORDER-1:0] first_pending;
 
@@ -155,7 +157,9 @@ module assign_unit #(
     end
   end
 
-  // next candidate, refreshed every cycle and used at most every seventh
+  // Find the next candidate
+  // Register the lowest pending position every cycle. It is used at most every seventh
+  // cycle, so its one-cycle lag after an issue does no harm.
   logic [POSITION_BITS-1:0] scan_position;
   logic [5:0]               scan_index;
   logic [2:0]               scan_beam;
@@ -199,7 +203,7 @@ module assign_unit #(
     end
   end
 
-  // candidate in flight
+  // Hold the candidate in flight
   logic [5:0]  candidate_index;
   logic [2:0]  candidate_beam;
   logic [2:0]  candidate_source;
@@ -231,7 +235,7 @@ module assign_unit #(
     end
   end
 
-  // table reads: the candidate on R0, the source beam two entries at a time
+  // Read the candidate and its source beam
   logic [5:0] pair_base;
   logic [5:0] pair_offset;
 
@@ -241,7 +245,7 @@ module assign_unit #(
   assign r1_addr = pair_base + pair_offset;
   assign r2_addr = pair_base + pair_offset + 6'd1;
 
-  // adjacency word {edge, distance}
+  // Address the adjacency word
   logic [5:0] read_bin;
   logic [4:0] distance;
   logic [2:0] edge_index;
@@ -252,7 +256,7 @@ module assign_unit #(
   assign adj_rd_en = in_flight && step == 4'd2;
   assign adj_rd_addr = {edge_index, distance};
 
-  // source entry at the candidate's bin, valid and not moved
+  // Find the leaking source entry
   logic [5:0]  match_bin;
   logic        match_found;
   logic [15:0] match_power;
@@ -282,7 +286,7 @@ module assign_unit #(
     end
   end
 
-  // leakage product in two stages
+  // Multiply by the leakage gain
   logic [15:0] gain_half;
   logic        owner;
   logic [22:0] product_high;
@@ -311,7 +315,7 @@ module assign_unit #(
     end
   end
 
-  // decision and write-back
+  // Decide and write back
   logic        tested;
   logic        drop;
   logic        reassign;
@@ -327,7 +331,7 @@ module assign_unit #(
   assign w1_addr = candidate_index;
   assign w1_data = {!drop, reassign, candidate_bin, candidate_power};
 
-  // one-word hold until the next target or the frame's end shows whether it is the last
+  // Hold each word until its last bit is known
   logic        held_valid;
   logic [31:0] held_word;
 
@@ -363,7 +367,7 @@ module assign_unit #(
     end
   end
 
-  // budget checks
+  // Check the cycle budgets
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    w1_en == $past(issue, 7) && (!w1_en || w1_addr == $past(r0_addr, 7)));
   assert property (@(posedge clk) disable iff (!rst_n) w0_en |-> !assign_busy);

@@ -24,7 +24,7 @@ module peak_detect #(
   localparam int SOURCES = PEAK_DEPTH + LANES;
   localparam int RANK_BITS = $clog2(PEAK_DEPTH);
 
-  // input row
+  // Register the lane words
   logic         in_valid;
   logic [2:0]   in_beam;
   logic [3:0]   in_k;
@@ -59,8 +59,8 @@ module peak_detect #(
     end
   end
 
-  // power lanes
-  // I*I + Q*Q lies in 0 to 2^31, so its upper 16 bits are bits 31:16 of an unsigned sum.
+  // Square and sum each lane
+  // Take bits 31:16 of an unsigned 32-bit sum, because I*I + Q*Q never exceeds 2^31.
   logic        power_valid;
   logic [2:0]  power_beam;
   logic [3:0]  power_k;
@@ -96,9 +96,9 @@ module peak_detect #(
     end
   end
 
-  // local maximum test
-  // Bin 16d+k is tested when bin 16d+k+1 arrives. Bins 16d and 16d+15 need the
-  // neighbouring lanes, so the first two powers of each lane are kept until k = 15.
+  // Test each bin against its neighbours
+  // Keep the first two powers of each lane until k = 15, because bins 16d and 16d+15
+  // need the neighbouring lanes. Every other bin is tested when the next one arrives.
   logic [15:0] previous_power [LANES];
   logic        previous_rise [LANES];
   logic        previous_above [LANES];
@@ -145,7 +145,7 @@ module peak_detect #(
     end
   end
 
-  // peak groups, four bins of one beam at a time
+  // Collect four bins at a time
   logic        group_valid;
   logic        group_first;
   logic        group_last;
@@ -162,8 +162,8 @@ module peak_detect #(
   assign middle_group = power_valid && power_k >= 4'd2;
   assign last_word = power_valid && power_k == 4'd15;
 
-  // Slot d of the wrap group holds bin 16d+15 or bin 16d+16, never both, because
-  // two adjacent bins can't both be peaks.
+  // Put bin 16d+15 or bin 16d+16 in slot d of the wrap group. Two adjacent bins
+  // can't both be peaks, so one slot serves both.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wrap_valid <= 1'b0;
@@ -214,8 +214,8 @@ module peak_detect #(
     end
   end
 
-  // The wrap group takes the cycle after k = 15, and the next beam's first word
-  // group can't come before k = 2.
+  // Give the wrap group the cycle after k = 15. The next beam's first group comes
+  // with its k = 2, so the two never meet.
   assert property (@(posedge clk) disable iff (!rst_n) !(wrap_valid && middle_group));
 
   for (genvar d = 0; d < LANES; d++) begin : g_group
@@ -237,10 +237,10 @@ module peak_detect #(
     end
   end
 
-  // sorted list of the beam's strongest peaks
-  // Every source gets its place in the merged order in one step: a list entry moves
-  // down by the number of group slots that beat it, and a slot lands after every
-  // entry and every other slot that beats it. Power 0 marks an empty place.
+  // Merge each group into the sorted list
+  // Place every source in one step. A list entry moves down by the number of slots
+  // that beat it, and a slot lands after every entry and every other slot that beats
+  // it. Power 0 marks an empty place.
   function automatic logic beats(input logic [15:0] power_a, input logic [5:0] bin_a,
                                  input logic [15:0] power_b, input logic [5:0] bin_b);
     return (power_a > power_b) || (power_a == power_b && power_a != 16'h0000 && bin_a < bin_b);
@@ -318,7 +318,7 @@ module peak_detect #(
     end
   end
 
-  // finished list, written out on W0 one rank a cycle
+  // Write the finished list on W0
   logic [15:0]          done_power [PEAK_DEPTH];
   logic [5:0]           done_bin [PEAK_DEPTH];
   logic [2:0]           done_beam;

@@ -31,7 +31,7 @@ module peak_table #(
   logic [23:0] read_value [READ_PORTS];
   logic [23:0] read_data_q [READ_PORTS];
 
-  // entries, each on its own gated clock
+  // Clock each entry only when written
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        w0_hit;
     logic        w1_hit;
@@ -48,7 +48,7 @@ module peak_table #(
       .gated_clk(entry_clk)
     );
 
-    // W0 wins when both ports write this entry
+    // Let W0 win a shared entry
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry <= '0;
@@ -62,7 +62,7 @@ module peak_table #(
     assign entries[24 * i +: 24] = entry;
   end
 
-  // read ports
+  // Register read addresses and data
   assign read_addr[0] = r0_addr;
   assign read_addr[1] = r1_addr;
   assign read_addr[2] = r2_addr;
@@ -76,7 +76,7 @@ module peak_table #(
       end
     end
 
-    // select by decoded address, an address past the table reads zero
+    // Select by decoded address
     always_comb begin
       read_value[p] = '0;
       for (int i = 0; i < ENTRIES; i++) begin

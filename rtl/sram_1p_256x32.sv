@@ -9,7 +9,7 @@ module sram_1p_256x32 (
   output logic [31:0] rdata
 );
 
-  // tie off BIST, write every bit, keep the default read timing
+  // Tie off BIST and the bit mask
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

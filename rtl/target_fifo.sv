@@ -17,9 +17,9 @@ module target_fifo (
   localparam int CAPACITY = 256;
   localparam int SKID_DEPTH = 4;
 
-  // held words, counted from the push to the transfer on the stream
-  // The last place is kept for a word with last set, so a frame's end is never
-  // lost while its targets are.
+  // Count the held words
+  // Keep the last place for a word with last set, so a frame's end is never lost
+  // while its targets are.
   logic [8:0] held_count;
   logic       accept;
   logic       pop;
@@ -45,7 +45,7 @@ module target_fifo (
     end
   end
 
-  // write row
+  // Register the write port
   logic        write_enable;
   logic [7:0]  write_addr;
   logic [31:0] write_data;
@@ -67,9 +67,9 @@ module target_fifo (
     end
   end
 
-  // read row
-  // A word becomes readable in the cycle after its write is issued, so the macro
-  // writes it one edge before the read of the same address.
+  // Issue reads
+  // Count a word as readable from the cycle after its write is issued. The macro
+  // then writes it one edge before any read of that address.
   logic [8:0]  stored_count;
   logic [2:0]  reserved;
   logic        read_issue;
@@ -120,7 +120,7 @@ module target_fifo (
     .b_rdata(sram_rdata)
   );
 
-  // output row, straight from the macro pins
+  // Capture the read data
   logic        read_done;
   logic        captured_valid;
   logic [31:0] captured_data;
@@ -137,9 +137,9 @@ module target_fifo (
     end
   end
 
-  // skid buffer
-  // Places are reserved at the read issue, three cycles before the word arrives,
-  // so a full buffer still takes every word in flight.
+  // Buffer words for the stream
+  // Reserve a place at each read issue, three cycles before the word arrives, so a
+  // full buffer still takes every word in flight.
   logic [31:0] skid [SKID_DEPTH];
   logic [1:0]  skid_head;
   logic [1:0]  skid_tail;
