@@ -19,7 +19,7 @@ module backend_tb;
 
   always #3.75 clk = ~clk;
 
-  // stimulus
+  // Drive the inputs
   logic         clear = 1'b0;
   logic         scan_en = 1'b0;
   logic         lane_valid = 1'b0;
@@ -34,7 +34,7 @@ module backend_tb;
   logic [31:0]  axi_wdata = '0;
   logic         tgt_ready = 1'b0;
 
-  // units under test
+  // Join the units as the top does
   logic        w0_en;
   logic [5:0]  w0_addr;
   logic [23:0] w0_data;
@@ -150,7 +150,7 @@ module backend_tb;
     .drop(drop)
   );
 
-  // case files
+  // Read the case files
   logic [31:0] stim [0:32767];
   logic [31:0] expected [0:32767];
   int          frame_count;
@@ -176,7 +176,7 @@ module backend_tb;
     cycle <= cycle + 1;
   end
 
-  // monitors
+  // Check the outputs
   int          w0_seen = 0;
   int          targets_seen = 0;
   int          drops_seen = 0;
@@ -187,6 +187,8 @@ module backend_tb;
   int          stall_cycles = 0;
   int          busy_start = 0;
   int          longest_assignment = 0;
+  int          last_frame_end = -1;
+  int          least_margin = 1 << 30;
   logic        stalled = 1'b0;
   logic [31:0] stalled_data = '0;
 
@@ -195,6 +197,12 @@ module backend_tb;
       if ($isunknown({w0_en, frame_detected, w1_en, adj_rd_en, adj_busy, axi_done, push_valid, assign_busy,
                       frame_end, tgt_valid, drop})) begin
         fail("a control output is unknown");
+      end
+      if (w0_en && last_frame_end >= 0) begin
+        if (cycle - last_frame_end < least_margin) begin
+          least_margin = cycle - last_frame_end;
+        end
+        last_frame_end = -1;
       end
       if (w0_en) begin
         if (w0_seen >= w0_count) begin
@@ -234,6 +242,7 @@ module backend_tb;
       end
       if (frame_end) begin
         frame_ends++;
+        last_frame_end = cycle;
         if (cycle - busy_start > longest_assignment) begin
           longest_assignment = cycle - busy_start;
         end
@@ -246,15 +255,15 @@ module backend_tb;
     end
   end
 
-  // stream consumer, stalled until the case's release frame has ended
+  // Stall the stream until the release frame ends
   always @(posedge clk) begin
     tgt_ready <= rst_n && frame_ends >= release_count && $urandom_range(3) != 0;
   end
 
-  // Drivers change their signals at the falling edge, so every rising edge sees them settled.
+  // Change driven signals at the falling edge, so every rising edge sees them settled.
 
-  // adjacency port, used the way the register block does: the request and its
-  // payload stay until the cycle after axi_done
+  // Access the adjacency model as the register block does
+  // Keep the request and its payload until the cycle after axi_done.
   task automatic adj_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     axi_req = 1'b1;
@@ -269,7 +278,8 @@ module backend_tb;
     axi_req = 1'b0;
   endtask
 
-  // one frame of lane words in the engine's stage 3 pattern: three words in every four cycles
+  // Send one frame of lane words
+  // Follow the engine's stage 3 pattern of three words in every four cycles.
   task automatic drive_frame(input int frame);
     int base;
     int idle_slot;
@@ -301,7 +311,7 @@ module backend_tb;
     lane_frame_first = 1'b0;
   endtask
 
-  // adjacency writes of the case, timed against the assignment
+  // Time the adjacency writes against the assignment
   task automatic drive_events();
     logic [31:0] read_data;
 
@@ -309,7 +319,7 @@ module backend_tb;
       int base;
       base = FIRST_FRAME + frame * FRAME_BLOCK;
       if (stim[base + 1] == 1) begin
-        // during the previous frame's assignment, so the write waits for its end
+        // Write during the previous frame's assignment, so the write waits for its end.
         do begin
           @(negedge clk);
         end while (!(detections == frame && assign_busy));
@@ -320,7 +330,7 @@ module backend_tb;
                          read_data, stim[base + 3]));
         end
       end else if (stim[base + 1] == 2) begin
-        // in the cycle of frame_detected, so the assignment waits for the access
+        // Request in the cycle of frame_detected, so the assignment waits for the access.
         do begin
           @(negedge clk);
         end while (!(detections == frame && w0_en && w0_addr == 6'(ENTRIES - 1)));
@@ -331,7 +341,7 @@ module backend_tb;
     end
   endtask
 
-  // second table on random traffic, checked against a model of its ports
+  // Check a second table on random traffic
   logic        check_w0_en = 1'b0;
   logic [5:0]  check_w0_addr = '0;
   logic [23:0] check_w0_data = '0;
@@ -380,7 +390,7 @@ module backend_tb;
       logic [5:0] next_w0;
       logic [5:0] next_w1;
 
-      // the writes of the ending cycle, W0 last so it wins
+      // Apply the ending cycle's writes, W0 last so it wins
       if (check_w0_en && check_w1_en && check_w0_addr == check_w1_addr) begin
         table_collisions++;
       end
@@ -396,7 +406,7 @@ module backend_tb;
       end
       table_armed <= table_armed + 1;
 
-      // new traffic, often on the entries just written
+      // Draw new traffic, often on the entries just written
       next_w0 = 6'($urandom_range(ENTRIES - 1));
       next_w1 = ($urandom_range(3) == 0) ? next_w0 : 6'($urandom_range(ENTRIES - 1));
       check_w0_en <= $urandom_range(2) == 0;
@@ -428,7 +438,7 @@ module backend_tb;
     end
   end
 
-  // test sequence
+  // Run the case
   initial begin
     logic [31:0] read_data;
     int          deadline;
@@ -451,13 +461,13 @@ module backend_tb;
     $display("depth %0d: %0d frames, %0d W0 writes, %0d target words, %0d drops expected", PEAK_DEPTH,
              frame_count, w0_count, target_count, expected_drops);
 
-    // reset for the specified minimum of 16 cycles
+    // Reset for the specified minimum of 16 cycles
     #1 rst_n = 1'b0;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // load the adjacency model and read it back
+    // Load the adjacency model and read it back
     for (int a = 0; a < ADJ_WORDS; a++) begin
       adj_access(1'b1, 8'(a), stim[2 + a], read_data);
     end
@@ -469,7 +479,7 @@ module backend_tb;
     end
     $display("adjacency model loaded and read back at cycle %0d", cycle);
 
-    // frames, one every 512 cycles, with the adjacency writes beside them
+    // Start a frame every 512 cycles
     first_window = cycle;
     fork
       drive_events();
@@ -481,7 +491,7 @@ module backend_tb;
       repeat (FRAME_CYCLES) @(negedge clk);
     end
 
-    // drain
+    // Wait for the last words
     deadline = cycle + 2 * FRAME_CYCLES;
     while (frame_ends < frame_count && cycle < deadline) begin
       @(posedge clk);
@@ -492,7 +502,7 @@ module backend_tb;
     end
     repeat (100) @(posedge clk);
 
-    // totals
+    // Compare the totals
     if (w0_seen != w0_count) begin
       fail($sformatf("%0d W0 writes, expected %0d", w0_seen, w0_count));
     end
@@ -512,8 +522,9 @@ module backend_tb;
     if (table_collisions == 0 || table_checks == 0) begin
       fail("the table check saw no W0 and W1 collision");
     end
-    $display("longest assignment %0d cycles, adjacency collisions %0d cycles, stalled %0d cycles",
-             longest_assignment, collision_cycles, stall_cycles);
+    $display("longest assignment %0d cycles, least gap to the next W0 write %0d cycles", longest_assignment,
+             least_margin);
+    $display("adjacency collisions %0d cycles, stream stalled %0d cycles", collision_cycles, stall_cycles);
     $display("table port check: %0d reads, %0d W0 and W1 collisions", table_checks, table_collisions);
     $display("frames started %0d cycles apart from cycle %0d", FRAME_CYCLES, first_window);
     if (errors != 0) begin

@@ -93,7 +93,7 @@ def random_spectrum(frame, rng, tones, leak_chance):
 
 def detector_corners(rng):
     frame = Frame(100, rng)
-    # wrap at bins 63 and 0, and plateaus across lane boundaries
+    # Plant the wrap at bins 63 and 0, and plateaus across lanes
     frame.plant(0, 63, 2999)
     frame.plant(0, 0, 3000)
     frame.plant(0, 15, 500)
@@ -102,15 +102,15 @@ def detector_corners(rng):
     frame.plant(0, 48, 800)
     frame.plant(0, 31, 900)
     frame.plant(0, 32, 100)
-    # equal powers, more peaks than places
+    # Plant equal powers, more than the places
     for k in (60, 40, 20, 10, 5, 33, 50):
         frame.plant(1, k, 1000, rng)
-    # threshold edge
+    # Straddle the threshold
     frame.plant(2, 3, 100)
     frame.plant(2, 9, 101)
     frame.plant(2, 25, 102)
     frame.plant(2, 44, 100)
-    # plateaus, one across the wrap
+    # Plant plateaus, one across the wrap
     for k in (30, 31, 32):
         frame.plant(3, k, 900, rng)
     for k in (62, 63, 0, 1):
@@ -118,24 +118,24 @@ def detector_corners(rng):
     frame.plant(3, 12, 401)
     frame.plant(3, 13, 401)
     frame.plant(3, 14, 402)
-    # full-scale samples
+    # Use full-scale samples
     frame.plant(4, 33, (-32768, -32768))
     frame.plant(4, 17, (-32768, 0))
     frame.plant(4, 2, (32767, 32767))
     frame.plant(4, 49, (0, -32768))
     frame.plant(4, 50, (-32768, 1))
-    # four peaks at one k, in every lane at once, and more behind them
+    # Plant four peaks at one k, one in every lane
     for lane, value in enumerate((3000, 3001, 2999, 3000)):
         frame.plant(5, 16 * lane + 2, value)
         frame.plant(5, 16 * lane + 9, value - 1000)
-    # peaks at 16d+14 and 16d+16, and at 16d+15
+    # Plant peaks at 16d+14, 16d+15 and 16d+16
     frame.plant(6, 14, 600)
     frame.plant(6, 16, 700)
     frame.plant(6, 31, 650)
     frame.plant(6, 46, 300)
     frame.plant(6, 48, 300)
     frame.plant(6, 63, 200)
-    # beam 7 stays empty
+    # Leave beam 7 empty
     frame.bins[7] = [(0, 0)] * wm.POINTS
     return frame
 
@@ -188,7 +188,7 @@ def review_moved_source(rng, adjacency):
     frame.plant(3, 30, 3000, rng)
     frame.plant(6, 40, 2500, rng)
     set_half(adjacency, 2, 2, True, 0, gain_code(0.8))
-    # edge 1 at distance 2 gives beam 2's bin 30 to beam 1, written as the frame is detected
+    # Give beam 2's bin 30 to beam 1 by a write as the frame is detected
     frame.event = (EVENT_AT_DETECTION, 1 * 32 + 2, (1 << 15) | gain_code(0.25))
     return frame
 
@@ -227,7 +227,7 @@ def mixed_case(rng):
         frame.event = (kind, address, value)
         frames.append(frame)
 
-    # random owners and gains for the random frames, away from the distances used above
+    # Randomize words for the random frames, away from the distances used above
     for _ in range(64):
         address = rng.randrange(wm.ADJ_WORDS)
         if address % 32 in (1, 2, 4, 8, 28, 31):

@@ -10,7 +10,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
-# The macro models need FUNCTIONAL, and the clock gate simulates on the kit's cell model.
+# Define FUNCTIONAL for the macro models, and simulate the clock gate on the kit's cell model.
 sources="$root/tests/unit/backend/backend_tb.sv
   $root/rtl/peak_detect.sv $root/rtl/peak_table.sv $root/rtl/assign_unit.sv
   $root/rtl/adjacency_ram.sv $root/rtl/sram_1p_256x32.sv $root/rtl/target_fifo.sv
