@@ -27,6 +27,12 @@ read_rtl -top wetland_demux $sources
 set_thread_count 4
 read_sdc -read_dir /opt/signoff constraints/wetland_demux_func.sdc
 
+# Leave room for the scan flops
+# Every flop becomes a scan flop after the floorplan, and its mux costs about 0.18 ns on each path at the
+# slow corner, so synthesis aims that much earlier on both clocks.
+set_clock_uncertainty -setup [expr {0.225 + 0.18}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.45 + 0.18}] [get_clocks fabric_clk]
+
 # Synthesize
 synthesize -stages $out_dir/stages
 
