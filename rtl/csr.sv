@@ -72,6 +72,9 @@ module csr (
   logic [31:0] frame_count;
   logic [15:0] drop_count;
   logic [15:0] early_count;
+  logic        early_seen;
+  logic        drop_seen;
+  logic        frame_seen;
 
   // decode
   assign aligned = (req_addr[1:0] == 2'b00);
@@ -200,8 +203,21 @@ module csr (
     end
   end
 
+  // Register the events first, because their sources lie across the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_seen <= 1'b0;
+      drop_seen <= 1'b0;
+      frame_seen <= 1'b0;
+    end else begin
+      early_seen <= early_strobe;
+      drop_seen <= drop;
+      frame_seen <= frame_end;
+    end
+  end
+
   // status and counters
-  assign count_update = early_strobe || drop || frame_end || reg_write[REG_STATUS] ||
+  assign count_update = early_seen || drop_seen || frame_seen || reg_write[REG_STATUS] ||
                         reg_write[REG_FRAME_COUNT] || reg_write[REG_DROP_COUNT] ||
                         reg_write[REG_EARLY_COUNT] || reset_hold;
 
@@ -222,26 +238,26 @@ module csr (
       early_count <= '0;
     end else begin
       if (reg_write[REG_STATUS]) begin
-        status <= (status & ~req_wdata[2:0]) | {frame_end, early_strobe, drop};
+        status <= (status & ~req_wdata[2:0]) | {frame_seen, early_seen, drop_seen};
       end else begin
-        status <= status | {frame_end, early_strobe, drop};
+        status <= status | {frame_seen, early_seen, drop_seen};
       end
 
       if (reg_write[REG_FRAME_COUNT]) begin
-        frame_count <= {31'h0, frame_end};
-      end else if (frame_end) begin
+        frame_count <= {31'h0, frame_seen};
+      end else if (frame_seen) begin
         frame_count <= frame_count + 32'd1;
       end
 
       if (reg_write[REG_DROP_COUNT]) begin
-        drop_count <= {15'h0, drop};
-      end else if (drop && drop_count != 16'hFFFF) begin
+        drop_count <= {15'h0, drop_seen};
+      end else if (drop_seen && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
       end
 
       if (reg_write[REG_EARLY_COUNT]) begin
-        early_count <= {15'h0, early_strobe};
-      end else if (early_strobe && early_count != 16'hFFFF) begin
+        early_count <= {15'h0, early_seen};
+      end else if (early_seen && early_count != 16'hFFFF) begin
         early_count <= early_count + 16'd1;
       end
     end

@@ -21,7 +21,10 @@ module reset_sync (
     end
   end
 
-  // Pass the raw reset in test mode, so that the scan pins control it.
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // Pass the raw reset in test mode, so that the scan pins control it. This
+  // is an OR rather than a multiplexer, which could glitch on the reset net
+  // when test_mode and an arm turn together. It is equal to one because the
+  // second stage is low whenever the raw reset is.
+  assign rst_out_n = second_stage || (test_mode && rst_in_n);
 
 endmodule

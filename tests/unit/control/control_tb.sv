@@ -9,7 +9,7 @@ module control_tb;
   localparam realtime CORE_RESET_MIN = 120.0;
   localparam realtime FABRIC_RESET_MIN = 60.0;
   localparam realtime MARK_BOUND = 4 * FABRIC_PERIOD;
-  localparam realtime IRQ_BOUND = 2 * CORE_PERIOD + 3 * FABRIC_PERIOD;
+  localparam realtime IRQ_BOUND = 3 * CORE_PERIOD + 3 * FABRIC_PERIOD;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -348,7 +348,8 @@ module control_tb;
     frame_end = 1'b0;
   endtask
 
-  // Raise an event in the cycle in which the core sees a chosen request.
+  // Raise an event in the cycle in which the core captures a chosen request,
+  // so that the registered event meets the request's write.
   bit          event_armed = 1'b0;
   bit          event_fired = 1'b0;
   logic [11:0] event_address;
@@ -367,7 +368,8 @@ module control_tb;
       early_strobe <= 1'b0;
       event_fired <= 1'b0;
     end
-    if (event_armed && u_cdc_handshake.capture && u_cdc_handshake.held_addr == event_address) begin
+    if (event_armed && u_cdc_handshake.u_req_sync.first_stage && !u_cdc_handshake.request_seen &&
+        !u_cdc_handshake.busy && u_cdc_handshake.held_addr == event_address) begin
       frame_end <= event_kinds[0];
       drop <= event_kinds[1];
       early_strobe <= event_kinds[2];
