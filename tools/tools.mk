@@ -60,23 +60,28 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 		echo "eqcheck: exit $$status (0 is a proof)"; exit $$status
 
 # Simulation of the bench on the RTL and on the synthesized netlist
+# The kit's SRAM models pick their untimed core under FUNCTIONAL, since -nospecify leaves the timed one
+# without its delays.
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.5
 BENCH_RUNS = python3 -c 'import json; [print(run) for run in (json.load(open("$(DESIGN_JSON)"))["bench"] or {}).get("plusargs", [])]'
-GATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) --top $(BENCH_TOP) $(SIM_MODELS)
 
 .PHONY: sim sim-gates
 sim:
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim: $$run"; \
-		poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 2 $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+		$(SIM) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
 
 sim-gates: $(SYNTH_NETLIST)
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim-gates: $$run"; \
-		poppy sim -nospecify --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 2 $(GATE_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES) \
-			$$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+		$(SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
