@@ -129,9 +129,18 @@ STATUS bits:
 - ASSIGN_BUSY shows that the assignment unit is deciding a frame.
 
 Writing 1 to bits 2:0 clears them, and a bit that is set again in the same cycle
-stays set. ``irq`` is high while any of STATUS[2:0] AND IRQ_ENABLE[2:0] is set. It
-is synchronized into ``fabric_clk`` and registered, so it follows STATUS by up to
-three ``fabric_clk`` cycles.
+stays set. Events are registered before they reach STATUS and the counters, which
+therefore change one ``core_clk`` cycle after the event. A counter cleared in the
+cycle of an event restarts at 1. ``irq`` is high while any of STATUS[2:0] AND
+IRQ_ENABLE[2:0] is set. It is synchronized into ``fabric_clk`` and registered, so
+it follows STATUS by one ``core_clk`` cycle and up to three ``fabric_clk`` cycles.
+
+A write to ID or to another read-only register is ignored with OKAY. An address
+that is not a multiple of 4 is unmapped.
+
+The FIR pairs coefficient h[8m + p] with the sample 8m positions back in branch p
+(see :doc:`spec`). To load a prototype low-pass filter f[0..31], given in delay
+order, write h[8m + p] = f[8m + 7 - p], that is, each group of eight in reverse.
 
 ENABLE starts and stops the datapath. While it is clear, the ADC input, the
 channelizer, the frame store control, the FFT engine, the detector, the
@@ -203,7 +212,11 @@ Event                         Effect
 ``fabric_rst_n`` alone        The AXI slave returns to idle and gives no response for a transfer
                               in flight. A write already requested may still take effect in the
                               core, exactly once, with its own address and data. Core registers
-                              are not changed. ``irq`` is low until the reset ends.
+                              are not changed. ``irq`` is low until the reset ends. If the core
+                              had taken the cut request and is still performing it (an ADJ
+                              access waiting for the assignment), it finishes that access without
+                              acknowledging it, and the first transfer after the reset waits for
+                              it.
 both                          Both of the above. The first transfer after the later reset is
                               accepted once the handshake is idle, within about four cycles of
                               each clock.
