@@ -13,8 +13,8 @@ module reset_xcheck_tb;
 
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic fabric_rst_n = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
   logic [9:0] adc_i = '0;
   logic [9:0] adc_q = '0;
   logic adc_chirp = 1'b0;
@@ -49,11 +49,14 @@ module reset_xcheck_tb;
   wetland_demux dut (.*);
 
   // Clocks
-  // The fabric clock starts at a random phase, since the two clocks are asynchronous.
-  real fabric_phase;
-  initial forever #(CORE_HALF_NS) core_clk = ~core_clk;
+  // Each clock starts at a random phase, since the two are asynchronous to each other and to the resets.
+  real core_phase = $urandom_range(749) / 100.0;
+  real fabric_phase = $urandom_range(1499) / 100.0;
   initial begin
-    fabric_phase = $urandom_range(1499) / 100.0;
+    #(core_phase);
+    forever #(CORE_HALF_NS) core_clk = ~core_clk;
+  end
+  initial begin
     #(fabric_phase);
     forever #(FABRIC_HALF_NS) fabric_clk = ~fabric_clk;
   end
@@ -173,14 +176,11 @@ module reset_xcheck_tb;
 
   initial begin
     logic [31:0] data;
-    real assert_at;
 
-    // Run both clocks from the unknown start, then reset at a random instant
-    assert_at = 40.0 + $urandom_range(1499) / 100.0;
-    $display("xcheck: fabric clock phase %0.2f ns, resets asserted at %0.2f ns", fabric_phase, assert_at);
-    #(assert_at);
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    // Reset from the unknown start
+    // Both resets are asserted from time 0, before the first clock edge, because the design's own
+    // assertions are disabled only by a known reset.
+    $display("xcheck: clock phases %0.2f ns (core) and %0.2f ns (fabric)", core_phase, fabric_phase);
     fork
       #(FABRIC_RESET_NS) fabric_rst_n = 1'b1;
       #(CORE_RESET_NS) core_rst_n = 1'b1;
