@@ -1,20 +1,10 @@
 # Simulator and router runs of the project's own checks
 
-KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_DIR ?= build/flow
 CHECKS_DIR ?= build/checks
-SIM_SEED ?= 1
 
-# Kit models, read in place
-# FUNCTIONAL selects the SRAMs' behavioral core, whose timed wrapper needs the specify blocks that
-# -nospecify turns off.
-CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 2 $(CHECK_MODELS)
+# The kit's cell and SRAM models come from tools.mk, as do the RTL sources and the synthesized netlist.
+CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 2 $(SIM_MODELS)
 
 # Run a command that must fail with the bench's own verdict
 # $(1) target, $(2) log, $(3) verdict, $(4) command
