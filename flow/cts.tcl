@@ -1,0 +1,289 @@
+# Clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+set_thread_count $threads
+read_db $results/6_place.odb
+set block [ord::get_db_block]
+read_timing
+set_dont_use $dont_use_cells
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Check the scan enable tree
+# Scan enable is held constant in both modes, so no repair looks at it, yet every net of its tree must
+# keep to the kit's fanout limit.
+set nets [list [[$block findBTerm $scan_enable] getNet]]
+set tree_nets 0
+set widest 0
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  incr tree_nets
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+if {$widest > $max_fanout} {
+  error "cts: a net of the $scan_enable tree drives $widest loads, over the limit of $max_fanout"
+}
+puts "cts: $scan_enable reaches its loads through $tree_nets nets of at most $widest loads"
+
+# Take the SRAM clock pins off the core clock
+# The tree builder would balance them with the flops, while they must arrive ahead of their port rows.
+set core_net [[$block findBTerm core_clk] getNet]
+set srams {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins($inst) [$iterm getMTerm]
+    $iterm disconnect
+    if {$inst ni $srams} {
+      lappend srams $inst
+    }
+  }
+}
+puts "cts: [llength $srams] SRAMs taken off core_clk"
+
+# Build the trees
+clock_tree_synthesis -sink_clustering_size $max_fanout -max_skew $cts_max_skew
+set ::clock_tree_built 1
+
+# Buffer a clock that got no tree
+# The tree builder leaves a clock of a few registers as it is, which sign-off refuses.
+foreach clock {core_clk fabric_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set loads [$net getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] > 1 || ![get_property [lindex [get_lib_cells */[$first getName]] 0] is_buffer]} {
+    insert_buffer -net [$net getName] -buffer_cell $small_clock_buffer -buffer_name ${clock}_buffer \
+      -net_name ${clock}_buffered
+    puts "cts: $clock had no tree and is buffered by hand"
+  }
+}
+estimate_parasitics -placement
+report_cts
+report_clock_latency -scenes slow
+
+# Collect the ungated core clock nets
+# Each can drive an SRAM branch while it has a free place under the fanout limit.
+set candidates {}
+set nets [list $core_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  if {$net ne $core_net} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend candidates [list $net [$driver getInst] [clock_arrival $pin slow]]
+  }
+}
+puts "cts: [llength $candidates] ungated tree nets"
+
+# Hang each SRAM on the tree ahead of its port rows
+# A port row holds the flops that launch into the SRAM's inputs or capture its outputs. The branch buffer
+# stands in the first row outside the halo in front of the clock pins, and its input joins a tree net
+# that passes within reach.
+set index 0
+foreach sram $srams {
+  set name [$sram getName]
+  set row_pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      set found [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set found {}
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        lappend found {*}[get_pins -of_objects [get_cells -of_objects $end]]
+      }
+    }
+    foreach start $found {
+      if {[get_property $start is_register_clock] && ![string match "$name/*" [get_full_name $start]]} {
+        dict set row_pins [get_full_name $start] $start
+      }
+    }
+  }
+  set rows($sram) [dict keys $row_pins]
+  set row_mean [mean [lmap pin [dict values $row_pins] {clock_arrival $pin slow}]]
+  set target [expr {$row_mean - $sram_clock_lead}]
+
+  # Place the branch buffer in front of the clock pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  set sram_x 0
+  foreach mterm $sram_pins($sram) {
+    set iterm [$sram findITerm [$mterm getName]]
+    $iterm connect $branch
+    lassign [$iterm getAvgXY] - x sram_y
+    set sram_x [expr {$sram_x + $x / [llength $sram_pins($sram)]}]
+  }
+  set step [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]
+  if {$sram_y >= [[$sram getBBox] yMax]} {
+    $buffer setLocation $sram_x [expr {$sram_y + $step}]
+  } else {
+    $buffer setLocation $sram_x [expr {$sram_y - $step - [ord::microns_to_dbu $row_height]}]
+  }
+  $buffer setPlacementStatus PLACED
+  set probe [get_pins $name/[[lindex $sram_pins($sram) 0] getName]]
+
+  # Join the latest tree net that still brings the SRAM in early
+  # A net is reached from the nearest of its pins. The guess of the branch delay is corrected by each trial.
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    set distance inf
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]])}]
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$distance <= $sram_branch_reach && $loads < $max_fanout} {
+      lappend ranked [list $net $arrival $distance]
+    }
+  }
+  set branch_base 0.15
+  set joined ""
+  set input [$buffer findITerm A]
+  for {set trial 0} {$trial < $sram_branch_tries} {incr trial} {
+    set best {}
+    foreach item $ranked {
+      lassign $item net arrival distance
+      set guess [expr {$arrival + $branch_base + $branch_per_um * $distance}]
+      if {$guess <= $target + $sram_lead_tolerance && ($best eq "" || $guess > [lindex $best 3])} {
+        set best [list $net $arrival $distance $guess]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best net driver_arrival distance
+    set ranked [lsearch -all -inline -not -exact -index 0 $ranked $net]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $probe slow]
+    set joined $net
+    set branch_base [expr {$arrival - $driver_arrival - $branch_per_um * $distance}]
+    if {$arrival <= $target + $sram_lead_tolerance} {
+      break
+    }
+  }
+  if {$joined eq ""} {
+    error "cts: no tree net within $sram_branch_reach um of $name arrives before [format %.3f $target] ns"
+  }
+
+  # Lengthen the branch until the SRAM arrives on time
+  # Each buffer goes in ahead of the branch buffer and is kept only if it brings the arrival nearer.
+  set head $input
+  set chain 0
+  set branch_cells [list [$buffer getName]]
+  while {$target - $arrival > $sram_lead_tolerance && $chain < $sram_chain_limit} {
+    set feed [$head getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $sram_chain_buffer] sram_clock_chain_${index}_$chain]
+    set stage_net [odb::dbNet_create $block sram_clock_${index}_$chain]
+    $stage_net setSigType CLOCK
+    $head disconnect
+    $head connect $stage_net
+    [$stage findITerm X] connect $stage_net
+    [$stage findITerm A] connect $feed
+    $stage setLocation {*}[$buffer getLocation]
+    $stage setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set later [clock_arrival $probe slow]
+    if {abs($later - $target) >= abs($arrival - $target)} {
+      $head disconnect
+      $head connect $feed
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      break
+    }
+    lappend branch_cells [$stage getName]
+    set arrival $later
+    set head [$stage findITerm A]
+    incr chain
+  }
+  set_dont_touch [get_cells $branch_cells]
+  estimate_parasitics -placement
+  puts [format "cts: %s hangs on %s through %d buffers, %.3f ns against a row mean of %.3f ns at the slow corner, lead %.3f ns, slew %.3f ns" \
+    $name [$joined getName] [expr {$chain + 1}] $arrival $row_mean [expr {$row_mean - $arrival}] \
+    [get_property $probe slew_max_rise]]
+  incr index
+}
+estimate_parasitics -placement
+
+# Time with the tree
+# The port budgets count from the registers' mean clock arrival, so the constraints are read again now
+# that the tree stands, with the SRAMs' own hold margin.
+read_modes
+
+estimate_parasitics -placement
+report_figures tree
+
+# Repair setup, then hold in both modes
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report the repaired tree
+estimate_parasitics -placement
+report_figures cts
+report_clock_skew
+foreach sram $srams {
+  set pin [get_pins [$sram getName]/[[lindex $sram_pins($sram) 0] getName]]
+  set leads {}
+  foreach corner $corners {
+    set row_mean [mean [lmap row $rows($sram) {clock_arrival [get_pins $row] $corner}]]
+    lappend leads [expr {$row_mean - [clock_arrival $pin $corner]}]
+  }
+  puts [format "cts: %s leads its port rows by %.3f ns at the slow corner and %.3f ns at the fast corner" \
+    [$sram getName] {*}$leads]
+}
+
+write_db $results/7_cts.odb
