@@ -1,0 +1,98 @@
+# Flow settings
+
+# Design and run
+set design wetland_demux
+set results $::env(RESULTS_DIR)
+set netlist $::env(NETLIST)
+set threads 4
+set sdc_func constraints/wetland_demux_func.sdc
+set sdc_shift constraints/wetland_demux_shift.sdc
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+  lappend lefs $sram_dir/lef/$master.lef
+}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(fast) fast_1p32V_m55C
+foreach corner {slow fast} {
+  set libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
+  foreach master $sram_masters {
+    lappend libs($corner) $sram_dir/lib/${master}_$sram_corner_suffix($corner).lib
+  }
+}
+set rc_script $platform_dir/setRC.tcl
+
+# Floorplan
+# The outline is derived from the cell area of the trial synthesis, before scan, and is frozen with the RTL.
+set logic_area_um2 722000
+set utilization 0.52
+set aspect_ratio 1.6
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin_x 7.68
+set core_margin_y 7.56
+set notch_clearance 0.5
+
+# Tracks
+# The platform's tracks miss the cell grid, so Metal1 to Metal5 get the site pitch across and the row
+# pitch divided by nine upright.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_metal_tracks {TopMetal1 1.46 2.28 TopMetal2 2.0 4.0}
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Macros
+set macro_halo 20
+set bank_gap 100
+set adjacency_clearance 60
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_length 1.0
+set pin_width 0.3
+set pin_pitch 2.52
+set notch_pin_offset 10
+set east_pin_offset 6
+set north_pin_spacing 2.4
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_spacing 8.0
+set macro_strap_offset 4.0
+
+# Scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set core_chains 7
+set fabric_chain 7
+set sync_first_stage first_stage
+set scan_band_height 15.12
+
+# Placement
+set place_density 0.60
+set max_placed_utilization 0.65
+
+# Routing
+# Metal2 and Metal3 are crowded by the cells' own pins, so the global router leaves more of them free.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Reports
+set peak_table_instance u_peak_table
+set read_data_register read_data_q
