@@ -1,0 +1,130 @@
+# Wetland-DEMUX build
+
+include tools/tools.mk
+
+FLOW_DIR := build/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+CI_CHECKS ?= lock,design,bench
+
+export RESULTS_DIR := $(FLOW_DIR)
+export NETLIST := $(FLOW_NETLIST)
+
+.PHONY: all floorplan place reports picture check-floorplan peak-table ci signoff FORCE
+
+all: place
+
+# Content stamps
+# A stamp holds the sums of its stage's inputs and is rewritten only when they change, so a stage reruns
+# on new content and never on a new date alone.
+$(FLOW_DIR)/%.sums: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+FORCE:
+
+# Stage inputs
+FLOW_SETTINGS := flow/settings.tcl
+$(FLOW_DIR)/1_floorplan.sums: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/2_scan.sums: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/3_macros.sums: $(FLOW_DIR)/2_scan.odb flow/macro_place.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/4_pins.sums: $(FLOW_DIR)/3_macros.odb flow/pin_place.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/5_grid.sums: $(FLOW_DIR)/4_pins.odb flow/power_grid.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/6_place.sums: $(FLOW_DIR)/5_grid.odb flow/place.tcl flow/pin_place.tcl flow/scan_stitch.tcl \
+	flow/checks.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+
+# Stages
+# Each stage runs one script of flow/ from the database of the stage before.
+define stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sums
+	@echo "flow: $(1) from flow/$(2).tcl"
+	@$$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep -h "^[a-z_]*: " $(FLOW_DIR)/$(1).log || true
+endef
+
+$(eval $(call stage,1_floorplan,floorplan))
+$(eval $(call stage,2_scan,scan_swap))
+$(eval $(call stage,3_macros,macro_place))
+$(eval $(call stage,4_pins,pin_place))
+$(eval $(call stage,5_grid,power_grid))
+$(eval $(call stage,6_place,place))
+
+$(FLOW_DIR)/5_grid.def: $(FLOW_DIR)/5_grid.odb
+$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+
+floorplan: $(FLOW_DIR)/5_grid.odb
+
+place: $(FLOW_DIR)/6_place.odb
+
+# Clock tree, routing and GDS
+include flow/route.mk
+
+# Project checks by simulation
+include tools/sim.mk
+
+# Reports
+# Timing of each mode at the slow corner, congestion, the peak table and a picture of the placed design.
+$(FLOW_DIR)/6_place_func.sums $(FLOW_DIR)/6_place_shift.sums: $(FLOW_DIR)/6_place.odb flow/report.tcl flow/checks.tcl \
+	$(SDC_FILES) $(FLOW_SETTINGS)
+
+$(FLOW_DIR)/6_place_%.log: $(FLOW_DIR)/6_place_%.sums
+	@echo "flow: report of 6_place in $*"
+	@REPORT_STAGE=6_place REPORT_MODE=$* $(LAYOUT) flow/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^report: \|^worst slack\|^tns" $@
+
+$(FLOW_DIR)/6_place_peak_table.sums: $(FLOW_DIR)/6_place.odb scripts/peak_table_report.tcl $(SDC_FILES) \
+	$(FLOW_SETTINGS)
+$(FLOW_DIR)/6_place_picture.sums: $(FLOW_DIR)/6_place.def scripts/layout_picture.tcl
+
+$(FLOW_DIR)/6_place_peak_table.log: $(FLOW_DIR)/6_place_peak_table.sums
+	@REPORT_STAGE=6_place $(LAYOUT) scripts/peak_table_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^peak_table: " $@
+
+$(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place_picture.sums
+	@PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$@ $(LAYOUT_VIEW) scripts/layout_picture.tcl > $(FLOW_DIR)/6_place_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/6_place_picture.log; exit 1; }
+	@echo "flow: picture in $@"
+
+reports: $(FLOW_DIR)/6_place_func.log $(FLOW_DIR)/6_place_shift.log $(FLOW_DIR)/6_place_peak_table.log
+
+picture: $(FLOW_DIR)/6_place.png
+
+peak-table: $(FLOW_DIR)/6_place_peak_table.log
+
+# Floorplan and scan check
+check-floorplan: $(FLOW_DIR)/6_place.def
+	@CHECK_DEF=$< $(LAYOUT_VIEW) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
+		grep -h "^check_floorplan: " $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Continuous integration
+# The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
+# supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
+# limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
+CI_STEPS ?= ci-function place ci-equivalence ci-early check-floorplan
+FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
+
+.PHONY: ci-steps ci-function ci-equivalence ci-early
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+# The checker runs in the flow's own folder, resolved because it refuses symbolic links.
+ci-equivalence: $(FLOW_DIR)/6_place.v
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/6_place.v EQ_RUN=$(FLOW_EQ_RUN)
+
+ci-early: $(FLOW_DIR)/6_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def
+
+ci:
+	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+# Sign-off
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
