@@ -1,0 +1,496 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set def $::env(CHECK_DEF)
+set failures 0
+
+proc report {condition message} {
+  global failures
+  if {$condition} {
+    puts "check_floorplan: ok   $message"
+  } else {
+    puts "check_floorplan: FAIL $message"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc near {value target tolerance} {
+  return [expr {abs($value - $target) <= $tolerance}]
+}
+
+# Read the placed design
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs(slow) {
+  read_liberty $lib
+}
+read_def $def
+set block [ord::get_db_block]
+puts "check_floorplan: reading $def"
+
+# Check the outline
+set die [$block getDieArea]
+set width [um [$die xMax]]
+set height [um [$die yMax]]
+set half_width [expr {$width / 2.0}]
+set half_height [expr {$height / 2.0}]
+report [expr {[$die xMin] == 0 && [$die yMin] == 0}] [format "die is a %.2f x %.2f um box" $width $height]
+report [near [expr {$width / $height}] $aspect_ratio 0.01] [format "box is %.3f:1" [expr {$width / $height}]]
+
+# Check the notch is blocked on every layer
+set channel [open $def]
+set def_text [read $channel]
+close $channel
+set notch_right [expr {$half_width - $notch_clearance}]
+set notch_top [expr {$half_height - $notch_clearance}]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [near [um [$box xMax]] $notch_right 0.001] \
+    && [near [um [$box yMax]] $notch_top 0.001]} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+    lappend open_layers [$layer getName]
+  }
+}
+report [expr {[llength $open_layers] == 0}] "southwest quarter is obstructed on every routing layer [join $open_layers {, }]"
+set hard 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= 0 && [$box yMin] <= 0 && [um [$box xMax]] >= $notch_right \
+    && [um [$box yMax]] >= $notch_top} {
+    set hard 1
+  }
+}
+report $hard "southwest quarter has a placement blockage"
+set core_left $core_margin_x
+set core_right [expr {$width - $core_margin_x}]
+set core_bottom $core_margin_y
+set core_top [expr {$height - $core_margin_y}]
+set strip_bottom [expr {$half_height + $core_margin_y}]
+
+proc in_notch {box} {
+  global half_width half_height
+  return [expr {[um [$box xMin]] < $half_width && [um [$box yMin]] < $half_height \
+    && [um [$box xMax]] > 0 && [um [$box yMax]] > 0}]
+}
+
+# Sum the areas over the L
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $half_width * $half_height}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set notch_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[in_notch [$inst getBBox]]} {
+    incr notch_cells
+  }
+}
+set sized [expr {($logic_area_um2 + $macro_area) / $core_area}]
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+report [near $sized $utilization 0.005] [format "outline gives %.1f%% for the sizing cell area of %.0f um2" \
+  [expr {100 * $sized}] $logic_area_um2]
+report [expr {$placed <= $max_placed_utilization}] [format "placed utilization over the L is %.1f%% (cells %.0f um2)" \
+  [expr {100 * $placed}] $cell_area]
+
+# Check the notch is empty
+set notch_rows 0
+foreach row [$block getRows] {
+  if {[in_notch [$row getBBox]]} {
+    incr notch_rows
+  }
+}
+set notch_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[in_notch $wire]} {
+        incr notch_wires
+      }
+    }
+  }
+}
+report [expr {$notch_cells + $notch_rows + $notch_wires == 0}] \
+  "notch holds no cell, row or supply wire ($notch_cells, $notch_rows, $notch_wires)"
+
+# Find the macros by hierarchy
+proc macro {pattern} {
+  global macros
+  set found {}
+  foreach inst $macros {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  report [expr {[llength $found] == 1}] "one macro matches $pattern"
+  return [lindex $found 0]
+}
+set sep {[./]}
+report [expr {[llength $macros] == 6}] "six macros"
+for {set index 0} {$index < 4} {incr index} {
+  set bank($index) [macro "u_fft_banks${sep}u_bank${index}${sep}u_macro\$"]
+}
+set adjacency [macro "u_adjacency_ram${sep}u_sram${sep}u_macro\$"]
+set fifo [macro "u_target_fifo${sep}u_sram${sep}u_macro\$"]
+if {$failures > 0} {
+  error "check_floorplan: $failures checks failed before the macros could be judged"
+}
+
+proc edges {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Check orientations
+# R0 puts an SRAM's pins on its south edge and MX on its north edge. No macro may be turned.
+foreach inst [list $bank(0) $bank(1)] {
+  report [expr {[$inst getOrient] eq "R0"}] "[$inst getName] is R0, pins south"
+}
+foreach inst [list $bank(2) $bank(3) $adjacency $fifo] {
+  report [expr {[$inst getOrient] eq "MX"}] "[$inst getName] is MX, pins north"
+}
+
+# Check the bank block around the channel
+lassign [edges $bank(0)] b0_left b0_bottom b0_right b0_top
+lassign [edges $bank(1)] b1_left b1_bottom b1_right b1_top
+lassign [edges $bank(2)] b2_left b2_bottom b2_right b2_top
+lassign [edges $bank(3)] b3_left b3_bottom b3_right b3_top
+report [expr {$core_top - $b0_top < $row_height && $core_top - $b1_top < $row_height}] "banks 0 and 1 against the north edge"
+report [expr {$b2_bottom == $strip_bottom && $b3_bottom == $strip_bottom}] "banks 2 and 3 on the notch's level"
+report [expr {$b0_left == $b2_left && $b1_left == $b3_left}] "bank columns aligned"
+set gap [expr {$b1_left - $b0_right}]
+report [near $gap $bank_gap 1.0] [format "gap between the columns is %.2f um" $gap]
+report [near [expr {($b0_right + $b1_left) / 2.0}] $half_width $bank_gap] "gap lies over the notch's inner corner"
+set channel_height [expr {$b0_bottom - $b2_top - 2 * $macro_halo}]
+report [expr {$channel_height >= 350}] [format "channel between the bank rows is %.0f um inside the halos" $channel_height]
+
+# Check the east block
+lassign [edges $adjacency] a_left a_bottom a_right a_top
+lassign [edges $fifo] f_left f_bottom f_right f_top
+report [expr {$core_right - $a_right < $site_width && $a_top < $strip_bottom && $a_left < $b3_right}] \
+  "adjacency SRAM in the east block's northeast corner"
+report [expr {$b3_bottom - $a_top >= $adjacency_clearance - $row_height}] \
+  [format "adjacency SRAM is %.1f um below bank 3" [expr {$b3_bottom - $a_top}]]
+report [expr {$core_right - $f_right < $site_width && $f_bottom == $core_bottom}] "target FIFO in the southeast corner"
+
+# Check the halos
+report [expr {$macro_halo >= 20}] "halo setting is $macro_halo um"
+set close 0
+foreach inst $macros {
+  lassign [edges $inst] left bottom right top
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [edges $other] other_left other_bottom other_right other_top
+    set apart_x [expr {max($other_left - $right, $left - $other_right)}]
+    set apart_y [expr {max($other_bottom - $top, $bottom - $other_top)}]
+    if {max($apart_x, $apart_y) < $macro_halo} {
+      incr close
+    }
+  }
+}
+report [expr {$close == 0}] "macros stand at least one halo apart"
+set inside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  lassign [edges $inst] left bottom right top
+  foreach macro $macros {
+    lassign [edges $macro] macro_left macro_bottom macro_right macro_top
+    if {$left < $macro_right + $macro_halo && $right > $macro_left - $macro_halo \
+      && $bottom < $macro_top + $macro_halo && $top > $macro_bottom - $macro_halo} {
+      incr inside
+    }
+  }
+}
+report [expr {$inside == 0}] "no cell inside a macro's halo ($inside)"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+report [expr {$soft >= 3}] "soft blockages over the narrow channels ($soft)"
+
+# Sort the pins by edge
+proc pin_edge {bterm} {
+  global width height half_width half_height
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[um [$box yMax]] == $height} {
+    return north
+  } elseif {[um [$box xMax]] == $width} {
+    return east
+  } elseif {[um [$box xMin]] == $half_width && [um [$box yMax]] <= $half_height} {
+    return notch_west
+  } elseif {[um [$box yMin]] == $half_height && [um [$box xMax]] <= $half_width} {
+    return notch_south
+  }
+  return elsewhere
+}
+
+proc pin_box {name} {
+  set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Check the pin sides
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced $name
+    continue
+  }
+  set edge [pin_edge $bterm]
+  lassign [pin_box $name] left bottom right top
+  if {[string match adc_\[iq\]* $name]} {
+    set good [expr {$edge eq "notch_west" && $half_height - $bottom <= 100}]
+  } elseif {$name eq "adc_chirp"} {
+    set good [expr {$edge eq "notch_south" && $half_width - $left <= 100}]
+  } elseif {[string match tgt_* $name]} {
+    set good [expr {$edge eq "east" && $bottom >= $f_top && $top <= $f_top + 150}]
+  } elseif {$name eq "core_clk"} {
+    set good [expr {$edge eq "north" && $left >= $b0_right && $right <= $b1_left}]
+  } elseif {[string match s_axi_* $name] || $name in {fabric_clk fabric_rst_n irq}} {
+    set good [expr {$edge eq "north" && $right <= $b0_left}]
+  } else {
+    set good [expr {$edge eq "north"}]
+  }
+  if {!$good} {
+    lappend misplaced "$name ($edge)"
+  }
+}
+report [expr {[llength $unplaced] == 0}] "every signal port has a pin ([llength $unplaced] without)"
+report [expr {[llength $misplaced] == 0}] "every pin on its edge and stretch [lrange $misplaced 0 2]"
+
+# Check the ADC pin order
+set order {}
+foreach bus {adc_i adc_q} {
+  for {set bit 9} {$bit >= 0} {incr bit -1} {
+    lappend order "$bus\[$bit\]"
+  }
+}
+set descending 1
+set previous $half_height
+foreach name $order {
+  set y [lindex [pin_box $name] 1]
+  set descending [expr {$descending && $y < $previous}]
+  set previous $y
+}
+report $descending "ADC pins run south from the corner as adc_i\[9:0\], adc_q\[9:0\]"
+
+# Walk a net forward through buffers and inverter pairs
+# Repair builds fanout trees from either, so a load is taken only where the inverters along its way
+# cancel, and a scan pin or port reached inverted is counted apart.
+set inverted_loads 0
+proc loads {net} {
+  global inverted_loads
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net parity]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        if {$parity} {
+          incr inverted_loads
+        } else {
+          lappend found $bterm
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind plain
+      if {![[$inst getMaster] isBlock]} {
+        set cell [get_lib_cells */[[$inst getMaster] getName]]
+        if {[get_property $cell is_buffer]} {
+          set kind buffer
+        } elseif {[get_property $cell is_inverter]} {
+          set kind inverter
+        }
+      }
+      if {$kind eq "plain"} {
+        if {$parity && [[$iterm getMTerm] getName] in {SCD SCE}} {
+          incr inverted_loads
+        } elseif {!$parity} {
+          lappend found $iterm
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet] [expr {$kind eq "inverter" ? !$parity : $parity}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Walk a clock pin back to its port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  return none
+}
+
+# Check every flop is a scan flop
+set flops {}
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+    if {[$master findMTerm SCD] eq "NULL"} {
+      incr plain
+    } else {
+      lappend flops $inst
+    }
+  }
+}
+report [expr {$plain == 0}] "every flop is a scan flop ([llength $flops] scan, $plain plain)"
+
+# Trace the chains
+array set chained {}
+set scan_source [[$block findBTerm $scan_enable] getNet]
+set scan_loads {}
+foreach load [loads $scan_source] {
+  lappend scan_loads $load
+}
+for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
+  set clock [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set out [$block findBTerm "$scan_out_port\[$chain\]"]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  while {$length <= [llength $flops]} {
+    set next {}
+    foreach load [loads $net] {
+      if {$load eq $out} {
+        set ended 1
+      } elseif {[string match *dbITerm $load] && [[$load getMTerm] getName] eq "SCD"} {
+        lappend next [$load getInst]
+      }
+    }
+    if {$ended || [llength $next] != 1} {
+      break
+    }
+    set inst [lindex $next 0]
+    if {[info exists chained([$inst getId])]} {
+      break
+    }
+    set chained([$inst getId]) $chain
+    lappend clocks [clock_source [$inst findITerm CLK]]
+    set last [$inst getName]
+    set net [[$inst findITerm Q] getNet]
+    incr length
+  }
+  report [expr {$ended && $length > 0}] "chain $chain runs from $scan_in_port\[$chain\] to $scan_out_port\[$chain\] through $length flops"
+  report [expr {[lsort -unique $clocks] eq $clock}] "chain $chain is clocked by $clock alone"
+  report [expr {![string match *${sync_first_stage}* $last]}] "chain $chain does not end on a synchronizer's first stage"
+}
+report [expr {[array size chained] == [llength $flops]}] "every scan flop is on a chain ([array size chained] of [llength $flops])"
+set selected 0
+foreach load $scan_loads {
+  if {[string match *dbITerm $load] && [[$load getMTerm] getName] eq "SCE" \
+    && [[[$load getInst] getMaster] findMTerm SCD] ne "NULL"} {
+    incr selected
+  }
+}
+report [expr {$selected == [llength $flops]}] "$scan_enable reaches every scan select ($selected)"
+report [expr {$inverted_loads == 0}] "no chain or scan enable load is reached inverted ($inverted_loads)"
+
+# Check the layers
+report [expr {$max_routing_layer eq "Metal5" && $min_routing_layer eq "Metal2"}] \
+  "signals route on $min_routing_layer to $max_routing_layer"
+set layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend layers [[$wire getTechLayer] getName]
+      }
+    }
+  }
+}
+set layers [lsort -unique $layers]
+report [expr {"TopMetal2" ni $layers}] "grid stays off TopMetal2 ([join $layers {, }])"
+set signal_layers_used {}
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  set nets_text [string range $def_text $nets_start $nets_end]
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +([A-Za-z0-9]+)} $nets_text] {
+    lappend signal_layers_used $layer
+  }
+}
+set signal_layers_used [lsort -unique $signal_layers_used]
+set high [lsearch -all -inline -regexp $signal_layers_used {^(TopMetal\d|Metal1)$}]
+report [expr {[llength $high] == 0}] "signal wires stay on Metal2 to Metal5 ([llength $signal_layers_used] layers used)"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_pins [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+report [expr {[lsort -unique $supply_pins] eq "TopMetal1"}] "supply pins are on TopMetal1"
+
+if {$failures > 0} {
+  error "check_floorplan: $failures checks failed"
+}
+puts "check_floorplan: all checks passed"
