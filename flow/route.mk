@@ -37,9 +37,10 @@ $(eval $(call route_stage,10_final,finish))
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_final.odb
 
 # Merge the cell and SRAM layouts into the final GDS
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+# The rule hangs on the database, since make does not see the DEF change when the stage rewrites it.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.odb flow/stream_gds.py
 	@echo "flow: final.gds from final.def"
-	@$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@.new -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(CELL_GDS)" \
+	@$(KLAYOUT) -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.new -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(CELL_GDS)" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' -r flow/stream_gds.py \
 		> $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
 	@mv $@.new $@
