@@ -42,8 +42,21 @@ Unit                   Function                                       Rate
 =====================  =============================================  ==========================
 
 ``PEAK_DEPTH`` is the number of peak-table entries per beam. It is the main
-area lever, may be set from 3 to 6, and is 4 in this design. Throughput does not
-depend on it.
+area lever, may be set from 3 to 6, and does not change the throughput. The trial
+synthesis of the full design gave these cell counts (buffers and ties included,
+before scan):
+
+=============  ======  ======  ======  ======
+PEAK_DEPTH     3       4       5       6
+=============  ======  ======  ======  ======
+cells          48,245  50,233  n/a     54,797
+=============  ======  ======  ======  ======
+
+Depth 3 comes nearest the planned 33,000 cells and is used in this design. The
+design is still about 46% over that figure at depth 3. The FFT butterfly (twelve
+18 x 12 multipliers, about 13,500 cells), the four power lanes and the detector
+(about 9,500) and the channelizer (about 12,800) take most of it, and none of
+them depends on the depth.
 
 Frames and the chirp strobe
 ---------------------------
@@ -278,7 +291,8 @@ Cycle  Step
 7      compare and write back on W1
 =====  ================================================
 
-A frame's 8 x ``PEAK_DEPTH`` candidates take at most 336 cycles at depth 6. The
+A frame's 8 x ``PEAK_DEPTH`` candidates take at most 336 cycles at depth 6, and
+168 at the depth of 3 used here. The
 next frame's detector writes begin about 362 cycles after beam 7 of a frame is
 written (stage 3 of beam 0 starts 341 cycles into the window and lasts about 21),
 so the assignment always ends first. RTL assertions check the 7-cycle bound and

@@ -217,20 +217,25 @@ def check_workload(case, result):
 
 
 def case_adjacency_bins(depth):
-    tones = [(2, 1, 70), (3, 1, 45), (2, 28, 90), (3, 33, 90), (3, 60, 70), (2, 60, 40),
-             (7, 1, 70), (0, 1, 45), (7, 28, 90), (0, 33, 90), (0, 60, 70), (7, 60, 40)]
-    return dict(purpose="same-range targets on adjacent beams at bins 1 28 33 60, leaks dropped",
-                config=base_config(), samples=synthesize(chirp(1, tones), 2))
+    near = [(2, 1, 70), (3, 1, 45), (2, 28, 90), (7, 1, 70), (0, 1, 45), (7, 28, 90)]
+    far = [(3, 33, 90), (3, 60, 70), (2, 60, 40), (0, 33, 90), (0, 60, 70), (7, 60, 40)]
+    segments = chirp(1, near) + [Segment(wm.FRAME_SAMPLES, far, strobe=False)]
+    return dict(purpose="same-range targets on adjacent beams at bins 1 28 (frame 0) and 33 60 (frame 1), "
+                        "leaks dropped", config=base_config(), samples=synthesize(segments, 2))
 
 
 def check_adjacency_bins(case, result):
-    kept = targets_of(result.words, 0)
+    # Split the four bins over two frames so that no beam holds more peaks than the smallest depth.
+    near = targets_of(result.words, 0)
+    far = targets_of(result.words, 1)
     for lower, upper in ((2, 3), (7, 0)):
-        want = [(lower, 1, 0), (upper, 1, 0), (lower, 28, 0), (upper, 33, 0), (upper, 60, 0), (lower, 60, 0)]
-        for target in want:
-            require(target in kept, f"adjacency_bins lost {target}: {kept}")
-        require((upper, 28, 0) not in kept and (lower, 33, 0) not in kept, f"adjacency_bins kept a leak: {kept}")
+        for target in ((lower, 1, 0), (upper, 1, 0), (lower, 28, 0)):
+            require(target in near, f"adjacency_bins lost {target}: {near}")
+        for target in ((upper, 33, 0), (upper, 60, 0), (lower, 60, 0)):
+            require(target in far, f"adjacency_bins lost {target}: {far}")
+        require((upper, 28, 0) not in near and (lower, 33, 0) not in far, f"adjacency_bins kept a leak: {near} {far}")
         detected = [(beam, f[2]) for beam, f in entries_at(result, 0, False) if f[0]]
+        detected += [(beam, f[2]) for beam, f in entries_at(result, 1, False) if f[0]]
         require((upper, 28) in detected and (lower, 33) in detected, "adjacency_bins leaks not detected")
 
 
@@ -289,7 +294,7 @@ def case_fifo_full(depth):
     bins = [0, 6, 12, 20, 44, 52, 58]
     tones = [(beam, bins[(beam + rank * 2) % len(bins)], 30) for beam in range(wm.BEAMS) for rank in range(depth)]
     return dict(purpose="fully stalled stream overflows the target path",
-                config=base_config(threshold=1), samples=synthesize(chirp(10, tones), 6), stalled=True)
+                config=base_config(threshold=1), samples=synthesize(chirp(40 // depth + 1, tones), 6), stalled=True)
 
 
 def check_fifo_full(case, result):

@@ -15,6 +15,9 @@ import wetland_model as wm  # noqa: E402
 results = {"passed": 0, "failed": 0}
 
 
+# Hand-built tables below hold four entries a beam.
+CHECK_DEPTH = 4
+
 def check(name, condition, detail=""):
     if condition:
         results["passed"] += 1
@@ -41,7 +44,7 @@ def adjacency_with(entries):
     return words
 
 
-def table_with(peaks, depth=wm.PEAK_DEPTH):
+def table_with(peaks, depth=CHECK_DEPTH):
     """peaks: beam -> list of (bin, power), strongest first"""
     table = [0] * (wm.BEAMS * depth)
     for beam, entries in peaks.items():
@@ -176,7 +179,7 @@ def test_review_r1():
                                 (2, 4, True, 0, 0.2), (2, 28, False, 0, 0.002)])
     table = table_with({2: [(1, 1000), (28, 1000), (33, 400), (60, 50)],
                         3: [(1, 450), (28, 150), (33, 1000), (60, 2000)]})
-    words, _ = wm.assign_frame(table, adjacency, 0)
+    words, _ = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     want = sorted([(2, 1, 0), (2, 28, 0), (2, 60, 0), (3, 1, 0), (3, 33, 0), (3, 60, 0)])
     check("real targets kept and leaks dropped", survivors(words) == want, survivors(words))
 
@@ -187,7 +190,7 @@ def test_review_r2():
                                + [(e, 2, True, 0, 0.5) for e in range(8)])
     table = table_with({2: [(34, 2000), (30, 10000)], 3: [(34, 5000), (30, 5000)],
                         4: [(34, 10000), (30, 2000)]})
-    words, decided = wm.assign_frame(table, adjacency, 0)
+    words, decided = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     want = sorted([(2, 34, 0), (4, 34, 0), (2, 30, 0), (4, 30, 0)])
     check("both real targets survive in each half", survivors(words) == want, survivors(words))
     order = [(decode(w)["beam"], decode(w)["bin"]) for w in words]
@@ -200,21 +203,21 @@ def test_review_r4():
     print("-- R4 last word")
     adjacency = adjacency_with([(0, 8, False, 0, 0.5)])
     table = table_with({0: [(40, 300)], 3: [(12, 900)], 1: [(40, 2000)]})
-    words, _ = wm.assign_frame(table, adjacency, 5)
+    words, _ = wm.assign_frame(table, adjacency, 5, CHECK_DEPTH)
     lasts = [decode(w)["last"] for w in words]
     check("dropped final candidate still ends the frame", lasts == [0, 1], words)
     check("last word belongs to the last survivor", decode(words[-1])["beam"] == 1
           and decode(words[-1])["bin"] == 40 and decode(words[-1])["frame"] == 5)
-    words, _ = wm.assign_frame([0] * 32, adjacency, 37)
+    words, _ = wm.assign_frame([0] * 32, adjacency, 37, CHECK_DEPTH)
     check("empty frame sends the end-of-frame word", words == [(1 << 31) | (5 << 25)], words)
     table = table_with({1: [(8, 300)], 0: [(8, 2000)]})
     adjacency = adjacency_with([(0, 24, True, 0, 0.5)])
-    words, _ = wm.assign_frame(table, adjacency, 2)
+    words, _ = wm.assign_frame(table, adjacency, 2, CHECK_DEPTH)
     check("frame whose only other candidate is dropped", [decode(w)["beam"] for w in words] == [0]
           and decode(words[0])["last"] == 1)
     table = table_with({1: [(8, 300)], 0: [(8, 2000)]})
     table[0] = wm.make_entry(0, 0, 8, 2000)
-    words, _ = wm.assign_frame(table, adjacency, 2)
+    words, _ = wm.assign_frame(table, adjacency, 2, CHECK_DEPTH)
     check("invalid entries are no candidates and no sources", survivors(words) == [(1, 8, 0)])
 
 
@@ -222,12 +225,12 @@ def test_review_r8():
     print("-- R8 moved entry is no source")
     adjacency = adjacency_with([(1, 2, True, 1, 0.8), (2, 2, True, 0, 0.8)])
     table = table_with({2: [(30, 4000)], 3: [(30, 3000)]})
-    words, decided = wm.assign_frame(table, adjacency, 0)
+    words, decided = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     check("beam 2 reassigned to beam 1 and beam 3 kept",
           survivors(words) == [(1, 30, 1), (3, 30, 0)], survivors(words))
     check("moved entry written back", wm.entry_fields(decided[2 * 4]) == (1, 1, 30, 4000))
     adjacency = adjacency_with([(1, 2, True, 0, 0.8), (2, 2, True, 0, 0.8)])
-    words, _ = wm.assign_frame(table, adjacency, 0)
+    words, _ = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     check("without owner beam 3 is dropped", survivors(words) == [(2, 30, 0)], survivors(words))
 
 
@@ -235,14 +238,14 @@ def test_bin_zero_and_equality():
     print("-- bin 0 and equal products")
     adjacency = adjacency_with([(e, j, h, 0, 0.999) for e in range(8) for j in range(32) for h in (True, False)])
     table = table_with({0: [(0, 10)], 1: [(0, 5000), (40, 16384)], 2: [(40, 32767)]})
-    words, _ = wm.assign_frame(table, adjacency, 0)
+    words, _ = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     check("bin 0 is never tested", (0, 0, 0) in survivors(words))
     adjacency = adjacency_with([(1, 8, False, 0, 0.5)])
     table = table_with({1: [(40, 16384)], 2: [(40, 32768)]})
-    words, _ = wm.assign_frame(table, adjacency, 0)
+    words, _ = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     check("equal product drops", survivors(words) == [(2, 40, 0)], survivors(words))
     table = table_with({1: [(40, 16385)], 2: [(40, 32768)]})
-    words, _ = wm.assign_frame(table, adjacency, 0)
+    words, _ = wm.assign_frame(table, adjacency, 0, CHECK_DEPTH)
     check("product one below keeps", survivors(words) == [(1, 40, 0), (2, 40, 0)], survivors(words))
 
 
@@ -310,17 +313,17 @@ def test_run():
     adjacency = [0] * 256
     config = wm.Config(coefs, 20, adjacency)
     samples = tone_samples(512 * 3, 4, 10, amplitude=300)
-    result = wm.run(config, samples)
+    result = wm.run(config, samples, CHECK_DEPTH)
     fields = [decode(w) for w in result.words]
     check("three frames, one target each", result.frames == 3 and len(fields) == 3
           and all(f["beam"] == 4 and f["bin"] == 10 and f["last"] for f in fields), fields)
     check("frame numbers count up", [f["frame"] for f in fields] == [0, 1, 2])
     change = wm.Change(frame=2, threshold=0xFFFF)
-    result = wm.run(config, samples, changes=[change])
+    result = wm.run(config, samples, CHECK_DEPTH, changes=[change])
     fields = [decode(w) for w in result.words]
     check("threshold change from frame 2 empties it", fields[2]["power"] == 0 and fields[2]["last"] == 1
           and fields[1]["power"] > 0, fields)
-    result = wm.run(config, samples, stalled=True)
+    result = wm.run(config, samples, CHECK_DEPTH, stalled=True)
     check("stalled stream of three words drops nothing", result.dropped == 0 and len(result.words) == 3)
 
 
@@ -330,7 +333,7 @@ def test_derived_gains():
     for source, k in ((3, 24), (3, 28), (3, 31), (5, 33), (5, 36), (5, 40), (0, 30), (7, 34)):
         samples = tone_samples(gen_cases.LEAD_IN + 512, source, k, amplitude=160,
                                strobes=(gen_cases.LEAD_IN,))
-        result = wm.run(config, samples, keep_detail=True)
+        result = wm.run(config, samples, CHECK_DEPTH, keep_detail=True)
         neighbour = (source + 1) % 8 if k < 32 else (source - 1) % 8
         detected = [wm.entry_fields(e) for e in result.tables[0][0][neighbour * 4:neighbour * 4 + 4]]
         leak_seen = any(f[0] and f[2] == k for f in detected)

@@ -10,7 +10,7 @@ TAPS = 4
 COEF_COUNT = BEAMS * TAPS
 ADJ_WORDS = 256
 FIFO_WORDS = 256
-PEAK_DEPTH = 4
+PEAK_DEPTH = 3
 
 
 # Arithmetic helpers

@@ -1,7 +1,7 @@
 // Wetland-DEMUX top level
 
 module wetland_demux #(
-  parameter int PEAK_DEPTH = 4
+  parameter int PEAK_DEPTH = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
