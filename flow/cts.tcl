@@ -174,50 +174,58 @@ foreach sram $srams {
 
   # Join the latest tree net that still brings the SRAM in early
   # A net is reached from the nearest of its pins. The guess of the branch delay is corrected by each trial.
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net driver arrival
-    set distance inf
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]])}]
-    }
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$distance <= $sram_branch_reach && $loads < $max_fanout} {
-      lappend ranked [list $net $arrival $distance]
-    }
-  }
-  set branch_base 0.15
+  # Where no net near the SRAM is early enough, the reach is widened, since a longer wire from an upper
+  # level still leads the rows.
   set joined ""
   set input [$buffer findITerm A]
-  for {set trial 0} {$trial < $sram_branch_tries} {incr trial} {
-    set best {}
-    foreach item $ranked {
-      lassign $item net arrival distance
-      set guess [expr {$arrival + $branch_base + $branch_per_um * $distance}]
-      if {$guess <= $target + $sram_lead_tolerance && ($best eq "" || $guess > [lindex $best 3])} {
-        set best [list $net $arrival $distance $guess]
+  foreach reach [list $sram_branch_reach [expr {2 * $sram_branch_reach}] [expr {8 * $sram_branch_reach}]] {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net driver arrival
+      set distance inf
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]])}]
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$distance <= $reach && $loads < $max_fanout} {
+        lappend ranked [list $net $arrival $distance]
       }
     }
-    if {$best eq ""} {
+    set branch_base 0.15
+    for {set trial 0} {$trial < $sram_branch_tries} {incr trial} {
+      set best {}
+      foreach item $ranked {
+        lassign $item net arrival distance
+        set guess [expr {$arrival + $branch_base + $branch_per_um * $distance}]
+        if {$guess <= $target + $sram_lead_tolerance && ($best eq "" || $guess > [lindex $best 3])} {
+          set best [list $net $arrival $distance $guess]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best net driver_arrival distance
+      set ranked [lsearch -all -inline -not -exact -index 0 $ranked $net]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $probe slow]
+      set joined $net
+      set branch_base [expr {$arrival - $driver_arrival - $branch_per_um * $distance}]
+      if {$arrival <= $target + $sram_lead_tolerance} {
+        break
+      }
+    }
+    if {$joined ne ""} {
       break
     }
-    lassign $best net driver_arrival distance
-    set ranked [lsearch -all -inline -not -exact -index 0 $ranked $net]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [clock_arrival $probe slow]
-    set joined $net
-    set branch_base [expr {$arrival - $driver_arrival - $branch_per_um * $distance}]
-    if {$arrival <= $target + $sram_lead_tolerance} {
-      break
-    }
+    puts [format "cts: no tree net within %.0f um of %s arrives before %.3f ns, widening the reach" $reach $name $target]
   }
   if {$joined eq ""} {
-    error "cts: no tree net within $sram_branch_reach um of $name arrives before [format %.3f $target] ns"
+    error "cts: no tree net arrives early enough for $name, before [format %.3f $target] ns"
   }
 
   # Lengthen the branch until the SRAM arrives on time
