@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full design.
+Slack is in ns at the slow corner for setup and at the fast corner for hold, in
+functional mode, as the flow or the sign-off command (marked) reported it. Area
+is the standard-cell area without fill. A record of each run that decided
+something is linked from its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - T1
+     - 0298319
+     - synthesis, depth 3, 4, 6
+     - +0.14 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 48,245 / 50,233 / 54,797
+     - 692,564 (depth 3)
+     - :doc:`t1_trial_synthesis`
+   * - P1
+     - 1098d6c (flow scripts not yet committed)
+     - placement, depth 4
+     - -0.01 (ideal clocks)
+     - -0.01
+     - n/a
+     - 216 edges over adjusted capacity, none over real capacity
+     - n/a
+     - 50,239
+     - n/a
+     - :doc:`p1_trial_placement`
+   * - P2
+     - c9fbe1f
+     - placement, depth 4, synthesis buffers removed
+     - +0.50 (ideal clocks)
+     - 0
+     - n/a
+     - as P1
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`p1_trial_placement`
+   * - R1
+     - 5ffbd1b (first placement copy)
+     - final layout, depth 4, first floorplan
+     - +0.718 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 21 router shorts
+     - n/a
+     - n/a
+     - :doc:`r1_first_route`
+   * - R2
+     - 1fbcd8e
+     - final layout, depth 4, notch clearance
+     - +0.816 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 router markers
+     - 57,599
+     - 877,402
+     - :doc:`r1_first_route`
+   * - R3
+     - 348c673
+     - final layout, depth 3
+     - +0.789
+     - 0
+     - +0.032
+     - 0
+     - 0 router markers
+     - 54,839
+     - 838,539
+     - :doc:`r3_depth3`
