@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# Notch pin order
+
+import argparse
+import csv
+import re
+import sys
+
+# Shape transforms of the DEF orientations
+ORIENT = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+# A pin belongs to an inner edge if it starts within this distance of the notch obstruction, in microns.
+EDGE_REACH = 1.0
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}\b", text, re.M | re.S)
+    if not match:
+        sys.exit(f"edge_pins: no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+
+    # Find the notch
+    # It is the blockage at the origin, which every layer carries.
+    notch = None
+    for x0, y0, x1, y1 in re.findall(r"- LAYER \S+ RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                     section(text, "BLOCKAGES")):
+        if int(x0) == 0 and int(y0) == 0:
+            notch = (int(x1) / units, int(y1) / units)
+    if notch is None:
+        sys.exit("edge_pins: no notch blockage at the origin")
+
+    # Place every pin shape
+    pins = []
+    for entry in section(text, "PINS").split(";\n"):
+        name = re.match(r"\s*- (\S+)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not name or not place:
+            continue
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        origin_x, origin_y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"\+ LAYER (\S+)(?: [^(]*)?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+            corners = [ORIENT[orient](int(x), int(y)) for x, y in ((x0, y0), (x1, y1))]
+            xs = sorted(origin_x + x for x, _ in corners)
+            ys = sorted(origin_y + y for _, y in corners)
+            pins.append((name.group(1), layer, xs[0] / units, ys[0] / units, xs[1] / units, ys[1] / units))
+    return notch, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the order of the pins on the notch's inner edges.")
+    parser.add_argument("def_file")
+    parser.add_argument("csv_file")
+    args = parser.parse_args()
+
+    (notch_x, notch_y), pins = read_def(args.def_file)
+    print(f"edge_pins: notch blocked up to ({notch_x:.2f}, {notch_y:.2f}) um, {len(pins)} signal pin shapes")
+
+    # Sort the notch pins from the inner corner outwards
+    west_facing = []
+    south_facing = []
+    for name, layer, x0, y0, x1, y1 in pins:
+        if notch_x <= x0 <= notch_x + EDGE_REACH and y1 <= notch_y + EDGE_REACH:
+            west_facing.append((name, "west-facing", x0, (y0 + y1) / 2, layer))
+        elif notch_y <= y0 <= notch_y + EDGE_REACH and x1 <= notch_x + EDGE_REACH:
+            south_facing.append((name, "south-facing", (x0 + x1) / 2, y0, layer))
+    west_facing.sort(key=lambda row: -row[3])
+    south_facing.sort(key=lambda row: -row[2])
+    if not west_facing or not south_facing:
+        sys.exit(f"edge_pins: {len(west_facing)} west-facing and {len(south_facing)} south-facing pins, "
+                 "both edges must carry pins")
+
+    # Write the table
+    with open(args.csv_file, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["pin", "edge", "x", "y", "layer"])
+        for name, edge, x, y, layer in west_facing + south_facing:
+            writer.writerow([name, edge, f"{x:.3f}", f"{y:.3f}", layer])
+    for rows in (west_facing, south_facing):
+        names = rows[0][0] if len(rows) == 1 else f"{rows[0][0]} at the inner corner to {rows[-1][0]}"
+        print(f"edge_pins: {len(rows)} on the {rows[0][1]} edge, {names}")
+    print(f"edge_pins: wrote {args.csv_file}")
+
+
+if __name__ == "__main__":
+    main()
