@@ -61,6 +61,9 @@ place: $(FLOW_DIR)/6_place.odb
 # Clock tree, routing and GDS
 include flow/route.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # Project checks by simulation
 include tools/sim.mk
 
@@ -113,7 +116,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 
 # The checker runs in the flow's own folder, resolved because it refuses symbolic links.
 ci-equivalence: $(FLOW_DIR)/6_place.v
@@ -126,5 +129,26 @@ ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # Sign-off
+# The command judges the final layout, then the project's own checks cover what it does not: the scan
+# chains, unknown control outputs after reset, the clock trees, an empty TopMetal2, the peak table and the
+# hand-off views. Each own check is also run once on a broken input, where it must fail.
+OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken clock-trees clock-trees-broken \
+	check-top-metal2 peak-table-final check-handoff
+
+.PHONY: own-checks check-top-metal2 peak-table-final
+
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+check-top-metal2: $(FLOW_DIR)/final.gds
+	python3 scripts/check_top_metal2.py $<
+	python3 tests/top_metal2/test_top_metal2.py
+
+peak-table-final: $(FLOW_DIR)/10_final.odb
+	@REPORT_STAGE=10_final $(LAYOUT) scripts/peak_table_report.tcl > $(FLOW_DIR)/10_final_peak_table.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/10_final_peak_table.log; exit 1; }
+	@grep -h "^peak_table: " $(FLOW_DIR)/10_final_peak_table.log

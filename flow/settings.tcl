@@ -30,8 +30,9 @@ foreach corner {slow fast} {
 set rc_script $platform_dir/setRC.tcl
 
 # Floorplan
-# The outline is derived from the cell area of the trial synthesis, before scan, and is frozen with the RTL.
-set logic_area_um2 722000
+# The outline is derived from the cell area of the frozen netlist, before scan (692,564 um2 at a peak-table
+# depth of 3), at the specification's initial utilization.
+set logic_area_um2 692564
 set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite
