@@ -11,7 +11,7 @@ CI_CHECKS ?= lock,design,bench
 export RESULTS_DIR := $(FLOW_DIR)
 export NETLIST := $(FLOW_NETLIST)
 
-.PHONY: all floorplan place reports picture check-floorplan peak-table ci signoff FORCE
+.PHONY: all floorplan place reports picture layout-picture check-floorplan peak-table ci signoff FORCE
 
 all: place
 
@@ -95,6 +95,12 @@ $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place_picture.sums
 reports: $(FLOW_DIR)/6_place_func.log $(FLOW_DIR)/6_place_shift.log $(FLOW_DIR)/6_place_peak_table.log
 
 picture: $(FLOW_DIR)/6_place.png
+
+# The README's picture of the final layout, committed with this rule as its generator
+layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png $(LAYOUT_VIEW) scripts/layout_picture.tcl \
+		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	@echo "flow: picture in doc/layout.png"
 
 peak-table: $(FLOW_DIR)/6_place_peak_table.log
 
