@@ -62,8 +62,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=adjacency_bins",
+      "+test=chain",
+      "+test=strobes",
+      "+test=last_word",
+      "+test=fifo_full",
+      "+test=moved_source",
+      "+test=threshold_change",
+      "+test=adjacency_change",
       "+test=registers",
-      "+test=resets"
+      "+test=resets +part=1",
+      "+test=resets +part=2"
     ]
   },
   "spec": "doc/spec.rst",
