@@ -6,7 +6,7 @@ FLOW_DIR := build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 export RESULTS_DIR := $(FLOW_DIR)
 export NETLIST := $(FLOW_NETLIST)
