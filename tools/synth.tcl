@@ -22,8 +22,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
+# Bits of unpacked arrays are named over the whole array, as the sign-off command's reader names them, so
+# that its register-by-register comparison with the RTL finds every partner.
 set_reset_inputs {core_rst_n fabric_rst_n}
-read_rtl -top wetland_demux $sources
+read_rtl -top wetland_demux -arrays bits $sources
 set_thread_count 4
 read_sdc -read_dir /opt/signoff constraints/wetland_demux_func.sdc
 
