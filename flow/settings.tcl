@@ -96,4 +96,4 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Reports
 set peak_table_instance u_peak_table
-set read_data_register read_data_q
+set read_data_register {r(\d)_data}

@@ -148,7 +148,7 @@ proc report_figures {stage} {
 proc report_read_ports {stage} {
   global peak_table_instance read_data_register
   set worst {}
-  set pattern [format {^%s\.%s\\\[(\d+)\\\]} $peak_table_instance $read_data_register]
+  set pattern [format {^%s\.%s\\\[} $peak_table_instance $read_data_register]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[regexp $pattern $name -> port]} {

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set member([$inst getId]) 1
   lappend members $inst
-  if {[regexp "$read_data_register\\\[(\\d+)\\\]" $name -> port] && [$inst findITerm D] ne "NULL"} {
+  if {[regexp "$read_data_register\\\[" $name -> port] && [$inst findITerm D] ne "NULL"} {
     lappend endpoints($port) $inst
     lappend ports $port
   }
