@@ -87,3 +87,25 @@ something is linked from its row.
      - 54,839
      - 838,539
      - :doc:`r3_depth3`
+   * - R4
+     - 8cc3375
+     - final layout, depth 3, frozen outline
+     - +1.038
+     - 0
+     - +0.017
+     - 0
+     - 0 router markers
+     - 54,898
+     - 839,327
+     - :doc:`s1_first_signoff`
+   * - S1
+     - 8cc3375
+     - whole sign-off run on R4
+     - +0.897 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 54,898
+     - 839,327
+     - :doc:`s1_first_signoff`
