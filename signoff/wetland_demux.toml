@@ -62,7 +62,7 @@ reason = "the access is held still from the request's rise until the acknowledge
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_handshake.held_resp", "u_cdc_handshake.held_rdata"]
+from = ["u_cdc_handshake.done_resp", "u_cdc_handshake.done_rdata"]
 reason = "the response is loaded before the acknowledge rises and is taken by the fabric only once the synchronized acknowledge is seen"
 
 # Interrupt
