@@ -143,8 +143,11 @@ OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken clock-trees cloc
 
 .PHONY: own-checks check-top-metal2 peak-table-final
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
