@@ -209,7 +209,10 @@ module wetland_demux_tb;
   // Status polling
   bit polling = 0;
   bit busy_seen = 0;
-  bit axi_locked = 0;
+
+  // Bus turns, served in the order asked for
+  int bus_tickets = 0;
+  int bus_serving = 0;
 
   // Reporting
 
@@ -483,21 +486,32 @@ module wetland_demux_tb;
 
   // Register access
 
+  task automatic claim_bus();
+    int ticket;
+
+    ticket = bus_tickets;
+    bus_tickets++;
+    while (bus_serving != ticket)
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic release_bus();
+    bus_serving++;
+  endtask
+
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] data,
                         input logic [3:0] strobes, output logic [31:0] read_data,
                         output logic [1:0] response, output int outcome);
     real accepted_at;
     real answered_at;
 
-    while (axi_locked)
-      @(posedge fabric_clk);
-    axi_locked = 1;
+    claim_bus();
     read_data = 0;
     if (is_write)
       u_axi.write(address, data, strobes, 0, response, outcome, accepted_at, answered_at);
     else
       u_axi.read(address, read_data, response, outcome, accepted_at, answered_at);
-    axi_locked = 0;
+    release_bus();
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
@@ -827,17 +841,55 @@ module wetland_demux_tb;
 
   // Fabric reset while frames and polls run: the stream must not notice
   task automatic disturb_fabric();
-    int delay;
     logic [31:0] data;
+    logic [1:0] response;
+    int outcome;
+    real accepted_at;
+    real answered_at;
+    logic [11:0] address;
+    logic [31:0] value;
+    bit idle_seen;
+    int polls;
 
+    // Catch the start of an assignment, with the bus held for fast polls
     wait (lasts_seen >= 1);
-    delay = $urandom_range(400, 20);
-    wait_core(delay);
-    $display("fabric reset in traffic, %0d frames out", lasts_seen);
-    wait_fabric(1);
-    #(0.37 * fabric_period_ns);
-    pulse_resets(RESET_FABRIC, 0.0, fabric_reset_ns);
+    claim_bus();
+    idle_seen = 0;
+    data = 0;
+    for (polls = 0; polls < 2000 && !(idle_seen && data[BUSY_BIT]); polls++) begin
+      u_axi.read(STATUS_ADDR, data, response, outcome, accepted_at, answered_at);
+      idle_seen |= !data[BUSY_BIT];
+    end
+    if (!data[BUSY_BIT])
+      fail("no assignment was seen starting");
+
+    // An adjacency write of its own value now waits in the core for the end
+    // of the assignment. The fabric reset cuts it there, and the transfer
+    // that follows at once must get its own answer, not the cut one's.
+    address = ADJ_BASE + 12'h134;
+    value = config_value(address);
+    $display("resets: fabric reset across an adjacency write, %0d frames out", lasts_seen);
+    fork
+      u_axi.write(address, value, 4'b1111, 0, response, outcome, accepted_at, answered_at);
+      begin
+        do
+          @(posedge fabric_clk);
+        while (!(s_axi_awvalid && s_axi_awready));
+        #(0.37 * fabric_period_ns);
+        pulse_resets(RESET_FABRIC, 0.0, fabric_reset_ns);
+      end
+    join
+    if (accepted_at < 0.0)
+      fail("the adjacency write was not accepted before the fabric reset");
+    if (outcome != ABORTED)
+      fail($sformatf("the adjacency write during the assignment was answered %s before the fabric reset",
+                     response_name(response)));
+    u_axi.read(THRESHOLD_ADDR, data, response, outcome, accepted_at, answered_at);
+    release_bus();
+    if (outcome != DONE || response != OKAY || data !== (config_value(THRESHOLD_ADDR) & 32'h0000_ffff))
+      fail($sformatf("the read right after the fabric reset answered %s with %08h", response_name(response), data));
     expect_register(CTRL_ADDR, 1, "after the fabric reset in traffic");
+    expect_register(address, value, "after the fabric reset in traffic");
   endtask
 
   // Workload
@@ -926,6 +978,8 @@ module wetland_demux_tb;
     real read_at;
     real write_answered_at;
     real read_answered_at;
+    int strobes;
+    int spacing;
 
     unmapped = '{12'h020, 12'h0fc, 12'h080, 12'h180, 12'h3fc, 12'h804, 12'h810, 12'hffc};
 
@@ -1049,7 +1103,7 @@ module wetland_demux_tb;
     expect_register(EARLY_COUNT_ADDR, 0, "after clearing EARLY_COUNT");
     write_register(FRAME_COUNT_ADDR, 32'h1234_5678);
     expect_register(FRAME_COUNT_ADDR, 0, "after clearing FRAME_COUNT");
-    expect_register(THRESHOLD_ADDR, config_threshold(), "THRESHOLD after the case");
+    expect_register(THRESHOLD_ADDR, config_value(THRESHOLD_ADDR) & 32'h0000_ffff, "THRESHOLD after the case");
 
     // Frame interrupt on a second run
     $display("registers: the frame interrupt");
@@ -1070,15 +1124,42 @@ module wetland_demux_tb;
     wait_stream_end();
     write_register(STATUS_ADDR, 32'h0000_0007);
     expect_irq(0, "after clearing every STATUS bit");
+
+    // Strobes a few samples apart, all early but the first, past bit 10 of EARLY_COUNT
+    $display("registers: early strobes");
+    write_register(EARLY_COUNT_ADDR, 0);
+    write_register(FRAME_COUNT_ADDR, 0);
+    write_register(CTRL_ADDR, 1);
+    strobes = 1100 + $urandom_range(100);
+    for (int n = 0; n < strobes; n++) begin
+      spacing = $urandom_range(5, 1);
+      for (int cycle = 0; cycle < spacing; cycle++) begin
+        @(posedge core_clk);
+        #(skew_ns);
+        adc_chirp = cycle == 0;
+        adc_i = 10'($urandom);
+        adc_q = 10'($urandom);
+      end
+    end
+    @(posedge core_clk);
+    #(skew_ns);
+    adc_chirp = 0;
+    wait_core(8);
+    write_register(CTRL_ADDR, 0);
+    expect_register(EARLY_COUNT_ADDR, strobes - 1, "after many early strobes");
+    expect_register(FRAME_COUNT_ADDR, 0, "after many early strobes");
+    expect_register(STATUS_ADDR, 1 << EARLY_BIT, "after many early strobes");
+    if (tgt_valid)
+      fail("a target word came from strobes alone");
   endtask
 
-  function automatic logic [31:0] config_threshold();
+  function automatic logic [31:0] config_value(input logic [11:0] address);
     logic [31:0] value;
 
     value = 0;
     for (int pair = 0; pair < config_pairs; pair++)
-      if (config_words[2 * pair] == THRESHOLD_ADDR)
-        value = {16'b0, config_words[2 * pair + 1][15:0]};
+      if (config_words[2 * pair] == address)
+        value = config_words[2 * pair + 1];
     return value;
   endfunction
 
@@ -1458,7 +1539,10 @@ module wetland_demux_tb;
       core_reset_in_traffic();
       $display("resets: fabric reset in traffic");
       ready_mode = READY_BURSTS;
-      run_case(case_name, 1);
+      load_case("workload");
+      check_case_frames("workload");
+      run_case("workload", 1);
+      load_case(case_name);
       reset_from_random_state();
       leave_test_mode();
     end
