@@ -415,8 +415,24 @@ the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
    notch        = W/2 x H/2 at the southwest corner
 
 With the first estimate A_c = 630,000 um2 this gives an L of about 2.23 mm2 in a
-box of about 2,180 x 1,365 um with a 1,090 x 682 um notch. The trial synthesis
-replaces A_c, and the outline is fixed at RTL freeze.
+box of about 2,180 x 1,365 um with a 1,090 x 682 um notch. The outline is fixed at
+RTL freeze from the frozen netlist (peak-table depth 3), whose cells take
+A_c = 692,564 um2 before scan. With the 7.68 um core margins and the notch corner
+snapped to the row and site grid, the frozen outline is:
+
+=====================  ===========================
+Figure                 Frozen outline
+=====================  ===========================
+box                    2,261.76 x 1,413.72 um
+notch                  1,130.88 x 706.86 um
+L (die less notch)     2.398 mm2
+core area of the L     2,342,441 um2
+utilization            52.2% (cells before scan and macros)
+east block height      706.86 um
+=====================  ===========================
+
+Scan flip-flops, the clock trees and repair then add about 21% to the cell area
+(839,000 um2 in the final layout).
 
 .. code-block:: text
 
@@ -437,8 +453,11 @@ power lanes. A gap of about 100 um between the bank columns, above the notch's
 inner corner, carries the channelizer's output up to the engine and the clock
 trunk down from the north edge. The channelizer fills the east block's corner
 against both inner edges of the notch, where the samples enter. The peak table
-fills the column east of banks 1 and 3 at the channel's east mouth, so W0 comes
-straight from the detector. The adjacency SRAM sits in the northeast corner of
+lies at the channel's east mouth, between the detector and the assignment unit,
+south of the adjacency SRAM. (The first plan fenced it into the column east of banks
+1 and 3. That cost 2.4 ns and congestion, because the assignment unit and the
+adjacency SRAM sit in the east block below, so the placer is left to put it where
+its three read ports are shortest.) The adjacency SRAM sits in the northeast corner of
 the east block with its pins north, and the assignment unit lies between its pins
 and the peak table. The target FIFO lies along the south edge of the east block at
 its east end, and the targets leave on the east edge next to its read port. The
