@@ -417,7 +417,7 @@ the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
 With the first estimate A_c = 630,000 um2 this gives an L of about 2.23 mm2 in a
 box of about 2,180 x 1,365 um with a 1,090 x 682 um notch. The outline is fixed at
 RTL freeze from the frozen netlist (peak-table depth 3), whose cells take
-A_c = 692,564 um2 before scan. With the 7.68 um core margins and the notch corner
+A_c = 692,564 um2 before scan. With core margins of 7.68 um (x) and 7.56 um (y) and the notch corner
 snapped to the row and site grid, the frozen outline is:
 
 =====================  ===========================
