@@ -864,8 +864,9 @@ module wetland_demux_tb;
       fail("no assignment was seen starting");
 
     // An adjacency write of its own value now waits in the core for the end
-    // of the assignment. The fabric reset cuts it there, and the transfer
-    // that follows at once must get its own answer, not the cut one's.
+    // of the assignment. The fabric reset cuts it there, two cycles after its
+    // request rose so that the core has taken it, and the transfer that
+    // follows at once must get its own answer, not the cut one's.
     address = ADJ_BASE + 12'h134;
     value = config_value(address);
     $display("resets: fabric reset across an adjacency write, %0d frames out", lasts_seen);
@@ -875,6 +876,7 @@ module wetland_demux_tb;
         do
           @(posedge fabric_clk);
         while (!(s_axi_awvalid && s_axi_awready));
+        wait_fabric(2);
         #(0.37 * fabric_period_ns);
         pulse_resets(RESET_FABRIC, 0.0, fabric_reset_ns);
       end
