@@ -138,8 +138,12 @@ ci:
 # The command judges the final layout, then the project's own checks cover what it does not: the scan
 # chains, unknown control outputs after reset, the clock trees, an empty TopMetal2, the peak table and the
 # hand-off views. Each own check is also run once on a broken input, where it must fail.
-OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken clock-trees clock-trees-broken \
-	check-top-metal2 peak-table-final check-handoff
+OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff clock-trees \
+	clock-trees-broken check-top-metal2 peak-table-final
+
+# Time the clock trees on the extracted parasitics of the hand-off views, once they are built.
+CLOCK_SPEF_SLOW = $(wildcard build/handoff/wetland_demux_slow.spef)
+CLOCK_SPEF_FAST = $(wildcard build/handoff/wetland_demux_fast.spef)
 
 .PHONY: own-checks check-top-metal2 peak-table-final
 

@@ -109,3 +109,14 @@ something is linked from its row.
      - 54,898
      - 839,327
      - :doc:`s1_first_signoff`
+   * - S2
+     - 6236461
+     - clean checkout to GDS, whole sign-off, own checks
+     - +0.677 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 56,234
+     - 848,196
+     - :doc:`s2_release`
