@@ -51,7 +51,7 @@ EQ_WALL ?= 900
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
 	rm -rf $(EQ_RUN)/in && mkdir -p $(EQ_RUN)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) --names slang $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		-o $(EQ_RUN)/in/ref.v --findings $(EQ_RUN)/in/ref.findings $(RTL_FILES) 2> $(EQ_RUN)/ref.log
 	python3 tools/eqcheck/make_job.py --run $(EQ_RUN) --top $(TOP) --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
 		$(addprefix --lib ,$(SLOW_LIBS)) --clock core_clk --clock fabric_clk --constant scan_en=0 \
