@@ -113,10 +113,16 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= ci-function place ci-equivalence ci-early check-floorplan
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
-.PHONY: ci-steps ci-function ci-equivalence ci-early
+.PHONY: ci-steps ci-function ci-equivalence ci-early unit
+
+# Unit tests of the FFT, the channelizer, the back end and the control path, each against its golden data
+UNIT_TESTS := fft chan backend control
+
+unit:
+	@for test in $(UNIT_TESTS); do echo "unit: $$test"; bash tests/unit/$$test/run.sh || exit 1; done
 
 ci-steps:
 	@echo $(CI_STEPS)
