@@ -82,7 +82,8 @@ Serious
        -0.65 ns to -1.25 ns, and the read path lost 0.6 ns.
      - The SRAM clock pins are clocked about 0.6 ns before their port rows, which
        leaves about -0.08 ns of hold at the data pins and about 2.0 ns on the read path.
-     - Clock tree and hold at both corners in the first full sign-off run.
+     - Runs S1 and S2: the SRAM clocks lead their port rows by 0.66 to 0.71 ns at
+       the slow corner, and hold passes at both corners (+0.050 ns at the fast one).
 
 Minor
 -----
@@ -109,8 +110,8 @@ Minor
      - SRAM data inputs missed hold by about 0.7 ns at the slow corner, at 473 pins.
      - Superseded by S2: the SRAM clocks lead their port rows, and delay cells take
        the rest.
-     - Hold at both corners in the first full sign-off run, with the count of hold
-       cells.
+     - Run S2: hold passes at both corners with 180 delay cells in the whole design
+       (553 hold buffers at depth 4 in run R2, 315 of them at SRAM inputs).
    * - R10
      - At about 300 um the channel held about 290,000 um2 of logic, 69 to 78% before
        the clock tree, while the northwest corner was nearly empty.
