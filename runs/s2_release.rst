@@ -38,6 +38,14 @@ short of the bar. Control logic reached 15 of 20 (75%, bar 70%). The survivors:
 - ``peak_table.sv:52``: one entry without reset.
 
 Each needs a test that can see it. None is answered by a change of the design.
+Reading the RTL (not proved): the SRAM enable stuck at 1 only adds reads whose
+data no register samples, the second-pair selection only moves an address that
+is read for depths above 4 and ignored at depth 3, and the two registers without
+reset are always written before they are read. These four change no output under
+legal stimulus, and the command could not decide them within its time limit. The
+accumulator bit changes a filter output by 2 parts in 128 of a step, which the
+rounding of the FIR, the DFT and the FFT hides from every target power of the
+present cases.
 
 The own checks after the command all passed, and each broken input failed as it
 must: scan shift through all eight chains of the final netlist (6,038 flops), the
