@@ -40,9 +40,11 @@ short of the bar. Control logic reached 15 of 20 (75%, bar 70%). The survivors:
 Each needs a test that can see it. None is answered by a change of the design.
 Reading the RTL (not proved): the SRAM enable stuck at 1 only adds reads whose
 data no register samples, the second-pair selection only moves an address that
-is read for depths above 4 and ignored at depth 3, and the two registers without
-reset are always written before they are read. These four change no output under
-legal stimulus, and the command could not decide them within its time limit. The
+is read for depths above 4 and ignored at depth 3, and the two registers that
+lose their reset start at zero in the mutant runs, which is their reset value, so
+only a random start could show them. The first three of these change no output
+under legal stimulus, and the command could not decide them within its time
+limit. The
 accumulator bit changes a filter output by 2 parts in 128 of a step, which the
 rounding of the FIR, the DFT and the FFT hides from every target power of the
 present cases.
