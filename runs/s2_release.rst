@@ -42,7 +42,7 @@ Reading the RTL (not proved): the SRAM enable stuck at 1 only adds reads whose
 data no register samples, the second-pair selection only moves an address that
 is read for depths above 4 and ignored at depth 3, and the two registers that
 lose their reset start at zero in the mutant runs, which is their reset value, so
-only a random start could show them. The first three of these change no output
+only a random start could show them. The first two change no output
 under legal stimulus, and the command could not decide them within its time
 limit. The
 accumulator bit changes a filter output by 2 parts in 128 of a step, which the
