@@ -47,7 +47,9 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_RUN = $(shell mkdir -p $(SYNTH_DIR)/eqcheck && cd $(SYNTH_DIR)/eqcheck && pwd -P)
 EQ_WALL ?= 900
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
 	rm -rf $(EQ_RUN)/in && mkdir -p $(EQ_RUN)/in
