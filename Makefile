@@ -132,7 +132,7 @@ ci-function:
 
 # The checker runs in the flow's own folder, resolved because it refuses symbolic links.
 ci-equivalence: $(FLOW_DIR)/6_place.v
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/6_place.v EQ_RUN=$(FLOW_EQ_RUN)
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/6_place.v EQ_RUN=$(FLOW_EQ_RUN)
 
 ci-early: $(FLOW_DIR)/6_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def
