@@ -23,12 +23,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Buffer the ports
-# Sign-off wants a buffer between every switching port and the logic. The placed design has none, so
-# they go in here, ahead of the tree and its timing repair, and are legalized with the repair cells.
-buffer_ports -inputs -outputs
-estimate_parasitics -placement
-
 # Check the scan enable tree
 # Scan enable is held constant in both modes, so no repair looks at it, yet every net of its tree must
 # keep to the kit's fanout limit.

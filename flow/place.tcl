@@ -48,6 +48,12 @@ source [file join [file dirname [info script]] pin_place.tcl]
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic, and synthesis leaves most ports
+# without one. The scan inputs reach logic only once the chains are stitched, so the buffers go in now,
+# and the second placement puts them next to their pins.
+buffer_ports -inputs -outputs
+
 # Place again for timing
 global_placement -timing_driven -density $place_density
 

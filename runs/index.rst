@@ -120,3 +120,14 @@ something is linked from its row.
      - 56,234
      - 848,196
      - :doc:`s2_release`
+   * - R5
+     - this change
+     - final layout, port buffers in placement
+     - +0.912 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 router markers
+     - 54,957
+     - 841,303
+     - :doc:`r5_port_buffers`
