@@ -121,7 +121,7 @@ something is linked from its row.
      - 848,196
      - :doc:`s2_release`
    * - R5
-     - this change
+     - 43958fe
      - final layout, port buffers in placement
      - +0.912 (sign-off)
      - 0

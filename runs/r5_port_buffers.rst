@@ -17,7 +17,7 @@ two ports without a buffer:
 The scan inputs reach logic only once the chains are stitched, so the buffers
 have to follow the stitching. With that order the timing, clock, electrical,
 routing, antenna, placement and equivalence checks of the sign-off command all
-passed on the new final layout (run on commit 9097b1a plus this change, with
+passed on the new final layout (run on commit 43958fe, with
 ``--only``, so it is not a whole sign-off run).
 
 ================================  ==========  ==========
