@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 33,000 cells; this is the ceiling
-cells = 66000
+# planned size, corrected after trial synthesis at peak-table depth 3 (first estimate 33,000)
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -83,3 +83,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+# outline frozen at RTL freeze: 2,261.76 x 1,413.72 um box around the L, from 52% initial utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3197500
