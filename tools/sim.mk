@@ -11,15 +11,15 @@ CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 2 $(SIM_MODELS)
 define expect_failure
 if $(4) > $(2) 2>&1; then echo "$(1): passed where it must fail, log $(2)"; exit 1; fi; \
 grep -q "$(3)" $(2) || { tail -20 $(2); echo "$(1): failed without the verdict '$(3)'"; exit 1; }; \
-grep -m 3 "ERROR\|FAIL" $(2); \
+grep -m 3 "ERROR\|FAIL\|$(3)" $(2); \
 echo "$(1): failed as it must"
 endef
 
 .PHONY: scan-shift scan-shift-broken xcheck xcheck-rtl xcheck-gates xcheck-broken clock-trees clock-trees-broken
 
 # Scan shift through every chain
-# The chains are stitched after global placement, so the final netlist is taken, else the placed one.
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/6_place.v)
+# The chains are stitched after global placement, so only the final netlist shows them as delivered.
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_BENCH = $(CHECK_SIM) --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv
 
 scan-shift:
@@ -28,10 +28,12 @@ scan-shift:
 	echo "scan-shift: $(SCAN_NETLIST) with $$flops scan flops"; \
 	$(SCAN_BENCH) $(SCAN_NETLIST) +scan_flops=$$flops
 
-# Break one chain of a copy, once by a cut and once by a swap
+# Break one chain of a copy, once by a cut and once by a swap, and take the netlist away
 scan-shift-broken:
 	@test -f "$(SCAN_NETLIST)" || { echo "scan-shift-broken: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan
+	@$(call expect_failure,scan-shift-broken,$(CHECKS_DIR)/scan/missing.log,no netlist,\
+		$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CHECKS_DIR)/scan/missing.v)
 	@flops=$$(python3 tests/scan/scan_netlist.py count $(SCAN_NETLIST)) || exit 1; \
 	for fault in cut swap; do \
 		python3 tests/scan/scan_netlist.py $$fault $(SCAN_NETLIST) $(CHECKS_DIR)/scan/$$fault.v || exit 1; \
@@ -69,17 +71,23 @@ xcheck-broken:
 		$(XCHECK_BENCH) --seed $(SIM_SEED) $(CHECKS_DIR)/xcheck/tied.v)
 
 # Clock tree figures at both corners in both modes
+# The trees are timed on the final layout's extracted parasitics, which must exist.
 CLOCK_DEF ?= $(FLOW_DIR)/final.def
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 CLOCK_CHECK = laypnr -exit -no_splash -threads 2 scripts/check_clock_trees.tcl
 
 clock-trees:
+	@for file in "$(CLOCK_DEF)" "$(CLOCK_SPEF_SLOW)" "$(CLOCK_SPEF_FAST)"; do \
+		test -n "$$file" -a -f "$$file" || { echo "clock-trees: no layout or parasitics file '$$file'"; exit 1; }; \
+	done
 	DEF=$(CLOCK_DEF) SPEF_SLOW=$(CLOCK_SPEF_SLOW) SPEF_FAST=$(CLOCK_SPEF_FAST) $(CLOCK_CHECK)
 
-# Read a layout with only the core clock, then an unreadable one
+# Read a layout with only the core clock, then an unreadable one, then take the parasitics away
 clock-trees-broken:
 	@mkdir -p $(CHECKS_DIR)/clock_trees
+	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/missing.log,no layout or parasitics,\
+		$(MAKE) --no-print-directory clock-trees CLOCK_SPEF_FAST=$(CHECKS_DIR)/clock_trees/missing.spef)
 	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/one_clock.log,clock fabric_clk is missing,\
 		DEF=$(CLOCK_DEF) CONSTRAINTS_DIR=tests/cases/one_clock $(CLOCK_CHECK))
 	@echo "not a layout" > $(CHECKS_DIR)/clock_trees/unreadable.def
