@@ -147,9 +147,9 @@ ci:
 OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff clock-trees \
 	clock-trees-broken check-top-metal2 peak-table-final
 
-# Time the clock trees on the extracted parasitics of the hand-off views, once they are built.
-CLOCK_SPEF_SLOW = $(wildcard build/handoff/wetland_demux_slow.spef)
-CLOCK_SPEF_FAST = $(wildcard build/handoff/wetland_demux_fast.spef)
+# Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff builds first.
+CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(TOP)_slow.spef
+CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 
 .PHONY: own-checks check-top-metal2 peak-table-final
 
