@@ -86,12 +86,18 @@ def main():
         sys.exit(f"edge_pins: {len(west_facing)} west-facing and {len(south_facing)} south-facing pins, "
                  "both edges must carry pins")
 
+    # Measure each pin's centre from the inner corner along its edge
+    corner_x = min(row[2] for row in west_facing)
+    corner_y = min(row[3] for row in south_facing)
+    print(f"edge_pins: inner corner at ({corner_x:.2f}, {corner_y:.2f}) um")
+
     # Write the table
     with open(args.csv_file, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["pin", "edge", "x", "y", "layer"])
+        writer.writerow(["pin", "edge", "offset", "x", "y", "layer"])
         for name, edge, x, y, layer in west_facing + south_facing:
-            writer.writerow([name, edge, f"{x:.3f}", f"{y:.3f}", layer])
+            offset = corner_y - y if edge == "west-facing" else corner_x - x
+            writer.writerow([name, edge, f"{offset:.3f}", f"{x:.3f}", f"{y:.3f}", layer])
     for rows in (west_facing, south_facing):
         names = rows[0][0] if len(rows) == 1 else f"{rows[0][0]} at the inner corner to {rows[-1][0]}"
         print(f"edge_pins: {len(rows)} on the {rows[0][1]} edge, {names}")
