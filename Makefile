@@ -80,7 +80,7 @@ $(FLOW_DIR)/6_place_%.log: $(FLOW_DIR)/6_place_%.sums
 
 $(FLOW_DIR)/6_place_peak_table.sums: $(FLOW_DIR)/6_place.odb scripts/peak_table_report.tcl $(SDC_FILES) \
 	$(FLOW_SETTINGS)
-$(FLOW_DIR)/6_place_picture.sums: $(FLOW_DIR)/6_place.def scripts/layout_picture.tcl
+$(FLOW_DIR)/6_place_picture.sums: $(FLOW_DIR)/6_place.def scripts/layout_picture.py
 
 $(FLOW_DIR)/6_place_peak_table.log: $(FLOW_DIR)/6_place_peak_table.sums
 	@REPORT_STAGE=6_place $(LAYOUT) scripts/peak_table_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
@@ -88,19 +88,19 @@ $(FLOW_DIR)/6_place_peak_table.log: $(FLOW_DIR)/6_place_peak_table.sums
 	@grep -h "^peak_table: " $@
 
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place_picture.sums
-	@PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$@ $(LAYOUT_VIEW) scripts/layout_picture.tcl > $(FLOW_DIR)/6_place_picture.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/6_place_picture.log; exit 1; }
-	@echo "flow: picture in $@"
+	@python3 scripts/layout_picture.py $(addprefix --lef ,$(GDS_LEFS)) $(FLOW_DIR)/6_place.def $@
 
 reports: $(FLOW_DIR)/6_place_func.log $(FLOW_DIR)/6_place_shift.log $(FLOW_DIR)/6_place_peak_table.log
 
 picture: $(FLOW_DIR)/6_place.png
 
-# The README's picture of the final layout, committed with this rule as its generator
-layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
-	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png $(LAYOUT_VIEW) scripts/layout_picture.tcl \
+# The README's pictures of the final layout, its cells by unit and its routing, committed with this rule
+# as their generator
+layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/layout_picture.tcl
+	@python3 scripts/layout_picture.py $(addprefix --lef ,$(GDS_LEFS)) $(FLOW_DIR)/final.def doc/layout.png
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout_routed.png $(LAYOUT_VIEW) scripts/layout_picture.tcl \
 		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
-	@echo "flow: picture in doc/layout.png"
+	@grep -h "^layout_picture: " $(FLOW_DIR)/final_picture.log
 
 peak-table: $(FLOW_DIR)/6_place_peak_table.log
 

@@ -1,4 +1,4 @@
-# Layout picture
+# Routed layout picture
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set def $::env(PICTURE_DEF)
@@ -12,11 +12,9 @@ foreach lef $lefs {
 }
 read_def $def
 
-# Draw it without routing detail
-# Signal wires hide the floorplan at this size, so only cells, macros, pins and the grid are drawn.
-puts "layout_picture: drawing $def"
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
-puts "layout_picture: wrote $picture"
+# Draw the signal routing
+# The supply grid and the instance names would cover the wires at this size, so both are left out.
+puts "layout_picture: drawing the routing of $def"
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $picture
+puts "layout_picture: generated $picture from $def"
