@@ -15,11 +15,12 @@ RTL_FILES = $(call design_list,d["files"])
 BENCH_FILES = $(call design_list,(d["bench"] or {}).get("files") or [])
 BENCH_TOP = $(call design_list,[(d["bench"] or {}).get("top") or ""])
 
-# Layout, picture and sign-off commands
+# Layout, picture, timer and sign-off commands
 # Pictures are drawn by the open layout tool, which needs an offscreen display here.
 LAYOUT_THREADS ?= 4
 LAYOUT ?= laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
 LAYOUT_VIEW ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+TIMER ?= sta -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
 SIGNOFF ?= signoff
 
 # Synthesis
