@@ -1,42 +1,61 @@
 # Hand-off views
 
-HANDOFF_DIR := build/handoff
-HANDOFF_CONSTRAINTS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
-MODEL_SDC_DIR := $(FLOW_DIR)/model_sdc
-MODEL_SDC := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK_DIR ?= build/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+HANDOFF_CONSTRAINTS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
 	$(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/edge_pins.csv
+MODEL_SDC_DIR := $(HANDOFF_WORK_DIR)/model_sdc
+MODEL_SDC := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
+FINAL_FILES := $(addprefix $(FLOW_DIR)/,10_final.odb final.v final.def final.gds)
+
+# Cell views of the checks, the same as the flow and sign-off read, macros last
+HANDOFF_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+HANDOFF_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 
 .PHONY: handoff check-handoff
 
+# Stamp the final layout
+# The views hang on the content of the final files, which make builds first when they are missing.
+$(HANDOFF_WORK_DIR)/final.sums: $(FINAL_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(FINAL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: final layout changed"; fi
+
+$(HANDOFF_WORK_DIR)/%.sums: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Layout and netlist
-# The copies hang on the database too, since make does not see the final stage rewrite its views.
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/10_final.odb
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
-	@cp $< $@
+	@cp $(FLOW_DIR)/final.gds $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v $(FLOW_DIR)/10_final.odb
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
-	@cp $< $@
+	@cp $(FLOW_DIR)/final.v $@
 
-$(HANDOFF_DIR)/edge_pins.csv: $(FLOW_DIR)/final.def $(FLOW_DIR)/10_final.odb scripts/edge_pins.py
+$(HANDOFF_DIR)/edge_pins.csv: $(HANDOFF_WORK_DIR)/final.sums scripts/edge_pins.py
 	@mkdir -p $(@D)
-	@python3 scripts/edge_pins.py $< $@
+	@python3 scripts/edge_pins.py $(FLOW_DIR)/final.def $@
 
-$(FLOW_DIR)/handoff_lef.sums: $(FLOW_DIR)/10_final.odb flow/write_lef.tcl flow/settings.tcl
+$(HANDOFF_WORK_DIR)/lef.sums: $(HANDOFF_WORK_DIR)/final.sums flow/write_lef.tcl flow/settings.tcl
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/handoff_lef.sums
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK_DIR)/lef.sums
 	@mkdir -p $(@D)
 	@echo "handoff: abstract from the final database"
-	@HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_lef.tcl > $(FLOW_DIR)/handoff_lef.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/handoff_lef.log; exit 1; }
-	@grep -h "^write_lef: " $(FLOW_DIR)/handoff_lef.log
+	@HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_lef.tcl > $(HANDOFF_WORK_DIR)/lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK_DIR)/lef.log; exit 1; }
+	@grep -h "^write_lef: " $(HANDOFF_WORK_DIR)/lef.log
 
-# Constraints
-$(HANDOFF_CONSTRAINTS): $(HANDOFF_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	@cp $< $@
-
+# Constraints for the models
 # The timing views leave out the input drivers, which the model would count into every arc, the clock
 # ports' too, so the chip's timer would add its own drivers on top.
 $(MODEL_SDC): $(MODEL_SDC_DIR)/%: constraints/%
@@ -44,27 +63,52 @@ $(MODEL_SDC): $(MODEL_SDC_DIR)/%: constraints/%
 	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@! grep -n "set_driving_cell" $@ || { echo "handoff: a driving cell is left in $@"; exit 1; }
 
-# Timing views and parasitics, one session a corner
-$(FLOW_DIR)/handoff_slow.sums $(FLOW_DIR)/handoff_fast.sums: $(FLOW_DIR)/10_final.odb flow/handoff.tcl \
+# Timing views and parasitics, one session a mode and corner
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK_DIR)/$(mode)_%.sums)): \
+	$(HANDOFF_WORK_DIR)/final.sums flow/handoff.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES)
+
+define model_rule
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums | $(MODEL_SDC)
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) mode timing view at the $$* corner"
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(TOP)_$(1).sdc \
+		$$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK_DIR)/$(1)_$$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK_DIR)/$(1)_$$*.log; exit 1; }
+	@grep -h "^handoff: [^ ]* with\|^handoff: .*\.lib\|^worst slack" $(HANDOFF_WORK_DIR)/$(1)_$$*.log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call model_rule,$(mode))))
+
+# The functional session of a corner extracts its SPEF, which the shift session reads.
+$(HANDOFF_DIR)/$(TOP)_slow.spef: $(HANDOFF_DIR)/$(TOP)_func_slow.lib
+$(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_func_fast.lib
+$(HANDOFF_DIR)/$(TOP)_shift_slow.lib: $(HANDOFF_DIR)/$(TOP)_slow.spef
+$(HANDOFF_DIR)/$(TOP)_shift_fast.lib: $(HANDOFF_DIR)/$(TOP)_fast.spef
+
+# Delivered constraints, one session a mode
+# The design's constraints are read on the final layout with both corners loaded and written out again,
+# with every port budget's reference pin resolved, so the files need no helper script.
+$(HANDOFF_MODES:%=$(HANDOFF_WORK_DIR)/sdc_%.sums): $(HANDOFF_WORK_DIR)/final.sums flow/write_sdc.tcl \
 	flow/settings.tcl flow/checks.tcl $(SDC_FILES)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff_%.sums | $(MODEL_SDC)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK_DIR)/sdc_%.sums $(HANDOFF_SPEFS)
 	@mkdir -p $(@D)
-	@echo "handoff: $* corner timing view and parasitics"
-	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(TOP)_func.sdc \
-		$(LAYOUT) flow/handoff.tcl > $(FLOW_DIR)/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff_$*.log; exit 1; }
-	@grep -h "^handoff: \|^worst slack" $(FLOW_DIR)/handoff_$*.log
-
-$(HANDOFF_DIR)/$(TOP)_slow.spef: $(HANDOFF_DIR)/$(TOP)_slow.lib
-$(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_fast.lib
+	@echo "handoff: $* mode constraints"
+	@HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK_DIR)/sdc_$*.log; exit 1; }
+	@grep -h "^write_sdc: " $(HANDOFF_WORK_DIR)/sdc_$*.log
 
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-		printf "handoff: %-44s %12d bytes\n" $$view $$(stat -c %s $$view); \
+		printf "handoff: %-60s %10d bytes\n" $$view $$(stat -c %s $$view); \
 	done
 
 # Check the views, then see the check fail on broken copies
+# The delivered constraints are read in a plain timer session on the cell views of each corner.
+CHECK_HANDOFF_ARGS = --timer "$(TIMER)" --scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) \
+	$(HANDOFF_FAST_LIBS:%=--liberty fast=%)
+
 check-handoff: handoff
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR)
-	@python3 scripts/check_handoff.py --broken $(HANDOFF_DIR)
+	@python3 scripts/check_handoff.py $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
+	@python3 scripts/check_handoff.py --broken $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
