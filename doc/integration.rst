@@ -3,9 +3,56 @@ Integration notes
 
 Wetland-DEMUX is delivered as a hard macro with an L-shaped outline. The receiver
 chip places four copies, one per photodiode channel, each with the ADC's digital
-correction block in its notch. This document gives what you need to place and
-connect the macro. The views are built by ``make handoff`` into
-``build/handoff/``, where ``edge_pins.csv`` lists the notch pins as placed.
+correction block in its notch. This guide gives what you need to place, connect,
+time, fill and test the macro. The figures come from the final layout of run S3
+(``runs/s3_release.rst``).
+
+Views
+-----
+
+``make handoff`` builds every view from the final layout into ``build/handoff/``,
+and ``make check-handoff`` checks them. Both run after ``make final``, which they
+start themselves when the layout is missing. None of the views is kept in the
+repository.
+
+=============================  ===============================================  ==========================
+File                           Contents                                         Built from
+=============================  ===============================================  ==========================
+``wetland_demux.gds``          layout with the kit's cell and SRAM layouts      final DEF, merged
+``wetland_demux.lef``          abstract: outline, pins, obstructions            final database
+``wetland_demux.v``            final netlist with scan chains and the tree      final database
+``wetland_demux_func_slow.lib``  functional timing model, 1.08 V, 125 C         final database, slow SPEF
+``wetland_demux_func_fast.lib``  functional timing model, 1.32 V, -40 C         final database, fast SPEF
+``wetland_demux_shift_slow.lib`` scan shift timing model, 1.08 V, 125 C         final database, slow SPEF
+``wetland_demux_shift_fast.lib`` scan shift timing model, 1.32 V, -40 C         final database, fast SPEF
+``wetland_demux_slow.spef``    parasitics, capacitance x 1.12                   final database
+``wetland_demux_fast.spef``    parasitics, capacitance x 0.88                   final database
+``wetland_demux_func.sdc``     functional constraints, stand-alone              final database, design SDC
+``wetland_demux_shift.sdc``    scan shift constraints, stand-alone              final database, design SDC
+``edge_pins.csv``              order of the notch pins                          final DEF
+=============================  ===============================================  ==========================
+
+Each timing model is written in a session of its own with one corner loaded, so
+the fast model carries the fast corner's clock-to-output delays. The models are
+written without driving cells on the inputs, so your own drivers are timed once.
+The model writer leaves out path exceptions with ``-through`` or ``-to``. In these
+constraints they are only the bounds between the two clocks, which run from
+register to register inside the block, so no boundary arc depends on them.
+
+The delivered SDCs stand alone. They read in a plain timer session with only the
+netlist, the cell and SRAM Liberty files and the SPEF, and they hold no ``source``
+command, no procedure and no path of the build machine. Every port budget counts
+from a register clock pin near the mean arrival of its clock
+(``u_peak_detect.done_power[43]$_DFFE_PP0P_/CLK`` for ``core_clk``,
+``u_axi_lite_slave.s_axi_rdata[0]$_DFFE_PP0P_/CLK`` for ``fabric_clk``), named by
+``-reference_pin``. The design's own constraints in ``constraints/`` remain the
+source for sign-off and the flow.
+
+The views are timed with the standard-cell Liberty of the layout flow's IHP SG13G2
+platform (revision 0.1.3), which is also what sign-off reads. The kit's newer cell
+Liberty (revision 0.1.4) times the same layout about 0.29 ns slower at the slow
+corner. Setup slack stays positive with it (+0.54 ns against +0.82 ns), but your
+chip timing must use one revision for the whole chip.
 
 Outline
 -------
@@ -25,34 +72,24 @@ inner corner           (1,130.88, 706.86) um
 L area                 2.398 mm2
 =====================  ==========================
 
-Supplies
---------
-
-``VDD`` and ``VSS`` are vertical TopMetal1 straps that form the block pins. Reach
-them from TopMetal2 straps of your own grid. The macro draws nothing on
-TopMetal2, so your straps may cross the L anywhere. The block's share of the static
-drop is within 3% of the supply, so your grid must keep the drop down to the
-macro's pins within the chip's own share.
-
 Notch pins
 ----------
 
-The samples enter on the notch's west-facing inner edge (x = 1,130.88 um), and the
+The samples enter on the notch's west-facing inner edge (x = 1,130.88 um) and the
 strobe on its south-facing inner edge (y = 706.86 um), next to the inner corner.
-The correction block's owner mirrors this order on the facing edges. Pins are on
-Metal3 (west-facing edge) and Metal2 (south-facing edge), at a pitch of 2.52 um.
+The correction block's owner mirrors this order on the facing edges.
+``edge_pins.csv`` gives every notch pin with its edge, its offset from the inner
+corner along that edge, its position and its layer. The pitch is 2.52 um.
 
-==============  ==================================  ============
-Edge            Order from the inner corner         Position
-==============  ==================================  ============
-west-facing     ``adc_i[9]`` down to ``adc_i[0]``,  y = 696.78 to
-                then ``adc_q[9]`` down to           648.90 um
-                ``adc_q[0]``
-south-facing    ``adc_chirp``                       x = 1,120.80 um
-==============  ==================================  ============
-
-Each input is registered by the first flip-flop row inside the notch corner, and
-the input delay budget is 2.7 ns of the 7.5 ns ``core_clk`` period.
+==============  =================================  ===========  =========  ===========
+Edge            Pins, from the inner corner        Offset (um)  Layer      Position
+==============  =================================  ===========  =========  ===========
+west-facing     ``adc_i[9]`` down to ``adc_i[0]``  10.08 to     Metal3     y = 696.78
+                                                   32.76                   to 674.10
+west-facing     ``adc_q[9]`` down to ``adc_q[0]``  35.28 to     Metal3     y = 671.58
+                                                   57.96                   to 648.90
+south-facing    ``adc_chirp``                      10.08        Metal2     x = 1,120.80
+==============  =================================  ===========  =========  ===========
 
 Other edges
 -----------
@@ -62,25 +99,92 @@ Other edges
 of the gap between the bank columns and ``fabric_clk`` with the AXI pins in the
 northwest. The DEF and LEF give every position.
 
-Timing views
-------------
+Clocks
+------
 
-Liberty views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners are
-built from the final layout, each in a timing session of its own, with the
-driving cells left out so that your own drivers are timed. Port budgets assume a
-``sg13g2_buf_4`` driver and the loads of the sign-off limits. They count from the
-mean clock arrival at the port registers, which is about 1.6 ns after
-``core_clk`` at the slow corner, so the ADC inputs must be held for about 1.3 ns
-after the clock at the pin (0.5 ns at the fast corner). Your clock tree must allow
-for the insertion delay that the views give. The models cover the functional mode.
+Both clock trees are inside the macro. The insertion delay from the clock pin to
+the register clock pins of the final layout, from ``make clock-trees`` on the
+hand-off parasitics, is the same in both modes, because shift changes only the
+period:
 
-The delivered constraints source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival, and need
-``wetland_demux_shared.tcl`` beside them.
+==============  ======  ==========  ==========  ==========
+Clock           Corner  Minimum     Mean        Maximum
+==============  ======  ==========  ==========  ==========
+``core_clk``    slow    0.854 ns    1.499 ns    1.652 ns
+``core_clk``    fast    0.387 ns    0.651 ns    0.705 ns
+``fabric_clk``  slow    0.714 ns    0.724 ns    0.731 ns
+``fabric_clk``  fast    0.332 ns    0.337 ns    0.341 ns
+==============  ======  ==========  ==========  ==========
+
+The minimum of ``core_clk`` is the SRAM clock pins, which are clocked about
+0.6 ns (slow) and 0.25 ns (fast) ahead of their port rows on purpose. The
+timing models already contain these delays, so balance your tree to the models'
+arcs, not to the clock pin.
+
+Because the ADC pin registers sit at the end of a tree of about 1.5 ns, the ADC
+inputs must be held after the ``core_clk`` edge at the macro pin. The functional
+models give, at 0.1 ns transitions on the clock and the data:
+
+==============  ==========================  ==========================
+Corner          Setup before the edge       Hold after the edge
+==============  ==========================  ==========================
+slow            -0.769 to -0.673 ns         0.959 to 1.057 ns
+fast            -0.335 to -0.300 ns         0.414 to 0.457 ns
+==============  ==========================  ==========================
+
+A negative setup means that the data may change up to that long after the edge
+and still be captured. The samples must stay stable for 1.06 ns (slow) and
+0.46 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
+one chip tree clocks both the correction block and the macro, the correction
+block's clock-to-output delay and wiring, plus any lead of its clock over the
+macro's, must cover that time, or delay cells must be added on the samples.
+``make check-handoff`` prints these figures from the models of each build.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps that form the block pins (31 and
+30 shapes). Reach them from TopMetal2 straps of your own grid. The block keeps
+Metal1 to Metal5 for its signals and Metal5 and TopMetal1 for its grid, and draws
+nothing on TopMetal2, so your TopMetal2 straps may cross the L anywhere. Keep
+5 um between your TopMetal2 lines wherever one is wider than 5 um and they run
+side by side for over 50 um.
+
+The block's share of the static drop is 3% of the supply on each rail. Sign-off
+measured 0.075% (0.90 mV) with an ideal feed at the block's own TopMetal1 pins and
+the workload's power of 50.5 mW. Your grid's drop down to those pins adds to it
+and must stay within the chip's own share.
+
+Fill and density
+----------------
+
+The macro is delivered without metal fill. It holds only the kit's filler cells
+between the standard cells, and its DRC did not check the density rules. Your
+chip fill must cover the whole L, the SRAMs' surroundings included, on every
+layer that has a density rule (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2).
 
 Test
 ----
 
-Hold ``scan_en`` and ``test_mode`` low in functional mode. To leave test mode,
+The block has full scan in eight chains, stitched by placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, both on the north edge.
+
+========  ==============  ==============  ==================================
+Chain     Clock           Flip-flops      Ports
+========  ==============  ==============  ==================================
+0 to 6    ``core_clk``    848 or 849      ``scan_in[0:6]``, ``scan_out[0:6]``
+7         ``fabric_clk``  100             ``scan_in[7]``, ``scan_out[7]``
+========  ==============  ==============  ==================================
+
+For shift, hold ``scan_en`` and ``test_mode`` high and both resets released, and
+run both clocks at up to 25 MHz. ``test_mode`` opens every clock gate and passes
+the raw resets past their synchronizers. The shift models and
+``wetland_demux_shift.sdc`` time this mode.
+
+In functional mode hold ``scan_en`` and ``test_mode`` low. To leave test mode,
 hold ``core_rst_n`` and ``fabric_rst_n`` asserted while ``test_mode`` falls and
-for their minimum lengths after it (see :doc:`interface`).
+for their minimum lengths after it (``fabric_rst_n`` 4 and ``core_rst_n`` 8
+``fabric_clk`` periods, see :doc:`interface`). The project's scan check shifts
+patterns through all eight chains of the final netlist and leaves test mode in
+this way (``make scan-shift``).
