@@ -15,22 +15,22 @@ and ``make check-handoff`` checks them. Both run after ``make final``, which the
 start themselves when the layout is missing. None of the views is kept in the
 repository.
 
-=============================  ===============================================  ==========================
-File                           Contents                                         Built from
-=============================  ===============================================  ==========================
-``wetland_demux.gds``          layout with the kit's cell and SRAM layouts      final DEF, merged
-``wetland_demux.lef``          abstract: outline, pins, obstructions            final database
-``wetland_demux.v``            final netlist with scan chains and the tree      final database
-``wetland_demux_func_slow.lib``  functional timing model, 1.08 V, 125 C         final database, slow SPEF
-``wetland_demux_func_fast.lib``  functional timing model, 1.32 V, -40 C         final database, fast SPEF
-``wetland_demux_shift_slow.lib`` scan shift timing model, 1.08 V, 125 C         final database, slow SPEF
-``wetland_demux_shift_fast.lib`` scan shift timing model, 1.32 V, -40 C         final database, fast SPEF
-``wetland_demux_slow.spef``    parasitics, capacitance x 1.12                   final database
-``wetland_demux_fast.spef``    parasitics, capacitance x 0.88                   final database
-``wetland_demux_func.sdc``     functional constraints, stand-alone              final database, design SDC
-``wetland_demux_shift.sdc``    scan shift constraints, stand-alone              final database, design SDC
-``edge_pins.csv``              order of the notch pins                          final DEF
-=============================  ===============================================  ==========================
+================================  ===========================================  ==========================
+File                              Contents                                     Built from
+================================  ===========================================  ==========================
+``wetland_demux.gds``             layout with the kit's cell and SRAM layouts  final DEF, merged
+``wetland_demux.lef``             abstract: outline, pins, obstructions        final database
+``wetland_demux.v``               final netlist with scan chains and the tree  final database
+``wetland_demux_func_slow.lib``   functional timing model, 1.08 V, 125 C       final database, slow SPEF
+``wetland_demux_func_fast.lib``   functional timing model, 1.32 V, -40 C       final database, fast SPEF
+``wetland_demux_shift_slow.lib``  scan shift timing model, 1.08 V, 125 C       final database, slow SPEF
+``wetland_demux_shift_fast.lib``  scan shift timing model, 1.32 V, -40 C       final database, fast SPEF
+``wetland_demux_slow.spef``       parasitics, capacitance x 1.12               final database
+``wetland_demux_fast.spef``       parasitics, capacitance x 0.88               final database
+``wetland_demux_func.sdc``        functional constraints, stand-alone          final database, design SDC
+``wetland_demux_shift.sdc``       scan shift constraints, stand-alone          final database, design SDC
+``edge_pins.csv``                 order of the notch pins                      final DEF
+================================  ===========================================  ==========================
 
 Each timing model is written in a session of its own with one corner loaded, so
 the fast model carries the fast corner's clock-to-output delays. The models are

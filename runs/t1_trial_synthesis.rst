@@ -37,19 +37,19 @@ hierarchy kept, to split the size by unit for the corrected plan of 48,000
 cells. The hierarchical netlist has 48,785 cells and 6,038 registers, 912 cells
 more than the flat one (47,873), whose optimization crosses unit boundaries.
 
-==================  ======  ======
-Unit                Depth 4 Depth 3
-==================  ======  ======
-``fft_radix4``      13,501  13,609
-``peak_detect``      9,479   8,441
-``chan_polyphase``   6,842   7,046
-``chan_dft8``        6,003   5,934
-``peak_table``       5,056   3,775
-``assign_unit``      2,869   2,758
-``fft_engine``       2,389   2,396
-others               4,814   4,826
-total               50,953  48,785
-==================  ======  ======
+==================  =======  =======
+Unit                Depth 4  Depth 3
+==================  =======  =======
+``fft_radix4``       13,501   13,609
+``peak_detect``       9,479    8,441
+``chan_polyphase``    6,842    7,046
+``chan_dft8``         6,003    5,934
+``peak_table``        5,056    3,775
+``assign_unit``       2,869    2,758
+``fft_engine``        2,389    2,396
+others                4,814    4,826
+total                50,953   48,785
+==================  =======  =======
 
 The depth-4 column is the hierarchical run of T1 on the RTL of that time, so
 units that do not depend on the depth moved a little with later RTL changes.
