@@ -325,6 +325,55 @@ def check_moved_source(case, result):
     require((3, 30, 0) not in targets_of(other.words, 0), "moved_source beam 3 must drop against a real source")
 
 
+TIE_TAPS = [1216, 256, 256, 256]
+TIE_CHIRPS = [(511, -497), (509, -501)]
+
+
+def tie_remainders(case):
+    """Remainders modulo 256 of the FIR sums of I in each chirp, partial sums after the strobe included."""
+    remainders = []
+    for chirp_samples in wm.split_chirps(case["samples"]):
+        seen = set()
+        for g in range(len(chirp_samples)):
+            taps = [chirp_samples[g - 8 * m][0] if g - 8 * m >= 0 else 0 for m in range(wm.TAPS)]
+            seen.add(sum(case["config"].coefs[8 * m + g % 8] * taps[m] for m in range(wm.TAPS)) % 256)
+        remainders.append(seen)
+    return remainders
+
+
+def case_fir_ties(depth):
+    """Constant I and Q, and the same four taps in every branch, so that beam 0 bin 0 alone carries power.
+
+    Taps 1 to 3 are multiples of 256 and tap 0 is 192 above one, so every FIR sum of I, partial or full,
+    lies exactly halfway between two output steps. I = 511 gives ties with an even quotient, which round
+    down, and I = 509 ties with an odd one, which round up. Q picks the power so that a tie rounded the wrong
+    way changes the target word."""
+    samples = []
+    for number, (i, q) in enumerate(TIE_CHIRPS):
+        lead = LEAD_IN if number == 0 else 0
+        samples += [(0, i, q)] * lead
+        samples += [(1 if n == 0 else 0, i, q) for n in range(2 * wm.FRAME_SAMPLES)]
+    config = base_config()
+    config.coefs = [TIE_TAPS[index // 8] for index in range(wm.COEF_COUNT)]
+    return dict(purpose="constant input whose FIR sums of I all lie halfway between two steps, "
+                        "with even (frames 0 1) and odd (frames 2 3) quotients",
+                config=config, samples=samples)
+
+
+def check_fir_ties(case, result):
+    remainders = tie_remainders(case)
+    require(remainders == [{64}, {192}], f"fir_ties sums are not all ties: {remainders}")
+    require(result.frames == 4 and len(result.words) == 4, f"fir_ties gives {len(result.words)} words")
+    for frame, word in enumerate(result.words):
+        fields = decode(word)
+        require((fields["beam"], fields["bin"]) == (0, 0), f"fir_ties frame {frame} target {fields}")
+
+        # Move bin 0 one step, as a misrounded tie moves every beam 0 point by one step
+        i, q = result.spectra[frame][0][0]
+        wrong = i + 1 if frame < 2 else i - 1
+        require(wm.power((wrong, q)) != fields["power"], f"fir_ties frame {frame} hides a misrounded tie")
+
+
 CHANGE_TONES = [(0, 5, 70), (1, 30, 110), (2, 30, 45), (2, 48, 60), (4, 36, 110), (5, 14, 50),
                 (6, 60, 35), (7, 24, 60)]
 
@@ -363,6 +412,7 @@ CASES = [
     ("adjacency_bins", case_adjacency_bins, check_adjacency_bins),
     ("chain", case_chain, check_chain),
     ("strobes", case_strobes, check_strobes),
+    ("fir_ties", case_fir_ties, check_fir_ties),
     ("last_word", case_last_word, check_last_word),
     ("fifo_full", case_fifo_full, check_fifo_full),
     ("moved_source", case_moved_source, check_moved_source),

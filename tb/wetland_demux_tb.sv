@@ -1595,7 +1595,13 @@ module wetland_demux_tb;
       "workload": test_workload();
       "adjacency_bins": test_case(READY_RANDOM);
       "chain": test_case(READY_BURSTS);
-      "strobes": test_case(READY_ALWAYS);
+      "strobes": begin
+        test_case(READY_ALWAYS);
+
+        // Follow with the FIR rounding ties
+        case_name = "fir_ties";
+        test_case(READY_ALWAYS);
+      end
       "last_word": test_case(READY_RANDOM);
       "moved_source": test_case(READY_BURSTS);
       "fifo_full": test_fifo_full();
