@@ -144,3 +144,70 @@ Minor
        keep their history.
      - Run ``strobes`` (strobes at all eight sample phases, with a completed frame
        still in the pipeline).
+
+Found during implementation
+---------------------------
+
+These cases were found while closing the block and preparing its hand-off. None
+of them changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - serious
+     - The delivered SDCs sourced the sign-off command's helper from a path of the
+       build machine and needed the shared constraint script beside them. An
+       integrator's timer stops at the first line.
+     - The delivered SDCs are written by the timer from the routed layout, with
+       every port budget's reference pin resolved to a register clock pin.
+     - ``make check-handoff`` reads each SDC in a plain timer session. Copies with
+       a ``source`` line and with an unknown reference pin fail.
+   * - I2
+     - minor
+     - Only functional timing models were delivered, so the chip's scan shift
+       timing had no model with the resets released and the shift period.
+     - Shift models at the slow and fast corners, each from a session of its own.
+       The functional models already time ``scan_in`` and ``scan_out``, because
+       the scan flop's scan-data check has no condition on the enable.
+     - ``make check-handoff``: every chain's ports on its own clock, no arcs on the
+       resets.
+   * - I3
+     - minor
+     - Synthesis reads the kit's standard-cell Liberty (revision 0.1.4), while the
+       flow, the views and sign-off read the layout platform's copy (0.1.3). One
+       timer session on the final layout gave +0.536 ns of setup slack at the slow
+       corner with 0.1.4 and +0.823 ns with 0.1.3.
+     - None in the design, since slack is positive with either. The hand-off check
+       reads the same views as sign-off, and the integration notes ask for one
+       revision across the chip.
+     - Integration notes, Views.
+   * - I4
+     - minor
+     - The scan shift check fell back to the placed netlist and the clock-tree
+       check to estimated wires when a final file was missing, so a missing input
+       could pass.
+     - Both read exactly the final layout's files and fail without them.
+     - ``scan-shift-broken`` and ``clock-trees-broken`` remove the file once.
+   * - I5
+     - minor
+     - Bit 1 of the FIR's four-tap sum stuck at 1 changed no target word, because
+       no sum of the cases fell on a rounding tie.
+     - Case ``fir_ties``: every FIR sum of I is a tie, with even and with odd
+       quotients, and a misrounded step changes the target's power.
+     - Run ``strobes``, which plays the case after its own.
+   * - I6
+     - minor
+     - At depth 3 the detector's write port reads ``done_power`` and
+       ``done_bin`` at rank 3, one past their last entry, while it is idle between
+       beams (the rank counter rests at 3). Synthesis warns that simulation gives
+       x there.
+     - None. The write enable is low whenever the rank is 3, so no entry takes the
+       value.
+     - Reading of ``peak_detect.sv``. No test can observe the value.
