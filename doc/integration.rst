@@ -151,7 +151,7 @@ nothing on TopMetal2, so your TopMetal2 straps may cross the L anywhere. Keep
 side by side for over 50 um.
 
 The block's share of the static drop is 3% of the supply on each rail. Sign-off
-measured 0.075% (0.90 mV) with an ideal feed at the block's own TopMetal1 pins and
+measured 0.084% (1.01 mV) with an ideal feed at the block's own TopMetal1 pins and
 the workload's power of 50.5 mW. Your grid's drop down to those pins adds to it
 and must stay within the chip's own share.
 

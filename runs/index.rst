@@ -131,3 +131,14 @@ something is linked from its row.
      - 54,957
      - 841,303
      - :doc:`r5_port_buffers`
+   * - S3
+     - 1d6c688
+     - clean checkout to GDS, whole sign-off, own checks: SIGNOFF PASS
+     - +0.912 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 54,957
+     - 841,303
+     - :doc:`s3_release`
