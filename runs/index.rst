@@ -142,3 +142,14 @@ something is linked from its row.
      - 54,957
      - 841,303
      - :doc:`s3_release`
+   * - S4
+     - 4fb21e6
+     - release 1.0: clean checkout, whole sign-off with the release bars, own checks, hand-off views
+     - +0.912 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 54,957
+     - 841,303
+     - :doc:`s4_release_1_0`
