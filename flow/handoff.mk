@@ -63,27 +63,32 @@ $(MODEL_SDC): $(MODEL_SDC_DIR)/%: constraints/%
 	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@! grep -n "set_driving_cell" $@ || { echo "handoff: a driving cell is left in $@"; exit 1; }
 
-# Timing views and parasitics, one session a mode and corner
+# Parasitics, one session a corner
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK_DIR)/spef_%.sums): $(HANDOFF_WORK_DIR)/final.sums flow/extract_spef.tcl \
+	flow/settings.tcl
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK_DIR)/spef_%.sums
+	@mkdir -p $(@D)
+	@echo "handoff: $* corner parasitics"
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/extract_spef.tcl > $(HANDOFF_WORK_DIR)/spef_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK_DIR)/spef_$*.log; exit 1; }
+	@grep -h "^handoff: [^ ]* with" $(HANDOFF_WORK_DIR)/spef_$*.log
+
+# Timing views, one session a mode and corner
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK_DIR)/$(mode)_%.sums)): \
 	$(HANDOFF_WORK_DIR)/final.sums flow/handoff.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES)
 
 define model_rule
-$(HANDOFF_DIR)/$(TOP)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums | $(MODEL_SDC)
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums $(HANDOFF_DIR)/$(TOP)_%.spef | $(MODEL_SDC)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) mode timing view at the $$* corner"
 	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(TOP)_$(1).sdc \
 		$$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK_DIR)/$(1)_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK_DIR)/$(1)_$$*.log; exit 1; }
-	@grep -h "^handoff: [^ ]* with\|^handoff: .*\.lib\|^worst slack" $(HANDOFF_WORK_DIR)/$(1)_$$*.log
+	@grep -h "^handoff: .*\.lib\|^worst slack" $(HANDOFF_WORK_DIR)/$(1)_$$*.log
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call model_rule,$(mode))))
-
-# The functional session of a corner extracts its SPEF, which the shift session reads.
-$(HANDOFF_DIR)/$(TOP)_slow.spef: $(HANDOFF_DIR)/$(TOP)_func_slow.lib
-$(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_func_fast.lib
-$(HANDOFF_DIR)/$(TOP)_shift_slow.lib: $(HANDOFF_DIR)/$(TOP)_slow.spef
-$(HANDOFF_DIR)/$(TOP)_shift_fast.lib: $(HANDOFF_DIR)/$(TOP)_fast.spef
 
 # Delivered constraints, one session a mode
 # The design's constraints are read on the final layout with both corners loaded and written out again,

@@ -125,15 +125,19 @@ def children(group, kind):
     return [child for child in group[3] if child[0] == kind]
 
 
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
 def table_values(group):
     """Every number of a timing group's delay tables."""
-    numbers = []
+    values = []
     for table in group[3]:
         if table[0] in ("cell_rise", "cell_fall"):
             for line in table[2]:
                 if line.startswith("values"):
-                    numbers += [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", line)]
-    return numbers
+                    values += numbers(line.split("(", 1)[1])
+    return values
 
 
 def arcs_of(group):
@@ -141,13 +145,8 @@ def arcs_of(group):
             for timing in children(group, "timing")}
 
 
-def numbers(line):
-    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", line.split("(", 1)[1])]
-
-
-def constraint_at(library, timing, slew):
+def constraint_at(templates, timing, slew):
     """The larger of a constraint arc's rise and fall tables where both transitions are nearest slew."""
-    templates = {group[1]: group for group in children(library, "lu_table_template")}
     found = []
     for table in timing[3]:
         if table[0] not in ("rise_constraint", "fall_constraint"):
@@ -157,8 +156,8 @@ def constraint_at(library, timing, slew):
             for line in source[2]:
                 for name in ("index_1", "index_2"):
                     if line.startswith(name):
-                        indices[name] = numbers(line)
-        rows = [numbers("(" + row) for row in re.findall(r'"([^"]*)"', " ".join(
+                        indices[name] = numbers(line.split("(", 1)[1])
+        rows = [numbers(row) for row in re.findall(r'"([^"]*)"', " ".join(
             line for line in table[2] if line.startswith("values")))]
         if not rows or set(indices) != {"index_1", "index_2"}:
             raise Failure(f"liberty: a {table[0]} table without its indices")
@@ -241,12 +240,13 @@ def check_liberty(text, mode, corner, ports):
     # Setup and hold at the ADC pins
     # The chip must meet these at the pins, with the block's clock insertion delay already in them.
     needs = {"setup_rising": [], "hold_rising": []}
+    templates = {group[1]: group for group in children(library, "lu_table_template")}
     for name, group in pins.items():
         if name.startswith(("adc_i[", "adc_q[", "adc_chirp")):
             for timing in children(group, "timing"):
                 kind = attribute(timing, "timing_type")
                 if attribute(timing, "related_pin") == "core_clk" and kind in needs:
-                    needs[kind].append(constraint_at(library, timing, 0.1))
+                    needs[kind].append(constraint_at(templates, timing, 0.1))
     if len(needs["setup_rising"]) != 21 or len(needs["hold_rising"]) != 21:
         raise Failure(f"{what}: {len(needs['setup_rising'])} setup and {len(needs['hold_rising'])} hold arcs "
                       "on the 21 ADC pins")
