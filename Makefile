@@ -1,5 +1,10 @@
 # Wetland-DEMUX build
 
+# Release 1.1 is built from a patched copy of the released sources in its own folder.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN_JSON := eco/wetland_demux_eco1.json
+
 include tools/tools.mk
 
 FLOW_DIR := build/flow
@@ -63,6 +68,10 @@ include flow/route.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# Release 1.1
+include eco/eco.mk
+include flow/eco.mk
 
 # Project checks by simulation
 include tools/sim.mk

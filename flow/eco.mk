@@ -1,0 +1,1 @@
+# ECO stages of release 1.1
