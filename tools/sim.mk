@@ -1,6 +1,7 @@
 # Simulator and router runs of the project's own checks
 
 FLOW_DIR ?= build/flow
+FINAL_DIR ?= $(FLOW_DIR)
 CHECKS_DIR ?= build/checks
 
 # The kit's cell and SRAM models come from tools.mk, as do the RTL sources and the synthesized netlist.
@@ -19,7 +20,7 @@ endef
 
 # Scan shift through every chain
 # The chains are stitched after global placement, so only the final netlist shows them as delivered.
-SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_NETLIST ?= $(FINAL_DIR)/final.v
 SCAN_BENCH = $(CHECK_SIM) --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv
 
 scan-shift:
@@ -72,7 +73,7 @@ xcheck-broken:
 
 # Clock tree figures at both corners in both modes
 # The trees are timed on the final layout's extracted parasitics, which must exist.
-CLOCK_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_DEF ?= $(FINAL_DIR)/final.def
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 CLOCK_CHECK = laypnr -exit -no_splash -threads 2 scripts/check_clock_trees.tcl
