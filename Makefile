@@ -8,6 +8,7 @@ ECO_DESIGN_JSON := eco/wetland_demux_eco1.json
 include tools/tools.mk
 
 FLOW_DIR := build/flow
+FINAL_DIR ?= $(FLOW_DIR)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -122,7 +123,8 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan ci-function-release-1.1 \
+	ci-early-release-1.1
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
@@ -165,18 +167,23 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+.PHONY: signoff-release-1.0
+
+# Sign off both releases, release 1.0 first since release 1.1 is made on its layout
+signoff: signoff-release-1.0 signoff-release-1.1
+
+signoff-release-1.0: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
 	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 
-check-top-metal2: $(FLOW_DIR)/final.gds
+check-top-metal2: $(FINAL_DIR)/final.gds
 	python3 scripts/check_top_metal2.py $<
 	python3 tests/top_metal2/test_top_metal2.py
 
-peak-table-final: $(FLOW_DIR)/10_final.odb
-	@REPORT_STAGE=10_final $(LAYOUT) scripts/peak_table_report.tcl > $(FLOW_DIR)/10_final_peak_table.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/10_final_peak_table.log; exit 1; }
-	@grep -h "^peak_table: " $(FLOW_DIR)/10_final_peak_table.log
+peak-table-final: $(FINAL_DIR)/10_final.odb
+	@REPORT_STAGE=10_final $(LAYOUT) scripts/peak_table_report.tcl > $(FINAL_DIR)/10_final_peak_table.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/10_final_peak_table.log; exit 1; }
+	@grep -h "^peak_table: " $(FINAL_DIR)/10_final_peak_table.log

@@ -24,3 +24,54 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/src.sums
 	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
 
 eco-src: $(ECO_SRC)/.patched
+
+# Netlist patch
+# The changed registers and the new cones are found by comparing release 1.0's synthesized netlist with
+# release 1.1's, and the patch reuses every net of the routed layout that computes the same function.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_PATCH_DIR)/patch.sums: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_DIR)/final.v scripts/eco_patch.py FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of the netlist patch changed"; fi
+
+$(ECO_PATCH_DIR)/patch.json: $(ECO_PATCH_DIR)/patch.sums
+	@echo "eco: netlist patch from $(ECO_SYNTH_NETLIST)"
+	@python3 scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v \
+		--liberty $(ECO_PATCH_LIB) --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+		|| { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	@grep -h "^eco_patch: " $(ECO_PATCH_DIR)/patch.log
+
+# Release 1.1 as a level
+# The own checks and the hand-off views of release 1.0 are pointed at release 1.1's files.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CONFIG := signoff/$(ECO_LEVEL).toml
+ECO_LEVEL_VARS = FINAL_DIR=$(ECO_FLOW_DIR) RESULTS_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_work CHECKS_DIR=$(ECO_DIR)/checks XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
+	RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: signoff-release-1.1 handoff-release-1.1 own-checks-release-1.1
+
+signoff-release-1.1: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-release-1.1
+
+own-checks-release-1.1: $(ECO_FLOW_DIR)/final.def $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL_VARS)
+
+handoff: handoff-release-1.1
+
+handoff-release-1.1: $(ECO_FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory handoff-views $(ECO_LEVEL_VARS)
+
+# Continuous integration of release 1.1
+# The bench, coverage and mutants run on the patched sources, and the constraints are held to the limits
+# on the synthesized netlist, since the change itself needs release 1.0's routed layout.
+.PHONY: ci-function-release-1.1 ci-early-release-1.1
+
+ci-function-release-1.1: $(ECO_SRC)/.patched
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function-release-1.1
+
+ci-early-release-1.1: $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST)

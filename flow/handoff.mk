@@ -11,7 +11,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_MODEL
 	$(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/edge_pins.csv
 MODEL_SDC_DIR := $(HANDOFF_WORK_DIR)/model_sdc
 MODEL_SDC := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
-FINAL_FILES := $(addprefix $(FLOW_DIR)/,10_final.odb final.v final.def final.gds)
+FINAL_FILES := $(addprefix $(FINAL_DIR)/,10_final.odb final.v final.def final.gds)
 
 # Cell views of the checks, the same as the flow and sign-off read, macros last
 HANDOFF_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -19,7 +19,7 @@ HANDOFF_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 HANDOFF_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 
-.PHONY: handoff check-handoff
+.PHONY: handoff handoff-views check-handoff
 
 # Stamp the final layout
 # The views hang on the content of the final files, which make builds first when they are missing.
@@ -36,15 +36,15 @@ $(HANDOFF_WORK_DIR)/%.sums: FORCE
 # Layout and netlist
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
-	@cp $(FLOW_DIR)/final.gds $@
+	@cp $(FINAL_DIR)/final.gds $@
 
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
-	@cp $(FLOW_DIR)/final.v $@
+	@cp $(FINAL_DIR)/final.v $@
 
 $(HANDOFF_DIR)/edge_pins.csv: $(HANDOFF_WORK_DIR)/final.sums scripts/edge_pins.py
 	@mkdir -p $(@D)
-	@python3 scripts/edge_pins.py $(FLOW_DIR)/final.def $@
+	@python3 scripts/edge_pins.py $(FINAL_DIR)/final.def $@
 
 $(HANDOFF_WORK_DIR)/lef.sums: $(HANDOFF_WORK_DIR)/final.sums flow/write_lef.tcl flow/settings.tcl
 
@@ -103,7 +103,10 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK_DIR)/sdc_%.sums $(HANDOFF_SPEFS)
 		|| { tail -20 $(HANDOFF_WORK_DIR)/sdc_$*.log; exit 1; }
 	@grep -h "^write_sdc: " $(HANDOFF_WORK_DIR)/sdc_$*.log
 
-handoff: $(HANDOFF_VIEWS)
+# Build the views of the level that FINAL_DIR names, and those of both releases
+handoff: handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 		printf "handoff: %-60s %10d bytes\n" $$view $$(stat -c %s $$view); \
@@ -114,6 +117,6 @@ handoff: $(HANDOFF_VIEWS)
 CHECK_HANDOFF_ARGS = --timer "$(TIMER)" --scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) \
 	$(HANDOFF_FAST_LIBS:%=--liberty fast=%)
 
-check-handoff: handoff
+check-handoff: handoff-views
 	@python3 scripts/check_handoff.py $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
 	@python3 scripts/check_handoff.py --broken $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)

@@ -1,0 +1,80 @@
+include = "signoff/wetland_demux_eco1.limits.toml"
+design = "eco/wetland_demux_eco1.json"
+
+[files]
+synth = "build/eco1/synth/wetland_demux.v"
+def = "build/eco1/flow/final.def"
+gds = "build/eco1/flow/final.gds"
+
+# Release 1.0's final layout, which the change must keep
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wetland_demux_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wetland_demux_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, so the netlist gains scan muxes and the scan ports are rewired"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI protection attributes are accepted and ignored, since every register may be reached by any master"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released by two-flop reset synchronizers, one per clock, and the core reset has a second one in the fabric domain"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets released while the chains shift"
+
+# Register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.request"]
+reason = "the four-phase request enters the core through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.acknowledge"]
+reason = "the four-phase acknowledge returns to the fabric through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.held_write", "u_cdc_handshake.held_addr", "u_cdc_handshake.held_wdata", "u_cdc_handshake.held_wstrb"]
+reason = "the access is held still from the request's rise until the acknowledge falls, and the core captures it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.done_resp", "u_cdc_handshake.done_rdata"]
+reason = "the response is loaded before the acknowledge rises and is taken by the fabric only once the synchronized acknowledge is seen"
+
+# Interrupt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.irq_core"]
+reason = "the registered interrupt level enters the fabric through sync_2ff"
+
+[power]
+workload = "test=workload"
