@@ -5,6 +5,11 @@ This document gives everything that is seen at the ports and registers of
 ``wetland_demux``, with the outcome wherever two requests can meet on one address
 or resource. The function behind the ports is in :doc:`spec`.
 
+It covers release 1.0 and release 1.1. Release 1.1 adds the lost-peak count
+(``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Every other
+port, register, latency and target word is the same in both releases, cycle for
+cycle. Rows and paragraphs that hold for one release only say so.
+
 Ports
 -----
 
@@ -106,20 +111,25 @@ Registers
 
 Byte addresses, 32-bit registers. Reserved bits read zero and ignore writes.
 
-=============  ============  ==============  ===========  ===================================================
-Address        Name          Access          Reset        Bits
-=============  ============  ==============  ===========  ===================================================
-0x000          ID            RO              0x57440001   identification
-0x004          CTRL          RW              0            [0] ENABLE
-0x008          STATUS        RO, W1C [2:0]   0            [0] OVERFLOW, [1] EARLY, [2] FRAME, [3] ASSIGN_BUSY
-0x00C          IRQ_ENABLE    RW              0            [2:0] mask for STATUS[2:0]
-0x010          THRESHOLD     RW              0            [15:0] peak threshold
-0x014          FRAME_COUNT   RO, write clears 0           [31:0] frames whose assignment ended, wrapping
-0x018          DROP_COUNT    RO, write clears 0           [15:0] dropped target words, saturating
-0x01C          EARLY_COUNT   RO, write clears 0           [15:0] early strobes, saturating
-0x100 + 4 i    COEF[i]       RW              0            [11:0] coefficient h[i], i = 0 to 31, signed
-0x400 + 4 a    ADJ[a]        RW              not reset    [31:0] adjacency word a = {edge, distance}
-=============  ============  ==============  ===========  ===================================================
+=============  ============  ==================  ===========  ===================================================
+Address        Name          Access              Reset        Bits
+=============  ============  ==================  ===========  ===================================================
+0x000          ID            RO                  see Bits     0x57440001 in release 1.0, 0x57440002 in
+                                                              release 1.1
+0x004          CTRL          RW                  0            [0] ENABLE
+0x008          STATUS        RO, W1C [2:0]       0            [0] OVERFLOW, [1] EARLY, [2] FRAME,
+                             and [4]                          [3] ASSIGN_BUSY, [4] LOST (release 1.1)
+0x00C          IRQ_ENABLE    RW                  0            [2:0] mask for STATUS[2:0], [4] mask for
+                                                              STATUS[4] (release 1.1)
+0x010          THRESHOLD     RW                  0            [15:0] peak threshold
+0x014          FRAME_COUNT   RO, write clears    0            [31:0] frames whose assignment ended, wrapping
+0x018          DROP_COUNT    RO, write clears    0            [15:0] dropped target words, saturating
+0x01C          EARLY_COUNT   RO, write clears    0            [15:0] early strobes, saturating
+0x020          PEAK_LOST     RO, write clears    0            [15:0] lost peaks, saturating (release 1.1,
+                                                              unmapped in release 1.0)
+0x100 + 4 i    COEF[i]       RW                  0            [11:0] coefficient h[i], i = 0 to 31, signed
+0x400 + 4 a    ADJ[a]        RW                  not reset    [31:0] adjacency word a = {edge, distance}
+=============  ============  ==================  ===========  ===================================================
 
 STATUS bits:
 
@@ -127,13 +137,38 @@ STATUS bits:
 - EARLY is set when an early strobe discards a partial frame.
 - FRAME is set when a frame's last word is pushed or dropped.
 - ASSIGN_BUSY shows that the assignment unit is deciding a frame.
+- LOST (release 1.1) is set when a beam has lost peaks (see Lost peaks below).
 
-Writing 1 to bits 2:0 clears them, and a bit that is set again in the same cycle
-stays set. Events are registered before they reach STATUS and the counters, which
-therefore change one ``core_clk`` cycle after the event. A counter cleared in the
-cycle of an event restarts at 1. ``irq`` is high while any of STATUS[2:0] AND
-IRQ_ENABLE[2:0] is set. It is synchronized into ``fabric_clk`` and registered, so
-it follows STATUS by one ``core_clk`` cycle and up to three ``fabric_clk`` cycles.
+Writing 1 to bits 2:0, and in release 1.1 to bit 4, clears them, and a bit that is
+set again in the same cycle stays set. Events are registered before they reach
+STATUS and the counters, which therefore change one ``core_clk`` cycle after the
+event. A counter cleared in the cycle of an event restarts at that event's count
+(1 for the frame, drop and early counters). ``irq`` is high while any of
+STATUS[2:0] AND IRQ_ENABLE[2:0] is set, and in release 1.1 also while STATUS[4]
+and IRQ_ENABLE[4] are both set. It is synchronized into ``fabric_clk`` and
+registered, so it follows STATUS by one ``core_clk`` cycle and up to three
+``fabric_clk`` cycles.
+
+Lost peaks
+~~~~~~~~~~
+
+Release 1.1 counts the peaks that the peak table cannot hold. The found peaks of a
+beam are the bins that pass the peak test (:doc:`spec`, Peak detection) over the
+beam's 64 bins, at most 32. When a beam has more found peaks than
+``PEAK_DEPTH`` (3), its lost peaks are the difference, otherwise 0.
+
+The lost-peak event of a beam is the cycle in which the detector writes the beam's
+last rank through W0. In that event a beam with lost peaks adds them to
+``PEAK_LOST`` and sets ``STATUS.LOST``. Both show the new value two ``core_clk``
+cycles after the event, one cycle later than the event's own register stage, as
+for the other counters. ``PEAK_LOST`` saturates at 0xFFFF. A write to it with any
+data (``WSTRB`` 4'b1111) clears it, and a write in the cycle in which a lost-peak
+event reaches the counter leaves the event's count.
+
+A beam that has been counted stays counted when ``ENABLE`` falls later in its
+frame. A beam whose W0 writes are cut, by ``ENABLE`` falling before its last rank
+is written or by a core reset, counts nothing. A core reset clears ``PEAK_LOST``
+and ``STATUS.LOST``.
 
 A write to ID or to another read-only register is ignored with OKAY. An address
 that is not a multiple of 4 is unmapped.
@@ -190,6 +225,8 @@ the channelizer                                 frame's taps before the strobe r
 AXI access during a core reset                  Readies stay low. A transfer accepted before the core reset was
                                                 seen ends with SLVERR, see Resets.
 STATUS W1C in the cycle a bit is set            The bit stays set.
+PEAK_LOST write in the cycle a lost-peak        The count restarts at that event's lost peaks (release 1.1).
+event reaches it
 ==============================================  ================================================================
 
 Resets

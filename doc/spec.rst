@@ -14,6 +14,19 @@ collision are in :doc:`interface`. The faults found in the plan and their fixes
 are in :doc:`design_review`. The reference model (``model/wetland_model.py``)
 implements this document bit for bit, and the testbench compares the RTL with it.
 
+Releases
+--------
+
+Release 1.0 is the block as first signed off. Release 1.1 adds the lost-peak
+count: the detector counts every peak of a beam, and the peaks beyond
+``PEAK_DEPTH`` that the peak table cannot hold are summed in a new register,
+flagged in ``STATUS`` and can raise ``irq`` (:doc:`interface`, Lost peaks). With
+three entries a beam, software can then tell a clean beam from a truncated one.
+Everything else is release 1.0's, cycle for cycle. Release 1.1 is made as a
+functional change on release 1.0's routed layout: its RTL, bench, model and cases
+are one patch (``eco/release_1_1.patch``) on the released files, and the change
+keeps release 1.0's placement, pins and clock tree.
+
 Data flow
 ---------
 
@@ -252,6 +265,14 @@ takes effect from the first frame whose first stage 3 result arrives after it.
 
 After a beam's last bin the detector writes all ``PEAK_DEPTH`` entries of that
 beam through write port W0, the unused ranks as zero.
+
+In release 1.1 the detector also counts the beam's found peaks, every bin that
+passes the test above, at most 32 a beam and at most four a cycle (one a lane).
+When the beam's last rank is written through W0, a count above ``PEAK_DEPTH``
+gives a lost-peak event of found minus ``PEAK_DEPTH`` peaks (up to 29), which the
+register block adds to ``PEAK_LOST`` with saturation at 0xFFFF and flags in
+``STATUS[4]``. A beam whose W0 writes are cut by a clear or a reset gives no
+event, and an event already given is kept when the clear comes later.
 
 Peak table
 ----------
