@@ -75,3 +75,25 @@ ci-function-release-1.1: $(ECO_SRC)/.patched
 
 ci-early-release-1.1: $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST)
+
+# Check the patch
+# The patched routed netlist must equal release 1.1's synthesis register by register. The check is then
+# run once on a copy whose first changed pin stays on its old net, where it must fail.
+$(ECO_PATCH_DIR)/check.txt: $(ECO_PATCH_DIR)/patch.json scripts/eco_patch_check.py
+	@echo "eco: patched layout netlist against $(ECO_SYNTH_NETLIST)"
+	@python3 scripts/eco_patch_check.py --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v --patch $< \
+		--liberty $(ECO_PATCH_LIB) --out $(ECO_PATCH_DIR)/patched.v --report $@.new > $(ECO_PATCH_DIR)/check.log 2>&1 \
+		|| { tail -20 $(ECO_PATCH_DIR)/check.log; exit 1; }
+	@python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); patch["endpoints"] = patch["endpoints"][1:]; \
+		json.dump(patch, open(sys.argv[2], "w"))' $< $(ECO_PATCH_DIR)/broken.json
+	@if python3 scripts/eco_patch_check.py --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v \
+		--patch $(ECO_PATCH_DIR)/broken.json --liberty $(ECO_PATCH_LIB) --out $(ECO_PATCH_DIR)/broken.v \
+		--report $(ECO_PATCH_DIR)/broken.txt > $(ECO_PATCH_DIR)/broken.log 2>&1; then \
+		echo "eco: the check passed a patch with a pin left on its old net"; exit 1; fi
+	@grep -q "Result: FAIL" $(ECO_PATCH_DIR)/broken.txt || { tail -5 $(ECO_PATCH_DIR)/broken.log; exit 1; }
+	@echo "eco: the check fails on a patch with a pin left on its old net, as it must"
+	@mv $@.new $@
+	@grep -h "Result\|registers paired\|differ$$" $@ | sed 's/^ */eco: /'
+
+# Apply no patch that failed its check
+$(ECO_FLOW_DIR)/1_patch.odb: | $(ECO_PATCH_DIR)/check.txt
