@@ -21,7 +21,7 @@ endef
 # Scan shift through every chain
 # The chains are stitched after global placement, so only the final netlist shows them as delivered.
 SCAN_NETLIST ?= $(FINAL_DIR)/final.v
-SCAN_BENCH = $(CHECK_SIM) --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv
+SCAN_BENCH = $(CHECK_SIM) --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv +id=$(DESIGN_ID)
 
 scan-shift:
 	@test -f "$(SCAN_NETLIST)" || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
@@ -44,16 +44,17 @@ scan-shift-broken:
 
 # Four-state reset check on the RTL and the synthesized netlist
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEEDS ?= 1 2 3
-XCHECK_BENCH = $(CHECK_SIM) --top reset_xcheck_tb tests/xcheck/reset_xcheck_tb.sv
+XCHECK_BENCH = $(CHECK_SIM) --top reset_xcheck_tb tests/xcheck/reset_xcheck_tb.sv +id=$(DESIGN_ID)
 
 xcheck: xcheck-rtl xcheck-gates
 
 xcheck-rtl:
-	@test -n "$(RTL_FILES)" || { echo "xcheck-rtl: no RTL sources"; exit 1; }
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck-rtl: no RTL sources"; exit 1; }
 	@for seed in $(XCHECK_SEEDS); do \
 		echo "xcheck-rtl: seed $$seed"; \
-		$(XCHECK_BENCH) --seed $$seed $(RTL_FILES) || exit 1; \
+		$(XCHECK_BENCH) --seed $$seed $(XCHECK_RTL) || exit 1; \
 	done
 
 xcheck-gates:
