@@ -9,6 +9,9 @@ include tools/tools.mk
 
 FLOW_DIR := build/flow
 FINAL_DIR ?= $(FLOW_DIR)
+
+# ID register of the release that the own checks expect after reset
+DESIGN_ID ?= 57440001
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -46,7 +49,7 @@ $(FLOW_DIR)/6_place.sums: $(FLOW_DIR)/5_grid.odb flow/place.tcl flow/pin_place.t
 define stage
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sums
 	@echo "flow: $(1) from flow/$(2).tcl"
-	@$$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@RESULTS_DIR=$(FLOW_DIR) $$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 	@grep -h "^[a-z_]*: " $(FLOW_DIR)/$(1).log || true
 endef
 

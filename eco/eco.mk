@@ -49,7 +49,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/$(ECO_LEVEL).toml
 ECO_LEVEL_VARS = FINAL_DIR=$(ECO_FLOW_DIR) RESULTS_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
 	HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_work CHECKS_DIR=$(ECO_DIR)/checks XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
-	RTL_FILES="$(ECO_RTL_FILES)"
+	XCHECK_RTL="$(ECO_RTL_FILES)" DESIGN_ID=57440002
 
 .PHONY: signoff-release-1.1 handoff-release-1.1 own-checks-release-1.1
 

@@ -1,6 +1,5 @@
 # ECO stages of release 1.1
 
-ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_PATCH_JSON ?= $(ECO_DIR)/patch/patch.json
 ECO_SETTINGS := $(ROUTE_SETTINGS) flow/settings_eco.tcl
 
@@ -25,7 +24,7 @@ $(ECO_FLOW_DIR)/10_final.sums: $(ECO_FLOW_DIR)/4_repair.odb $(FLOW_DIR)/final.de
 define eco_stage
 $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).sums
 	@echo "eco: $(1) from flow/$(2).tcl"
-	@ECO_RESULTS_DIR=$(ECO_FLOW_DIR) ECO_PATCH_JSON=$(ECO_PATCH_JSON) $$(LAYOUT) flow/$(2).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 \
+	@RESULTS_DIR=$(FLOW_DIR) ECO_RESULTS_DIR=$(ECO_FLOW_DIR) ECO_PATCH_JSON=$(ECO_PATCH_JSON) $$(LAYOUT) flow/$(2).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 \
 		|| { tail -20 $(ECO_FLOW_DIR)/$(1).log; exit 1; }
 	@grep -h "^[a-z_0-9]*: " $(ECO_FLOW_DIR)/$(1).log || true
 endef

@@ -25,7 +25,7 @@ $(FLOW_DIR)/10_final.sums: $(FLOW_DIR)/9_route.odb flow/finish.tcl $(ROUTE_SETTI
 define route_stage
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sums
 	@echo "flow: $(1) from flow/$(2).tcl"
-	@$(3) $$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@$(3) RESULTS_DIR=$(FLOW_DIR) $$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 	@grep -h "^[a-z_]*: " $(FLOW_DIR)/$(1).log || true
 endef
 

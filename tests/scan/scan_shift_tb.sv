@@ -11,7 +11,7 @@ module scan_shift_tb;
   localparam real FABRIC_HALF_NS = 7.5;
   localparam real CORE_RESET_NS = 120.0;
   localparam real FABRIC_RESET_NS = 60.0;
-  localparam logic [31:0] ID_VALUE = 32'h5744_0001;
+  logic [31:0] id_value;
 
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -228,7 +228,7 @@ module scan_shift_tb;
       end
     end
     axi_read(12'h000, data, response);
-    if (data !== ID_VALUE || response !== 2'b00) begin
+    if (data !== id_value || response !== 2'b00) begin
       fail($sformatf("ID reads 0x%08h with response %b", data, response));
     end
     for (logic [11:0] address = 12'h004; address <= 12'h01c; address += 12'h004) begin
@@ -237,7 +237,7 @@ module scan_shift_tb;
         fail($sformatf("register 0x%03h reads 0x%08h with response %b after reset", address, data, response));
       end
     end
-    $display("scan: design reads as reset (ID 0x%08h, registers 0x004 to 0x01c zero)", ID_VALUE);
+    $display("scan: design reads as reset (ID 0x%08h, registers 0x004 to 0x01c zero)", id_value);
   endtask
 
   // Give up on a hung run
@@ -249,6 +249,9 @@ module scan_shift_tb;
   initial begin
     if (!$value$plusargs("scan_flops=%d", scan_flops) || scan_flops <= 0) begin
       $fatal(1, "scan: +scan_flops=N, the number of scan flops in the netlist, is missing");
+    end
+    if (!$value$plusargs("id=%h", id_value)) begin
+      $fatal(1, "scan: +id=HEX, the release's ID register value, is missing");
     end
     $display("scan: %0d scan flops in %0d chains, shift period %0.1f ns", scan_flops, CHAINS, 2 * SHIFT_HALF_NS);
     @(negedge core_clk);

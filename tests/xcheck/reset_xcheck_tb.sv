@@ -9,7 +9,7 @@ module reset_xcheck_tb;
   localparam real CORE_RESET_NS = 120.0;
   localparam real FABRIC_RESET_NS = 60.0;
   localparam int CHECKED_CYCLES = 400;
-  localparam logic [31:0] ID_VALUE = 32'h5744_0001;
+  logic [31:0] id_value;
 
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -177,6 +177,10 @@ module reset_xcheck_tb;
   initial begin
     logic [31:0] data;
 
+    if (!$value$plusargs("id=%h", id_value)) begin
+      $fatal(1, "xcheck: +id=HEX, the release's ID register value, is missing");
+    end
+
     // Reset from the unknown start
     // Both resets are asserted from time 0, before the first clock edge, because the design's own
     // assertions are disabled only by a known reset.
@@ -192,7 +196,7 @@ module reset_xcheck_tb;
     // Let the design idle, then access it once each way
     repeat (100) @(posedge core_clk);
     axi_read(12'h000, data);
-    if (data !== ID_VALUE) begin
+    if (data !== id_value) begin
       fail($sformatf("ID reads 0x%08h", data));
     end
     axi_write(12'h00c, 32'h0);
