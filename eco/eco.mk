@@ -97,3 +97,11 @@ $(ECO_PATCH_DIR)/check.txt: $(ECO_PATCH_DIR)/patch.json scripts/eco_patch_check.
 
 # Apply no patch that failed its check
 $(ECO_FLOW_DIR)/1_patch.odb: | $(ECO_PATCH_DIR)/check.txt
+
+# The README's picture of release 1.1, with the cells of the change marked, committed with this rule as
+# its generator
+.PHONY: layout-picture-release-1.1
+
+layout-picture-release-1.1: $(ECO_FLOW_DIR)/final.def $(FLOW_DIR)/final.def scripts/layout_picture.py
+	@python3 scripts/layout_picture.py $(addprefix --lef ,$(GDS_LEFS)) --added-since $(FLOW_DIR)/final.def \
+		$(ECO_FLOW_DIR)/final.def doc/layout_release_1_1.png

@@ -22,10 +22,12 @@ UNITS = [
                                       "u_fabric_reset_sync", "u_core_mark_sync"]),
 ]
 OTHER = ("other cells", "#c4c4c4")
+ADDED = ("cells added by the change", "#000000")
 
 # Cells outside the units
 # The clock trees, port buffers, fill and antenna cells serve the whole block.
 SHARED_CELL = re.compile(r"^(FILLER_|ANTENNA_|clkbuf_|sram_clock_|input\d+$|output\d+$)")
+FILL_MASTER = re.compile(r"^sg13g2_fill_\d+$")
 
 # Macro labels
 MACRO_LABELS = [
@@ -43,6 +45,7 @@ NOTE_TEXT_UM = 32
 LEGEND_INSET_UM = 50
 LEGEND_STEP_UM = 70
 CLOSING_UM = 5
+ADDED_MARK_UM = 2
 
 # Draw text in the viewer's plain outline font, since the fixed font does not scale.
 TEXT_FONT = 2
@@ -198,6 +201,7 @@ def add_text(shapes, text, x, y, height, center=False):
 def main():
     parser = argparse.ArgumentParser(description="draw the placed cells of a DEF coloured by unit")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF, repeated")
+    parser.add_argument("--added-since", metavar="DEF", help="mark the cells that are not in this earlier DEF")
     parser.add_argument("def_file")
     parser.add_argument("png")
     args = parser.parse_args()
@@ -220,12 +224,23 @@ def main():
         print(f"layout_picture: {name}: {counts[name]} cells, {total} of them named ({listed})")
     print(f"layout_picture: {OTHER[0]}: {counts[OTHER[0]]} cells, {unreached} of them reached from no unit")
 
+    # Find the cells of a change
+    # Fill is left out, since the change only moves it aside.
+    added = set()
+    if args.added_since:
+        earlier = read_def(args.added_since)[3]
+        added = {cell for cell, (master, *_) in components.items()
+                 if cell not in earlier and not FILL_MASTER.match(master)}
+        if not added:
+            fail(f"no cell of {args.def_file} is new since {args.added_since}")
+        print(f"layout_picture: {len(added)} cells added since {args.added_since}")
+
     # Draw the cells, one layer a unit
     dbu = 1.0 / units
     layout = db.Layout()
     layout.dbu = dbu
     top = layout.create_cell("picture")
-    legend = [(name, fill) for name, fill, _ in UNITS] + [OTHER]
+    legend = [(name, fill) for name, fill, _ in UNITS] + [OTHER] + ([ADDED] if added else [])
     regions = {name: db.Region() for name, _ in legend}
     macros = []
     for cell, (master, x, y, orient) in components.items():
@@ -237,6 +252,8 @@ def main():
             macros.append((cell, box))
         else:
             regions[unit[cell]].insert(box)
+        if cell in added:
+            regions[ADDED[0]].insert(box.enlarged(round(ADDED_MARK_UM * units)))
 
     # Close each unit's small gaps and lay the units over the whole cell area in grey
     # A cell or gap narrower than a pixel would otherwise be drawn a pixel wide, which speckles the units.
@@ -275,13 +292,16 @@ def main():
         fail(f"macro {macros[0][0]} has no label")
 
     # Draw the legend in the notch
+    # Close up the rows when a longer legend would reach the note at the bottom.
     x = left * dbu + LEGEND_INSET_UM
     y = notch_y * dbu - LEGEND_INSET_UM - TEXT_UM / 2
+    room = y - (bottom * dbu + LEGEND_INSET_UM + NOTE_TEXT_UM + TEXT_UM)
+    step = min(LEGEND_STEP_UM, room / (len(legend) - 1))
     for name, _ in legend:
         swatch = db.DBox(x, y - TEXT_UM / 2, x + 1.6 * TEXT_UM, y + TEXT_UM / 2)
         top.shapes(layers[name]).insert(swatch.to_itype(dbu))
         add_text(texts, name, x + 2.2 * TEXT_UM, y, TEXT_UM)
-        y -= LEGEND_STEP_UM
+        y -= step
     add_text(texts, "notch for the ADC correction block", x, bottom * dbu + LEGEND_INSET_UM, NOTE_TEXT_UM)
 
     # Set up the view
@@ -293,7 +313,8 @@ def main():
     view.max_hier()
     view.clear_layers()
     styles = [(outline_layer, "#ffffff", "#000000", 2)]
-    styles += [(layers[name], fill, fill, 0) for name, fill in reversed(legend)]
+    styles += [(layers[name], fill, fill, 0) for name, fill in reversed(legend) if name != ADDED[0]]
+    styles += [(layers[name], fill, fill, 0) for name, fill in legend if name == ADDED[0]]
     styles += [(macro_layer, "#f4f4f4", "#000000", 2), (text_layer, "#000000", "#000000", 0)]
     for index, fill, frame, width in styles:
         info = layout.get_info(index)
