@@ -211,3 +211,116 @@ of them changed the architecture.
      - None. The write enable is low whenever the rank is 3, so no entry takes the
        value.
      - Reading of ``peak_detect.sv``. No test can observe the value.
+
+Release 1.1
+-----------
+
+The plan of the lost-peak count was reviewed in the same way, against the released
+specification and RTL, before the change was written. Ordinary counting held: a
+group holds at most four peaks, one a lane, and W0 writes exactly the smaller of
+the found count and ``PEAK_DEPTH`` valid entries, across the bin 63 to bin 0 wrap
+and for equal powers. E1 to E5 are the review's faults. E6 to E9 were found while
+the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Beam 0 of a frame finds five peaks and is written near cycle 362, so the
+       count rises by 2. ``CTRL`` is written to 0 at cycle 400. The plan also said
+       that a discarded frame counts nothing, which the model and the RTL could
+       read in opposite ways.
+     - A beam is counted in the cycle in which its last rank is written through
+       W0, stays counted when ``ENABLE`` falls later, and counts nothing when its
+       W0 writes are cut.
+     - Case ``lost_beams`` (``ENABLE`` falling 0 to 33 cycles after the first
+       counted beam, a core reset among the W0 writes) in the runs
+       ``adjacency_bins``, ``last_word`` and ``resets +part=2``.
+   * - E2
+     - serious
+     - ``STATUS`` and the counters are clocked by a gate that opened only on the
+       old events and on register writes. Lost-peak events come with the W0 writes
+       (cycles 365 to 512 of the window) and the other events during the
+       assignment, so with the old enable the new bits never load and ``irq``
+       never rises.
+     - The count gate's enable also opens on a lost-peak event and on a write to
+       ``PEAK_LOST``. The ECO replaces the fan-in cone of the gate's enable like a
+       changed register's, and the equivalence checks prove the gate as an enable.
+     - Case ``peak_counts`` in the run ``chain``: a lost-peak event with no other
+       event within 100 cycles, read on the RTL and, through the gate-level runs of
+       the sign-off command, on the ECO netlist. Removing the event from the enable
+       makes that run and ``workload`` fail.
+   * - E3
+     - serious
+     - The count gate drives 67 flip-flops in clusters of eight, and the ECO adds
+       17 sinks to it and 42 loads to the scan-enable tree. Either a leaf exceeds
+       the fanout limit of 8 or new buffers appear, which the frozen clock tree
+       rejects unless listed.
+     - New leaf buffers carry the new sinks and loads in groups of at most eight:
+       7 on the clock trees (``eco1_clkbuf_*``), 6 on scan enable and 6 on the
+       core reset. The clock buffers are listed as exceptions of the frozen clock
+       tree.
+     - The electrical, clocks and frozen checks of ``wetland_demux_eco1``, and the
+       own clock-tree check on release 1.1's parasitics.
+   * - E4
+     - minor
+     - Release 1.0 closed at +0.051 ns of hold, and the incremental route moves
+       neighbouring wires.
+     - Setup and hold are repaired after the incremental route on every failing
+       path, old ones included, and the repair cells count as new cells.
+     - The slack check of ``wetland_demux_eco1`` at both corners in both modes.
+   * - E5
+     - minor
+     - Chains 0 to 6 hold 848 or 849 flip-flops in release 1.0, and chip test
+       patterns depend on the lengths.
+     - The integration notes give every chain's length in both releases.
+     - The scan shift check on release 1.1's final netlist.
+   * - E6
+     - serious
+     - Synthesis of the patched RTL rebuilt unchanged logic with other gates and
+       numbers (the enable of the first coefficient gate is a ``nor2`` in release
+       1.0 and an ``and2`` in release 1.1). Comparing cones by structure marked
+       about 4,700 unchanged endpoints as changed.
+     - The patch compares the two netlists by function. Every endpoint that
+       simulation calls equal is proved equal, and the new cones reuse every net of
+       the routed layout that is proved to compute the same function.
+     - The patch check: the patched routed netlist against release 1.1's synthesis
+       register by register, which fails on a patch with one pin left on its old
+       net. Sign-off's equivalence of the final netlist with the synthesis.
+   * - E7
+     - serious
+     - The first ECO hung new loads on the driver's side of nets that release 1.0's
+       repair had split with buffers, and spread chains of small gates over the
+       1 mm between the crossing's register interface and the register block.
+       Setup read -1.1 ns.
+     - New inputs read the nearest buffered copy of their net, placement pulls
+       are weighted, and a load over 120 um from its driver gets a buffer.
+     - Run E1.
+   * - E8
+     - minor
+     - The ECO's own timer read +0.610 ns of setup where sign-off read +0.122 ns,
+       because sign-off scales the extracted capacitance to maximum RC and the
+       ECO's new nets are long.
+     - The ECO stages time their extraction with the same spread and repair setup
+       to a margin of 0.15 ns.
+     - Run E2.
+   * - E9
+     - minor
+     - A write to ``PEAK_LOST`` in the cycle of a lost-peak event must leave the
+       event's count. The bench cannot place a register write on a known core
+       cycle from the ports, so a design in which the clear wins in that cycle
+       passes it too.
+     - None in the design. The bench checks that every read after a clear is a sum
+       of whole beams from the clear on, in 18 clears placed across the events, and
+       a design in which the event wins over the clear fails it. For the same
+       reason the bench cannot tell a beam counted at its first rank from one
+       counted at its last, since only the point of an ``ENABLE`` cut would move.
+     - Case ``lost_beams``. The exact cycle is not tested and is listed as a known
+       weakness.

@@ -4,16 +4,26 @@ Integration notes
 Wetland-DEMUX is delivered as a hard macro with an L-shaped outline. The receiver
 chip places four copies, one per photodiode channel, each with the ADC's digital
 correction block in its notch. This guide gives what you need to place, connect,
-time, fill and test the macro. The figures come from the final layout of run S3
-(``runs/s3_release.rst``).
+time, fill and test the macro. The figures of release 1.0 come from the final
+layout of run S3 (``runs/s3_release.rst``), and those of release 1.1 from run S6
+(``runs/s6_release_1_1.rst``).
+
+Release 1.1 adds the lost-peak count (see :doc:`interface`). It was made on
+release 1.0's routed layout, so the outline, the pins and their order, the
+supplies, the placement of every release 1.0 cell and the clock trees are
+release 1.0's. Only the timing models, the netlist, the parasitics and the GDS
+change, and the LEF changes only in the antenna figures of ``scan_en``, whose
+tree gained buffers.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout into ``build/handoff/``,
-and ``make check-handoff`` checks them. Both run after ``make final``, which they
-start themselves when the layout is missing. None of the views is kept in the
-repository.
+``make handoff`` builds every view of both releases, release 1.0's into
+``build/handoff/`` and release 1.1's into ``build/eco1/handoff/``, under the same
+file names. ``make check-handoff`` checks release 1.0's views, and the own checks
+of release 1.1 (``make own-checks-release-1.1``) check its views the same way.
+They start the layout flow and the change themselves when a layout is missing.
+None of the views is kept in the repository.
 
 ================================  ===========================================  ==========================
 File                              Contents                                     Built from
@@ -107,14 +117,19 @@ the register clock pins of the final layout, from ``make clock-trees`` on the
 hand-off parasitics, is the same in both modes, because shift changes only the
 period:
 
-==============  ======  ==========  ==========  ==========
-Clock           Corner  Minimum     Mean        Maximum
-==============  ======  ==========  ==========  ==========
-``core_clk``    slow    0.854 ns    1.499 ns    1.652 ns
-``core_clk``    fast    0.387 ns    0.651 ns    0.705 ns
-``fabric_clk``  slow    0.714 ns    0.724 ns    0.731 ns
-``fabric_clk``  fast    0.332 ns    0.337 ns    0.341 ns
-==============  ======  ==========  ==========  ==========
+==============  ======  =======  ==========  ==========  ==========
+Clock           Corner  Release  Minimum     Mean        Maximum
+==============  ======  =======  ==========  ==========  ==========
+``core_clk``    slow    1.0      0.854 ns    1.499 ns    1.652 ns
+``core_clk``    slow    1.1      0.857 ns    1.505 ns    1.655 ns
+``core_clk``    fast    1.0      0.387 ns    0.651 ns    0.705 ns
+``core_clk``    fast    1.1      0.389 ns    0.654 ns    0.707 ns
+``fabric_clk``  slow    both     0.714 ns    0.724 ns    0.731 ns
+``fabric_clk``  fast    both     0.332 ns    0.337 ns    0.341 ns
+==============  ======  =======  ==========  ==========  ==========
+
+Release 1.1 adds 42 flip-flops to the ``core_clk`` tree on seven new leaf
+buffers, which moves its figures by a few picoseconds.
 
 The minimum of ``core_clk`` is the SRAM clock pins, which are clocked about
 0.6 ns (slow) and 0.25 ns (fast) ahead of their port rows on purpose. The
@@ -125,15 +140,17 @@ Because the ADC pin registers sit at the end of a tree of about 1.5 ns, the ADC
 inputs must be held after the ``core_clk`` edge at the macro pin. The functional
 models give, at 0.1 ns transitions on the clock and the data:
 
-==============  ==========================  ==========================
-Corner          Setup before the edge       Hold after the edge
-==============  ==========================  ==========================
-slow            -0.769 to -0.673 ns         0.959 to 1.057 ns
-fast            -0.335 to -0.300 ns         0.414 to 0.457 ns
-==============  ==========================  ==========================
+==============  =======  ==========================  ==========================
+Corner          Release  Setup before the edge       Hold after the edge
+==============  =======  ==========================  ==========================
+slow            1.0      -0.769 to -0.673 ns         0.959 to 1.057 ns
+slow            1.1      -0.776 to -0.680 ns         0.967 to 1.065 ns
+fast            1.0      -0.335 to -0.300 ns         0.414 to 0.457 ns
+fast            1.1      -0.339 to -0.304 ns         0.419 to 0.460 ns
+==============  =======  ==========================  ==========================
 
 A negative setup means that the data may change up to that long after the edge
-and still be captured. The samples must stay stable for 1.06 ns (slow) and
+and still be captured. The samples must stay stable for 1.07 ns (slow) and
 0.46 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
 one chip tree clocks both the correction block and the macro, the correction
 block's clock-to-output delay and wiring, plus any lead of its clock over the
@@ -170,12 +187,22 @@ Test
 The block has full scan in eight chains, stitched by placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, both on the north edge.
 
-========  ==============  ==============  ==================================
-Chain     Clock           Flip-flops      Ports
-========  ==============  ==============  ==================================
-0 to 6    ``core_clk``    848 or 849      ``scan_in[0:6]``, ``scan_out[0:6]``
-7         ``fabric_clk``  100             ``scan_in[7]``, ``scan_out[7]``
-========  ==============  ==============  ==================================
+========  ==============  ===========  ===========  ============================
+Chain     Clock           Release 1.0  Release 1.1  Ports
+========  ==============  ===========  ===========  ============================
+0         ``core_clk``    848          848          ``scan_in[0]``, ``scan_out[0]``
+1         ``core_clk``    848          848          ``scan_in[1]``, ``scan_out[1]``
+2         ``core_clk``    848          848          ``scan_in[2]``, ``scan_out[2]``
+3         ``core_clk``    849          856          ``scan_in[3]``, ``scan_out[3]``
+4         ``core_clk``    848          865          ``scan_in[4]``, ``scan_out[4]``
+5         ``core_clk``    848          863          ``scan_in[5]``, ``scan_out[5]``
+6         ``core_clk``    849          852          ``scan_in[6]``, ``scan_out[6]``
+7         ``fabric_clk``  100          100          ``scan_in[7]``, ``scan_out[7]``
+========  ==============  ===========  ===========  ============================
+
+Release 1.1's 42 new flip-flops sit inside chains 3 to 6, between flip-flops of
+release 1.0, so every chain keeps its first and last flip-flop. Test patterns
+for release 1.1 must use its lengths.
 
 For shift, hold ``scan_en`` and ``test_mode`` high and both resets released, and
 run both clocks at up to 25 MHz. ``test_mode`` opens every clock gate and passes
