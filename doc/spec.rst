@@ -96,6 +96,12 @@ squarers of the power lanes are fixed by the number formats and the throughput
 of eight 64-point spectra every 512 cycles. The corrected plan of 48,000 cells
 is the figure that the sign-off size check holds the design to.
 
+Release 1.1 synthesizes to 48,033 cells, 160 more than release 1.0, of which 42
+are the new registers. Its change to release 1.0's layout needs 233 gates and the
+42 flip-flops, because the cones of the register block's read data are rebuilt
+around the new register, and adds 358 cells in all with the leaf, reach and
+repair buffers (run S6).
+
 Frames and the chirp strobe
 ---------------------------
 
@@ -434,14 +440,14 @@ output, logic and setup. Every multiplier is pipelined: 10 x 12 in two stages,
 the 18 x 12 complex twiddle product in three, the 16 x 16 squares in two and the
 16 x 15 leakage products in two.
 
-==========================  ===============  ========================================
-Interface                   Budget           Reference
-==========================  ===============  ========================================
-``adc_*`` inputs            2.7 ns input     ``core_clk``
-``tgt_*``                   3.75 ns each way ``core_clk``
-``s_axi_*``, ``irq``        6.75 ns each way ``fabric_clk``
-scan ports in shift mode    10 ns each way   40 ns scan clock
-==========================  ===============  ========================================
+==========================  ================  ========================================
+Interface                   Budget            Reference
+==========================  ================  ========================================
+``adc_*`` inputs            2.7 ns input      ``core_clk``
+``tgt_*``                   3.75 ns each way  ``core_clk``
+``s_axi_*``, ``irq``        6.75 ns each way  ``fabric_clk``
+scan ports in shift mode    10 ns each way    40 ns scan clock
+==========================  ================  ========================================
 
 Every port is registered directly at the pin, so each budget leaves at least
 half of its period to the flip-flop.
