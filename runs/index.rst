@@ -153,3 +153,58 @@ something is linked from its row.
      - 54,957
      - 841,303
      - :doc:`s4_release_1_0`
+   * - S5
+     - 6237e4f
+     - release 1.0 again after the build gained release 1.1: clean checkout, whole sign-off, own checks
+     - +0.912 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 54,957
+     - 841,303
+     - :doc:`s5_release_1_0_again`
+   * - E1
+     - before 554a0a1 (stage scripts not yet committed)
+     - release 1.1 change on release 1.0's layout, first pass: failed setup
+     - -1.127 (ECO timer)
+     - -69.8
+     - +0.033 (ECO timer)
+     - 0
+     - 0 router markers
+     - 55,217
+     - n/a
+     - :doc:`e1_first_eco`
+   * - E2
+     - before 554a0a1 (stage scripts not yet committed)
+     - release 1.1 change, timer without the sign-off RC spread
+     - +0.122 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 router markers
+     - 55,389
+     - n/a
+     - :doc:`e2_eco_timing`
+   * - E3
+     - 554a0a1, 60ed33f
+     - release 1.1 change closed; every sign-off check in three parts
+     - +0.235 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 55,271
+     - 846,866
+     - :doc:`e3_eco_closed`
+   * - S6
+     - 69d36db
+     - release 1.1: clean checkout to the change's GDS, whole sign-off, own checks: SIGNOFF PASS
+     - +0.235 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 55,271
+     - 846,866
+     - :doc:`s6_release_1_1`
