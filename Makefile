@@ -158,10 +158,11 @@ ci:
 # The command judges the final layout, then the project's own checks cover what it does not: the scan
 # chains, unknown control outputs after reset, the clock trees, an empty TopMetal2, the peak table and the
 # hand-off views. Each own check is also run once on a broken input, where it must fail.
-OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff clock-trees \
+OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-views clock-trees \
 	clock-trees-broken check-top-metal2 peak-table-final
 
-# Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff builds first.
+# Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
+# first.
 CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(TOP)_slow.spef
 CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 

@@ -20,8 +20,8 @@ Views
 
 ``make handoff`` builds every view of both releases, release 1.0's into
 ``build/handoff/`` and release 1.1's into ``build/eco1/handoff/``, under the same
-file names. ``make check-handoff`` checks release 1.0's views, and the own checks
-of release 1.1 (``make own-checks-release-1.1``) check its views the same way.
+file names. ``make check-handoff`` checks the views of both releases in the same
+way.
 They start the layout flow and the change themselves when a layout is missing.
 None of the views is kept in the repository.
 

@@ -51,7 +51,7 @@ ECO_LEVEL_VARS = FINAL_DIR=$(ECO_FLOW_DIR) RESULTS_DIR=$(ECO_FLOW_DIR) HANDOFF_D
 	HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_work CHECKS_DIR=$(ECO_DIR)/checks XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
 	XCHECK_RTL="$(ECO_RTL_FILES)" DESIGN_ID=57440002
 
-.PHONY: signoff-release-1.1 handoff-release-1.1 own-checks-release-1.1
+.PHONY: signoff-release-1.1 handoff-release-1.1 check-handoff-release-1.1 own-checks-release-1.1
 
 signoff-release-1.1: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
@@ -64,6 +64,11 @@ handoff: handoff-release-1.1
 
 handoff-release-1.1: $(ECO_FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory handoff-views $(ECO_LEVEL_VARS)
+
+check-handoff: check-handoff-release-1.1
+
+check-handoff-release-1.1: $(ECO_FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory check-handoff-views $(ECO_LEVEL_VARS)
 
 # Continuous integration of release 1.1
 # The bench, coverage and mutants run on the patched sources, and the constraints are held to the limits

@@ -19,7 +19,7 @@ HANDOFF_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 HANDOFF_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 
-.PHONY: handoff handoff-views check-handoff
+.PHONY: handoff handoff-views check-handoff check-handoff-views
 
 # Stamp the final layout
 # The views hang on the content of the final files, which make builds first when they are missing.
@@ -117,6 +117,9 @@ handoff-views: $(HANDOFF_VIEWS)
 CHECK_HANDOFF_ARGS = --timer "$(TIMER)" --scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) \
 	$(HANDOFF_FAST_LIBS:%=--liberty fast=%)
 
-check-handoff: handoff-views
+# Check the views of the level that FINAL_DIR names, and those of both releases
+check-handoff: check-handoff-views
+
+check-handoff-views: handoff-views
 	@python3 scripts/check_handoff.py $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
 	@python3 scripts/check_handoff.py --broken $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
