@@ -208,3 +208,14 @@ something is linked from its row.
      - 55,271
      - 846,866
      - :doc:`s6_release_1_1`
+   * - S7
+     - 5be6d47 (v1.1)
+     - release 1.1: clean checkout, whole sign-off of both levels with the release bars, own checks, hand-off views of both releases
+     - +0.912 / +0.235 (sign-off)
+     - 0
+     - +0.051 / +0.052 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 54,957 / 55,271
+     - 841,303 / 846,866
+     - :doc:`s7_release_1_1`
