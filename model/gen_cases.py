@@ -13,6 +13,9 @@ NAME.spec.hex holds more expected data for unit tests, one hex word a line:
     (time index, then beam) followed by 512 FFT outputs {I, Q} (beam 0 bins 0..63, then beam 1 ...).
 NAME.chg.hex holds a configuration change: the frame index from which it applies, then (address, data)
 pairs as in NAME.cfg.hex, ending with ffffffff ffffffff.
+NAME.lost.hex holds the lost peaks: frames, PEAK_LOST at the end of the case, then for each frame the lost
+peaks of beams 0 to 7 in the order of their W0 writes.
+NAME.loop.hex marks ADC lines that are played more than once: first line, last line, times played.
 """
 
 import argparse
@@ -407,6 +410,146 @@ def check_change(case, result):
         require(targets_of(result.words, frame) != targets_of(plain.words, frame), "change has no effect")
 
 
+# Lost peaks
+
+def found_peaks(result, frame, beam, threshold):
+    powers = [wm.power(z) for z in result.spectra[frame][beam]]
+    return [f for _, f in wm.find_peaks(powers, threshold)]
+
+
+def beam_comb(count, beam, peak, start=0):
+    """Tones on every even bin of one beam with quadratic phases, which keep the crest factor low,
+    scaled so that I and Q reach `peak`."""
+    points = [sum(cmath.exp(1j * (2 * math.pi * (beam / 8 + (2 * m - 32) / 512) * n + math.pi * m * m / 32))
+                  for m in range(32)) for n in range(start, start + count)]
+    scale = peak / max(max(abs(z.real), abs(z.imag)) for z in points)
+    return [(0, int(round(scale * z.real)), int(round(scale * z.imag))) for z in points]
+
+
+def full_comb(count, start=0):
+    """A chirp whose spectrum covers every frequency m/256 with equal power, so that every even bin of
+    every beam holds a tone. Its envelope is constant, so it can use the whole input range."""
+    samples = []
+    for n in range(start, start + count):
+        angle = math.pi * n * n / 256
+        samples.append((0, min(SAMPLE_LIMIT, int(round(512 * math.cos(angle)))),
+                        min(SAMPLE_LIMIT, int(round(512 * math.sin(angle))))))
+    return samples
+
+
+def with_strobe(samples):
+    return [(1,) + samples[0][1:]] + samples[1:]
+
+
+def cosine_pair(count, pairs, seed):
+    """Real input (Q = 0), so that beam 0 bins k and 64 - k get exactly equal power."""
+    generator = random.Random(seed)
+    samples = []
+    for n in range(count):
+        i = generator.randint(-NOISE, NOISE)
+        i += sum(2 * amplitude * math.cos(2 * math.pi * k * n / 512) for k, amplitude in pairs)
+        samples.append((0, max(-SAMPLE_LIMIT - 1, min(SAMPLE_LIMIT, int(round(i)))), 0))
+    return samples
+
+
+LANE_TONES = [(0, 6, 60), (0, 22, 60), (0, 38, 60), (0, 54, 60), (2, 3, 60), (2, 12, 50), (2, 45, 60)]
+RAMP_TONES = [(5, 62, 60), (5, 0, 34), (5, 1, 60), (6, 63, 60), (6, 2, 40), (7, 16, 34), (7, 17, 60),
+              (7, 48, 34), (7, 49, 60), (7, 8, 50)]
+TIE_PAIRS = [(5, 70), (20, 50)]
+COMB_BEAM = 3
+
+
+def case_peak_counts(depth):
+    """Frame 0: beam 0 has four peaks in one cycle of the four lanes, beam 2 three, the others none.
+    Frame 1: beam 3 has a peak on every even bin. Frame 2: peaks across the bin 63 to 0 wrap and rises
+    through bins 0, 16 and 48, which are no peaks. Frame 3 starts a new chirp of real input, so that beam 0
+    has two pairs of equal peaks, the second pair at the third rank."""
+    lead = synthesize([Segment(LEAD_IN, [], strobe=False)], 20)
+    first = synthesize([Segment(wm.FRAME_SAMPLES, LANE_TONES)], 21)
+    comb = beam_comb(wm.FRAME_SAMPLES, COMB_BEAM, 505, start=wm.FRAME_SAMPLES)
+    ramps = synthesize([Segment(wm.FRAME_SAMPLES, RAMP_TONES, strobe=False)], 22)
+    ties = with_strobe(cosine_pair(wm.FRAME_SAMPLES, TIE_PAIRS, 23))
+    return dict(purpose="peaks per beam 0 3 4 and 32, four lanes in one cycle, the bin 63 to 0 wrap, "
+                        "rises through lane edges, equal powers at the third rank",
+                config=base_config(), samples=lead + first + comb + ramps + ties)
+
+
+def check_peak_counts(case, result):
+    threshold = case["config"].threshold
+    counts = [len(found_peaks(result, 0, b, threshold)) for b in range(wm.BEAMS)]
+    require(counts == [4, 0, 3, 0, 0, 0, 0, 0], f"peak_counts frame 0 peaks {counts}")
+    require(len(found_peaks(result, 1, COMB_BEAM, threshold)) == 32, "peak_counts frame 1 needs 32 peaks")
+    require(sorted(found_peaks(result, 2, 5, threshold)) == [1, 62], "peak_counts beam 5 wrap")
+    require(sorted(found_peaks(result, 2, 6, threshold)) == [2, 63], "peak_counts beam 6 wrap")
+    require(sorted(found_peaks(result, 2, 7, threshold)) == [8, 17, 49], "peak_counts beam 7 rises")
+    powers = [wm.power(z) for z in result.spectra[3][0]]
+    peaks = found_peaks(result, 3, 0, threshold)
+    require(peaks == [5, 59, 20, 44] and powers[5] == powers[59] and powers[20] == powers[44],
+            f"peak_counts frame 3 ties {peaks}")
+    require(result.lost[0] == [1, 0, 0, 0, 0, 0, 0, 0], "peak_counts frame 0 must lose on beam 0 alone")
+
+
+LOST_BINS = [2, 6, 10, 14, 18, 22, 42, 46, 50, 54, 58, 62]
+
+
+def lost_tones(amplitudes):
+    """Beam b has 4 + b mod 3 tones, so that it loses 1, 2 or 3 peaks."""
+    tones = []
+    for beam in range(wm.BEAMS):
+        count = 4 + beam % 3
+        for i in range(count):
+            tones.append((beam, LOST_BINS[i * len(LOST_BINS) // count + beam % 2], amplitudes[i % len(amplitudes)]))
+    return tones
+
+
+LOST_FRAMES = 20
+
+
+def case_lost_beams(depth):
+    return dict(purpose="every beam loses 1 to 3 peaks in every frame",
+                config=base_config(), samples=synthesize(chirp(LOST_FRAMES, lost_tones([40])), 13))
+
+
+def check_lost_beams(case, result):
+    require(all(frame == [1, 2, 3, 1, 2, 3, 1, 2] for frame in result.lost), f"lost_beams {result.lost[:2]}")
+
+
+def case_lost_threshold(depth):
+    change = wm.Change(frame=2, threshold=9)
+    return dict(purpose="THRESHOLD 2 to 9 from frame 2 removes the weaker peaks from the count",
+                config=base_config(), samples=synthesize(chirp(3, lost_tones([56, 56, 40])), 14), changes=[change])
+
+
+def check_lost_threshold(case, result):
+    before = sum(result.lost[1])
+    after = sum(result.lost[2])
+    require(0 < after < before, f"lost_threshold counts {result.lost}")
+
+
+SATURATION_FRAMES = 296
+
+
+def case_lost_saturation(depth):
+    """The comb gives every beam 31 peaks and takes PEAK_LOST to its limit in about 293 frames. Its
+    period is 256 samples, so frame 1 is played again for every later frame of the chirp."""
+    samples = [(0, 0, 0)] * LEAD_IN + with_strobe(full_comb(SATURATION_FRAMES * wm.FRAME_SAMPLES))
+    first = LEAD_IN + wm.FRAME_SAMPLES + 1
+    last = LEAD_IN + 2 * wm.FRAME_SAMPLES
+    return dict(purpose="every beam loses 28 peaks until PEAK_LOST saturates",
+                config=base_config(threshold=0), samples=samples, loop=(first, last, SATURATION_FRAMES - 1))
+
+
+def check_lost_saturation(case, result):
+    totals = []
+    count = 0
+    for frame in result.lost:
+        count = sum(frame) + count
+        totals.append(count)
+    require(result.peak_lost == wm.PEAK_LOST_LIMIT, f"lost_saturation ends at {result.peak_lost}")
+    require(totals[-2] > wm.PEAK_LOST_LIMIT and totals[-5] < wm.PEAK_LOST_LIMIT,
+            f"lost_saturation must saturate in its last frames: {totals[-6:]}")
+
+
 CASES = [
     ("workload", case_workload, check_workload),
     ("adjacency_bins", case_adjacency_bins, check_adjacency_bins),
@@ -418,6 +561,10 @@ CASES = [
     ("moved_source", case_moved_source, check_moved_source),
     ("threshold_change", case_threshold_change, check_change),
     ("adjacency_change", case_adjacency_change, check_change),
+    ("peak_counts", case_peak_counts, check_peak_counts),
+    ("lost_beams", case_lost_beams, check_lost_beams),
+    ("lost_threshold", case_lost_threshold, check_lost_threshold),
+    ("lost_saturation", case_lost_saturation, check_lost_saturation),
 ]
 
 
@@ -464,18 +611,51 @@ def spec_words(case, result, channelized):
     return words
 
 
+def compact_samples(case):
+    """ADC lines as written, with a looped stretch kept once."""
+    if not case.get("loop"):
+        return case["samples"]
+    first, last, times = case["loop"]
+    written = case["samples"][:last]
+    stretch = written[first - 1:]
+    require(written + stretch * (times - 1) == case["samples"], "the looped lines do not repeat the stream")
+    return written
+
+
+def lost_words(result):
+    return [result.frames, result.peak_lost] + [lost for frame in result.lost for lost in frame]
+
+
 def write_case(out, name, case, result):
     (out / f"{name}.cfg.hex").write_text(hex_lines(flatten(config_program(case["config"]))))
-    (out / f"{name}.adc.hex").write_text(f"{len(case['samples']):06x}\n"
-                                         + hex_lines([adc_word(s) for s in case["samples"]], 6))
+    written = compact_samples(case)
+    (out / f"{name}.adc.hex").write_text(f"{len(written):06x}\n" + hex_lines([adc_word(s) for s in written], 6))
+    if case.get("loop"):
+        (out / f"{name}.loop.hex").write_text(hex_lines(case["loop"]))
     header = ""
     if case.get("stalled"):
         header = f"// stalled stream: {result.dropped} words dropped (DROP_COUNT), {len(result.words)} held\n"
     (out / f"{name}.tgt.hex").write_text(header + f"{len(result.words):08x}\n" + hex_lines(result.words))
     channelized = wm.channelize_stream(case["samples"], case["config"].coefs) if case.get("spectra") else None
     (out / f"{name}.spec.hex").write_text(hex_lines(spec_words(case, result, channelized)))
+    (out / f"{name}.lost.hex").write_text(hex_lines(lost_words(result)))
     for change in case.get("changes", []):
         (out / f"{name}.chg.hex").write_text(f"{change.frame:08x}\n" + hex_lines(flatten(change_program(change))))
+
+
+def check_trailing_frame(name, case):
+    """The bench drives zeros after the stream until ENABLE is cleared. The frame that they complete is
+    not part of the case, and it must lose no peak, or PEAK_LOST would depend on when ENABLE falls."""
+    last_chirp = wm.split_chirps(case["samples"])[-1]
+    frame = len(last_chirp) // wm.FRAME_SAMPLES
+    beams = wm.channelize_frame(case["config"].coefs, last_chirp + [(0, 0)] * wm.FRAME_SAMPLES, frame)
+    threshold = case["config"].threshold
+    for change in case.get("changes", []):
+        if change.threshold is not None:
+            threshold = change.threshold
+    lost = [wm.lost_peaks([wm.power(z) for z in wm.fft64(beams[b])], threshold, case["depth"])
+            for b in range(wm.BEAMS)]
+    require(sum(lost) == 0, f"{name}: the frame after the stream loses {lost}")
 
 
 def generate(out, depth):
@@ -488,13 +668,18 @@ def generate(out, depth):
         result = wm.run(case["config"], case["samples"], depth, case.get("changes", []),
                         case.get("stalled", False), keep_detail=True)
         verify(case, result)
-        for frame in range(result.frames):
-            flags = [w >> 31 for w in result.words if decode(w)["frame"] == frame]
-            require(case.get("stalled") or flags[-1:] == [1] and sum(flags) == 1, f"{name} frame {frame} last flag")
+        check_trailing_frame(name, case)
+        if not case.get("stalled"):
+            ends = [position for position, w in enumerate(result.words) if w >> 31]
+            starts = [0] + [position + 1 for position in ends[:-1]]
+            require(len(ends) == result.frames and ends[-1] == len(result.words) - 1, f"{name} last flags")
+            for frame, (start, end) in enumerate(zip(starts, ends)):
+                fields = {decode(w)["frame"] for w in result.words[start:end + 1]}
+                require(fields == {frame % 32}, f"{name} frame {frame} holds words of frames {fields}")
         write_case(out, name, case, result)
         index.append(f"{name} {result.frames} {len(result.words)} {case['purpose']}")
         print(f"  {result.frames} frames, {len(result.words)} words, {result.dropped} dropped, "
-              f"{result.early_strobes} early strobes", flush=True)
+              f"{result.early_strobes} early strobes, {result.peak_lost} lost peaks", flush=True)
     (out / "index.txt").write_text("".join(line + "\n" for line in index))
 
 

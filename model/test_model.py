@@ -345,10 +345,67 @@ def test_derived_gains():
     check("gain saturates at the edge", gen_cases.ADJACENCY[0] >> 16 == 0x7FFF)
 
 
+def test_lost_peaks():
+    print("-- lost peaks")
+    alternating = [40 if f % 2 == 0 else 3 for f in range(64)]
+    check("every even bin is a peak", len(wm.find_peaks(alternating, 4)) == 32)
+    check("32 peaks lose 29 at depth 3", wm.lost_peaks(alternating, 4, 3) == 29)
+    check("32 peaks lose 26 at depth 6", wm.lost_peaks(alternating, 4, 6) == 26)
+    check("odd bins above the threshold are no peaks", wm.lost_peaks(alternating, 2, 3) == 29)
+
+    powers = [0] * 64
+    for f in (5, 20, 37):
+        powers[f] = 30
+    check("three peaks lose nothing", wm.lost_peaks(powers, 2, 3) == 0)
+    check("no peak loses nothing", wm.lost_peaks([0] * 64, 0, 3) == 0)
+    powers[50] = 30
+    check("four equal peaks lose one", wm.lost_peaks(powers, 2, 3) == 1)
+    entries = wm.detect_peaks(powers, 2, 3)
+    check("equal powers keep the lower bins", [wm.entry_fields(e)[2] for e in entries] == [5, 20, 37])
+    check("a threshold equal to the power removes the peak", wm.lost_peaks(powers, 30, 3) == 0)
+
+    powers = [0] * 64
+    powers[63] = 20
+    powers[0] = 20
+    powers[1] = 25
+    powers[30] = 9
+    powers[31] = 9
+    powers[32] = 9
+    powers[45] = 12
+    found = [f for _, f in wm.find_peaks(powers, 2)]
+    check("wrap and plateau each give one peak", sorted(found) == [1, 30, 45, 63], found)
+    check("four peaks with a wrap lose one", wm.lost_peaks(powers, 2, 3) == 1)
+
+    check("PEAK_LOST adds", wm.add_lost(100, 29) == 129)
+    check("PEAK_LOST saturates", wm.add_lost(0xFFF0, 29) == 0xFFFF and wm.add_lost(0xFFFF, 1) == 0xFFFF)
+    check("PEAK_LOST reaches its limit exactly", wm.add_lost(0xFFFE, 1) == 0xFFFF)
+
+
+def test_lost_run():
+    print("-- lost peaks over frames")
+    coefs = prototype()
+    config = wm.Config(coefs, 2, [0] * 256)
+    tones = [(3, k, 60) for k in (4, 10, 16, 44, 50)] + [(6, k, 60) for k in (8, 40)]
+    samples = [(0, 0, 0)] * 21
+    for n in range(3 * 512):
+        i = sum(60 * math.cos(2 * math.pi * (b / 8 + gen_cases.bin_offset(k) / 512) * n) for b, k, _ in tones)
+        q = sum(60 * math.sin(2 * math.pi * (b / 8 + gen_cases.bin_offset(k) / 512) * n) for b, k, _ in tones)
+        samples.append((1 if n == 0 else 0, int(round(i)), int(round(q))))
+    result = wm.run(config, samples)
+    check("five tones in beam 3 lose two a frame", all(frame == [0, 0, 0, 2, 0, 0, 0, 0] for frame in result.lost),
+          result.lost)
+    check("PEAK_LOST sums the frames", result.peak_lost == 6, result.peak_lost)
+    change = wm.Change(frame=1, threshold=0xFFFF)
+    result = wm.run(config, samples, changes=[change])
+    check("a threshold above every peak stops the count", [sum(f) for f in result.lost] == [2, 0, 0], result.lost)
+    result = wm.run(config, samples, depth=6)
+    check("depth 6 keeps five peaks", result.peak_lost == 0)
+
+
 def main():
     for test in (test_rounding, test_fir, test_dft8, test_fft, test_power, test_peaks, test_review_r1,
                  test_review_r2, test_review_r4, test_review_r8, test_bin_zero_and_equality, test_capacity,
-                 test_channelizer, test_run, test_derived_gains):
+                 test_channelizer, test_run, test_derived_gains, test_lost_peaks, test_lost_run):
         test()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0

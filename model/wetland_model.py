@@ -11,6 +11,7 @@ COEF_COUNT = BEAMS * TAPS
 ADJ_WORDS = 256
 FIFO_WORDS = 256
 PEAK_DEPTH = 3
+PEAK_LOST_LIMIT = 0xFFFF
 
 
 # Arithmetic helpers
@@ -232,16 +233,32 @@ def entry_fields(entry):
     return (entry >> 23) & 1, (entry >> 22) & 1, (entry >> 16) & 0x3F, entry & 0xFFFF
 
 
-def detect_peaks(powers, threshold, depth=PEAK_DEPTH):
-    """Power of bins 0..63 -> `depth` table entries, strongest first."""
+def find_peaks(powers, threshold):
+    """Bins 0..63 that pass the peak test, as (-power, bin) in rank order."""
     peaks = []
     for f in range(POINTS):
         here = powers[f]
         if here > powers[(f - 1) % POINTS] and here >= powers[(f + 1) % POINTS] and here > threshold:
             peaks.append((-here, f))
     peaks.sort()
+    return peaks
+
+
+def detect_peaks(powers, threshold, depth=PEAK_DEPTH):
+    """Power of bins 0..63 -> `depth` table entries, strongest first."""
+    peaks = find_peaks(powers, threshold)
     entries = [make_entry(1, 0, f, -negative) for negative, f in peaks[:depth]]
     return entries + [0] * (depth - len(entries))
+
+
+def lost_peaks(powers, threshold, depth=PEAK_DEPTH):
+    """Peaks of one beam that do not fit its `depth` table entries."""
+    return max(len(find_peaks(powers, threshold)) - depth, 0)
+
+
+def add_lost(count, lost):
+    """PEAK_LOST after one beam's event, saturating."""
+    return min(count + lost, PEAK_LOST_LIMIT)
 
 
 # Assignment
@@ -334,6 +351,8 @@ class RunResult:
     frame_end_cycles: list
     spectra: list = None
     tables: list = None
+    lost: list = None
+    peak_lost: int = 0
 
 
 def push_words(words, held, capacity_rule):
@@ -366,6 +385,8 @@ def run(config, samples, depth=PEAK_DEPTH, changes=(), stalled=False, keep_detai
     dropped = 0
     spectra = []
     tables = []
+    lost = []
+    peak_lost = 0
     for number, beams in enumerate(frames):
         for change in pending:
             if change.frame == number:
@@ -375,17 +396,22 @@ def run(config, samples, depth=PEAK_DEPTH, changes=(), stalled=False, keep_detai
                     adjacency[address] = value
         table = []
         frame_spectra = []
+        frame_lost = []
         for b in range(BEAMS):
             bins = fft64(beams[b])
             frame_spectra.append(bins)
-            table.extend(detect_peaks([power(z) for z in bins], threshold, depth))
+            powers = [power(z) for z in bins]
+            table.extend(detect_peaks(powers, threshold, depth))
+            frame_lost.append(lost_peaks(powers, threshold, depth))
+            peak_lost = add_lost(peak_lost, frame_lost[-1])
+        lost.append(frame_lost)
         frame_words, decided = assign_frame(table, adjacency, number, depth)
-        accepted, held, lost = push_words(frame_words, held, stalled)
+        accepted, held, refused = push_words(frame_words, held, stalled)
         words.extend(accepted)
-        dropped += lost
+        dropped += refused
         if keep_detail:
             spectra.append(frame_spectra)
             tables.append((table, decided))
     return RunResult(words, min(dropped, 0xFFFF), len(frames), min(stats["early_strobes"], 0xFFFF),
                      stats["frame_end_cycles"], spectra if keep_detail else None,
-                     tables if keep_detail else None)
+                     tables if keep_detail else None, lost, peak_lost)

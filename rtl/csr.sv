@@ -33,11 +33,13 @@ module csr (
   input  logic        early_strobe,
   input  logic        drop,
   input  logic        frame_end,
+  input  logic        lost_valid,
+  input  logic [4:0]  lost_amount,
   input  logic        assign_busy,
   output logic        irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5744_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5744_0002;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -53,11 +55,13 @@ module csr (
 
   logic        aligned;
   logic        select_reg;
+  logic        select_lost;
   logic        select_coef;
   logic        select_adj;
   logic        strobe_full;
   logic        write_ok;
   logic [7:0]  reg_write;
+  logic        lost_write;
   logic [1:0]  response;
   logic [31:0] read_value;
   logic        adj_access;
@@ -72,6 +76,12 @@ module csr (
   logic [31:0] frame_count;
   logic [15:0] drop_count;
   logic [15:0] early_count;
+  logic        irq_enable_lost;
+  logic        status_lost;
+  logic [15:0] peak_lost;
+  logic [16:0] peak_lost_sum;
+  logic        lost_seen;
+  logic [4:0]  lost_seen_amount;
   logic        early_seen;
   logic        drop_seen;
   logic        frame_seen;
@@ -79,6 +89,7 @@ module csr (
   // decode
   assign aligned = (req_addr[1:0] == 2'b00);
   assign select_reg = aligned && (req_addr[11:5] == 7'h00);
+  assign select_lost = aligned && (req_addr[11:2] == 10'h008);
   assign select_coef = aligned && (req_addr[11:7] == 5'b00010);
   assign select_adj = aligned && (req_addr[11:10] == 2'b01);
   assign strobe_full = (req_wstrb == 4'b1111);
@@ -91,8 +102,10 @@ module csr (
     end
   end
 
+  assign lost_write = write_ok && select_lost;
+
   always_comb begin
-    if (!(select_reg || select_coef || select_adj)) begin
+    if (!(select_reg || select_lost || select_coef || select_adj)) begin
       response = RESP_DECERR;
     end else if (req_write && !strobe_full) begin
       response = RESP_SLVERR;
@@ -110,14 +123,16 @@ module csr (
       case (req_addr[4:2])
         REG_ID: read_value = ID_VALUE;
         REG_CTRL: read_value[0] = enable;
-        REG_STATUS: read_value[3:0] = {assign_busy, status};
-        REG_IRQ_ENABLE: read_value[2:0] = irq_enable;
+        REG_STATUS: read_value[4:0] = {status_lost, assign_busy, status};
+        REG_IRQ_ENABLE: read_value[4:0] = {irq_enable_lost, 1'b0, irq_enable};
         REG_THRESHOLD: read_value[15:0] = threshold;
         REG_FRAME_COUNT: read_value = frame_count;
         REG_DROP_COUNT: read_value[15:0] = drop_count;
         REG_EARLY_COUNT: read_value[15:0] = early_count;
         default: read_value = '0;
       endcase
+    end else if (select_lost) begin
+      read_value[15:0] = peak_lost;
     end else if (select_coef) begin
       read_value[11:0] = coef_read_data;
     end
@@ -189,6 +204,7 @@ module csr (
     if (!rst_n) begin
       enable <= 1'b0;
       irq_enable <= '0;
+      irq_enable_lost <= 1'b0;
       threshold <= '0;
     end else begin
       if (reg_write[REG_CTRL]) begin
@@ -196,6 +212,7 @@ module csr (
       end
       if (reg_write[REG_IRQ_ENABLE]) begin
         irq_enable <= req_wdata[2:0];
+        irq_enable_lost <= req_wdata[4];
       end
       if (reg_write[REG_THRESHOLD]) begin
         threshold <= req_wdata[15:0];
@@ -209,17 +226,21 @@ module csr (
       early_seen <= 1'b0;
       drop_seen <= 1'b0;
       frame_seen <= 1'b0;
+      lost_seen <= 1'b0;
+      lost_seen_amount <= '0;
     end else begin
       early_seen <= early_strobe;
       drop_seen <= drop;
       frame_seen <= frame_end;
+      lost_seen <= lost_valid;
+      lost_seen_amount <= lost_amount;
     end
   end
 
   // status and counters
   assign count_update = early_seen || drop_seen || frame_seen || reg_write[REG_STATUS] ||
                         reg_write[REG_FRAME_COUNT] || reg_write[REG_DROP_COUNT] ||
-                        reg_write[REG_EARLY_COUNT] || reset_hold;
+                        reg_write[REG_EARLY_COUNT] || lost_seen || lost_write || reset_hold;
 
   clock_gate u_count_gate (
     .clk(clk),
@@ -230,17 +251,27 @@ module csr (
 
   // An event in the cycle of a clear is kept: the bit stays set and the
   // counter restarts at 1.
+  assign peak_lost_sum = {1'b0, peak_lost} + {12'h000, lost_seen_amount};
+
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
+      status_lost <= 1'b0;
       frame_count <= '0;
       drop_count <= '0;
       early_count <= '0;
+      peak_lost <= '0;
     end else begin
       if (reg_write[REG_STATUS]) begin
         status <= (status & ~req_wdata[2:0]) | {frame_seen, early_seen, drop_seen};
       end else begin
         status <= status | {frame_seen, early_seen, drop_seen};
+      end
+
+      if (reg_write[REG_STATUS]) begin
+        status_lost <= (status_lost && !req_wdata[4]) || lost_seen;
+      end else begin
+        status_lost <= status_lost || lost_seen;
       end
 
       if (reg_write[REG_FRAME_COUNT]) begin
@@ -260,6 +291,13 @@ module csr (
       end else if (early_seen && early_count != 16'hFFFF) begin
         early_count <= early_count + 16'd1;
       end
+
+      // The lost count adds up to 29 at a time, so it saturates on the carry.
+      if (lost_write) begin
+        peak_lost <= lost_seen ? {11'h000, lost_seen_amount} : 16'h0000;
+      end else if (lost_seen) begin
+        peak_lost <= peak_lost_sum[16] ? 16'hFFFF : peak_lost_sum[15:0];
+      end
     end
   end
 
@@ -268,7 +306,7 @@ module csr (
     if (!rst_n) begin
       irq_core <= 1'b0;
     end else begin
-      irq_core <= |(status & irq_enable);
+      irq_core <= |(status & irq_enable) || (status_lost && irq_enable_lost);
     end
   end
 

@@ -17,12 +17,15 @@ module peak_detect #(
   output logic         w0_en,
   output logic [5:0]   w0_addr,
   output logic [23:0]  w0_data,
-  output logic         frame_detected
+  output logic         frame_detected,
+  output logic         lost_valid,
+  output logic [4:0]   lost_amount
 );
 
   localparam int LANES = 4;
   localparam int SOURCES = PEAK_DEPTH + LANES;
   localparam int RANK_BITS = $clog2(PEAK_DEPTH);
+  localparam int FOUND_BITS = 6;
 
   // Register the lane words
   logic         in_valid;
@@ -318,6 +321,29 @@ module peak_detect #(
     end
   end
 
+  // Count the peaks of the beam
+  // Every slot with a nonzero power holds one peak, since a peak lies above the threshold.
+  logic [2:0]            group_found;
+  logic [FOUND_BITS-1:0] found_sum;
+  logic [FOUND_BITS-1:0] found_count;
+
+  always_comb begin
+    group_found = '0;
+    for (int i = 0; i < LANES; i++) begin
+      group_found = group_found + 3'(group_power[i] != 16'h0000);
+    end
+  end
+
+  assign found_sum = (group_first ? '0 : found_count) + FOUND_BITS'(group_found);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_count <= '0;
+    end else if (group_valid) begin
+      found_count <= found_sum;
+    end
+  end
+
   // Write the finished list on W0
   logic [15:0]          done_power [PEAK_DEPTH];
   logic [5:0]           done_bin [PEAK_DEPTH];
@@ -325,6 +351,7 @@ module peak_detect #(
   logic                 writing;
   logic [RANK_BITS-1:0] write_rank;
   logic                 frame_write;
+  logic [FOUND_BITS-1:0] done_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,6 +366,14 @@ module peak_detect #(
         done_bin[j] <= merged_bin[j];
       end
       done_beam <= group_beam;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_found <= '0;
+    end else if (group_valid && group_last) begin
+      done_found <= found_sum;
     end
   end
 
@@ -371,6 +406,23 @@ module peak_detect #(
       w0_data <= {done_power[write_rank] != 16'h0000, 1'b0, done_bin[write_rank], done_power[write_rank]};
       frame_write <= writing && !clear && done_beam == 3'd7 && write_rank == RANK_BITS'(PEAK_DEPTH - 1);
       frame_detected <= frame_write && !clear;
+    end
+  end
+
+  // Report the lost peaks with the beam's last rank
+  logic last_rank;
+
+  assign last_rank = writing && !clear && write_rank == RANK_BITS'(PEAK_DEPTH - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_valid <= 1'b0;
+      lost_amount <= '0;
+    end else begin
+      lost_valid <= last_rank && done_found > FOUND_BITS'(PEAK_DEPTH);
+      if (last_rank) begin
+        lost_amount <= 5'(done_found - FOUND_BITS'(PEAK_DEPTH));
+      end
     end
   end
 

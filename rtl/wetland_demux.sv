@@ -176,6 +176,8 @@ module wetland_demux #(
   logic         early_strobe;
   logic         drop;
   logic         frame_end;
+  logic         lost_valid;
+  logic [4:0]   lost_amount;
   logic         assign_busy;
 
   csr u_csr (
@@ -206,6 +208,8 @@ module wetland_demux #(
     .early_strobe(early_strobe),
     .drop(drop),
     .frame_end(frame_end),
+    .lost_valid(lost_valid),
+    .lost_amount(lost_amount),
     .assign_busy(assign_busy),
     .irq_core(irq_core)
   );
@@ -378,7 +382,9 @@ module wetland_demux #(
     .w0_en(w0_en),
     .w0_addr(w0_addr),
     .w0_data(w0_data),
-    .frame_detected(frame_detected)
+    .frame_detected(frame_detected),
+    .lost_valid(lost_valid),
+    .lost_amount(lost_amount)
   );
 
   peak_table #(

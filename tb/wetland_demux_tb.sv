@@ -11,9 +11,10 @@ module wetland_demux_tb;
   localparam logic [11:0] FRAME_COUNT_ADDR = 12'h014;
   localparam logic [11:0] DROP_COUNT_ADDR = 12'h018;
   localparam logic [11:0] EARLY_COUNT_ADDR = 12'h01C;
+  localparam logic [11:0] PEAK_LOST_ADDR = 12'h020;
   localparam logic [11:0] COEF_BASE = 12'h100;
   localparam logic [11:0] ADJ_BASE = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5744_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5744_0002;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -23,6 +24,7 @@ module wetland_demux_tb;
   localparam int EARLY_BIT = 1;
   localparam int FRAME_BIT = 2;
   localparam int BUSY_BIT = 3;
+  localparam int LOST_BIT = 4;
 
   localparam int FRAME_SAMPLES = 512;
   localparam int CONFIG_WORDS = 4096;
@@ -30,6 +32,7 @@ module wetland_demux_tb;
   localparam int TARGET_WORDS = 16384;
   localparam int DETAIL_WORDS = 32768;
   localparam int MOST_FRAMES = 1024;
+  localparam int LOST_WORDS = 2 + 8 * MOST_FRAMES;
 
   // Target ready patterns
   localparam int READY_ALWAYS = 0;
@@ -176,6 +179,21 @@ module wetland_demux_tb;
   int drops_expected = 0;
   int frame_first_line [0:MOST_FRAMES-1];
 
+  // Looped ADC lines: first and last line, times played
+  int loop_first = 0;
+  int loop_last = 0;
+  int loop_times = 1;
+  int played_count = 0;
+
+  // Lost peaks: per beam in W0 order, and PEAK_LOST after each beam
+  logic [31:0] lost_words [0:LOST_WORDS-1];
+  int lost_expected = 0;
+  int lost_running [0:LOST_WORDS-1];
+  int lost_base = 0;
+  int lost_from_frame = 0;
+  int lost_seen_index = 0;
+  int lost_watch = 0;
+
   // Writes that apply from a given frame
   int          change_count = 0;
   int          change_frame [0:255];
@@ -244,6 +262,7 @@ module wetland_demux_tb;
       FRAME_COUNT_ADDR: return "FRAME_COUNT";
       DROP_COUNT_ADDR: return "DROP_COUNT";
       EARLY_COUNT_ADDR: return "EARLY_COUNT";
+      PEAK_LOST_ADDR: return "PEAK_LOST";
       default: ;
     endcase
     if (address >= COEF_BASE && address < COEF_BASE + 12'h080)
@@ -373,6 +392,7 @@ module wetland_demux_tb;
   // Case files
 
   task automatic load_case(input string name);
+    logic [31:0] loop_words [0:2];
     string path;
     int position;
     int current_first;
@@ -383,7 +403,7 @@ module wetland_demux_tb;
       adc_words[i] = 0;
     for (int i = 0; i < TARGET_WORDS; i++)
       target_words[i] = 0;
-    path = {"tests/cases/", name};
+    path = {"build/eco1/src/tests/cases/", name};
     $readmemh({path, ".cfg.hex"}, config_words);
     $readmemh({path, ".adc.hex"}, adc_words);
     $readmemh({path, ".tgt.hex"}, target_words);
@@ -406,13 +426,27 @@ module wetland_demux_tb;
     if (target_count >= TARGET_WORDS)
       fail($sformatf("case %s: %0d target words do not fit the bench", name, target_count));
 
+    // Repeat the looped lines where the case has them
+    loop_first = 1;
+    loop_last = 0;
+    loop_times = 1;
+    if (file_present({path, ".loop.hex"})) begin
+      $readmemh({path, ".loop.hex"}, loop_words);
+      loop_first = int'(loop_words[0]);
+      loop_last = int'(loop_words[1]);
+      loop_times = int'(loop_words[2]);
+      if (loop_first < 1 || loop_last < loop_first || loop_last > adc_count || loop_times < 1)
+        fail($sformatf("case %s: loop of lines %0d to %0d", name, loop_first, loop_last));
+    end
+    played_count = adc_count + (loop_last - loop_first + 1) * (loop_times - 1);
+
     // Frame the ADC stream as the design must
     frames_expected = 0;
     early_expected = 0;
     position = -1;
     current_first = 0;
-    for (int line = 1; line <= adc_count; line++) begin
-      if (adc_words[line][20]) begin
+    for (int line = 1; line <= played_count; line++) begin
+      if (adc_words[file_line(line)][20]) begin
         if (position > 0 && position % FRAME_SAMPLES != 0)
           early_expected++;
         position = 0;
@@ -439,9 +473,74 @@ module wetland_demux_tb;
         fail($sformatf("case %s: frame %0d ends on ADC line %0d in the model", name, frame, detail_words[5 + frame] + 1));
     drops_expected = int'(detail_words[2]);
     change_count = 0;
-    $display("case %s: %0d writes, %0d ADC cycles, %0d frames, %0d early strobes, %0d drops, %0d target words",
-             name, config_pairs, adc_count, frames_expected, early_expected, drops_expected, target_count);
+    load_lost(name);
+    $display("case %s: %0d writes, %0d ADC cycles, %0d frames, %0d early strobes, %0d drops, %0d lost peaks, %0d target words",
+             name, config_pairs, played_count, frames_expected, early_expected, drops_expected, lost_expected,
+             target_count);
   endtask
+
+  function automatic bit file_present(input string file);
+    int descriptor;
+
+    descriptor = $fopen(file, "r");
+    if (descriptor == 0)
+      return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  // File line of a played ADC line
+  function automatic int file_line(input int line);
+    int span;
+
+    span = loop_last - loop_first + 1;
+    if (loop_times <= 1 || line < loop_first)
+      return line;
+    if (line - loop_first < span * loop_times)
+      return loop_first + (line - loop_first) % span;
+    return line - span * (loop_times - 1);
+  endfunction
+
+  // Lost peaks of every beam, summed as PEAK_LOST counts them
+  task automatic load_lost(input string name);
+    int total;
+
+    for (int i = 0; i < LOST_WORDS; i++)
+      lost_words[i] = 0;
+    if (!file_present({"build/eco1/src/tests/cases/", name, ".lost.hex"}))
+      fail($sformatf("case %s has no lost peaks file", name));
+    $readmemh({"build/eco1/src/tests/cases/", name, ".lost.hex"}, lost_words);
+    if (int'(lost_words[0]) != frames_expected)
+      fail($sformatf("case %s: the lost peaks cover %0d frames, not %0d", name, lost_words[0], frames_expected));
+    total = 0;
+    lost_running[0] = 0;
+    for (int i = 0; i < 8 * frames_expected; i++) begin
+      total += int'(lost_words[2 + i]);
+      if (total > 16'hffff)
+        total = 16'hffff;
+      lost_running[i + 1] = total;
+    end
+    lost_expected = int'(lost_words[1]);
+    if (total != lost_expected)
+      fail($sformatf("case %s: the beams lose %0d peaks, the model's PEAK_LOST is %0d", name, total, lost_expected));
+    lost_base = 0;
+    lost_from_frame = 0;
+    lost_seen_index = 0;
+  endtask
+
+  function automatic int lost_of(input int frame, input int beam);
+    return int'(lost_words[2 + 8 * frame + beam]);
+  endfunction
+
+  // PEAK_LOST at the end of the case, after any clear in it
+  function automatic int lost_final();
+    int total;
+
+    total = lost_base;
+    for (int i = 8 * lost_from_frame; i < 8 * frames_expected; i++)
+      total += int'(lost_words[2 + i]);
+    return total > 16'hffff ? 16'hffff : total;
+  endfunction
 
   // Check that the expected words end every frame exactly once, in frame order
   task automatic check_case_frames(input string name);
@@ -471,7 +570,7 @@ module wetland_demux_tb;
 
     for (int i = 0; i < 512; i++)
       words[i] = 32'hffff_ffff;
-    $readmemh({"tests/cases/", name, ".chg.hex"}, words);
+    $readmemh({"build/eco1/src/tests/cases/", name, ".chg.hex"}, words);
     frame = int'(words[0]);
     change_count = 0;
     for (int i = 1; i + 1 < 512 && words[i] != 32'hffff_ffff; i += 2) begin
@@ -568,12 +667,12 @@ module wetland_demux_tb;
   task automatic play_adc();
     adc_stop = 0;
     adc_line = 0;
-    for (int line = 1; line <= adc_count && !adc_stop; line++) begin
+    for (int line = 1; line <= played_count && !adc_stop; line++) begin
       @(posedge core_clk);
       #(skew_ns);
-      adc_chirp = adc_words[line][20];
-      adc_i = adc_words[line][19:10];
-      adc_q = adc_words[line][9:0];
+      adc_chirp = adc_words[file_line(line)][20];
+      adc_i = adc_words[file_line(line)][19:10];
+      adc_q = adc_words[file_line(line)][9:0];
       adc_line = line;
       if (line == 1)
         adc_start_cycle = core_cycle;
@@ -663,13 +762,15 @@ module wetland_demux_tb;
       // STATUS holds its sticky bits until they are cleared
       access(0, STATUS_ADDR, 0, 4'b0000, data, response, outcome);
       if (outcome == DONE && response == OKAY) begin
-        if (data[31:4] != 0)
+        if (data[31:5] != 0)
           fail($sformatf("STATUS reads %08h, reserved bits set", data));
         if (data[OVERFLOW_BIT] && drops_expected == 0)
           fail("STATUS.OVERFLOW is set with no target dropped");
         if (data[EARLY_BIT] && early_expected == 0)
           fail("STATUS.EARLY is set with no early strobe");
-        if ((status_seen[2:0] & ~data[2:0]) != 0)
+        if (data[LOST_BIT] && lost_expected == 0)
+          fail("STATUS.LOST is set with no lost peak");
+        if ((status_seen[4:0] & ~data[4:0] & 5'b10111) != 0)
           fail($sformatf("STATUS fell from %08h to %08h without a clear", status_seen, data));
         status_seen = data;
         busy_seen |= data[BUSY_BIT];
@@ -688,8 +789,30 @@ module wetland_demux_tb;
       end else if (core_resets + fabric_resets == resets_before) begin
         fail($sformatf("the FRAME_COUNT poll answered %s", response_name(response)));
       end
+
+      // PEAK_LOST steps through the model's sums, beam by beam
+      access(0, PEAK_LOST_ADDR, 0, 4'b0000, data, response, outcome);
+      if (outcome == DONE && response == OKAY)
+        check_lost_step(data, "in the stream");
+      else if (core_resets + fabric_resets == resets_before)
+        fail($sformatf("the PEAK_LOST poll answered %s", response_name(response)));
     end
   endtask
+
+  // A PEAK_LOST read must equal the sum after some beam, at or after the last one seen
+  function automatic void check_lost_step(input logic [31:0] data, input string when);
+    int index;
+
+    index = lost_seen_index;
+    while (index <= 8 * frames_expected && lost_running[index] != int'(data))
+      index++;
+    if (data[31:16] != 0 || index > 8 * frames_expected) begin
+      fail($sformatf("%s: PEAK_LOST reads %0d, not a sum of lost peaks at or after beam %0d of frame %0d (sum %0d)",
+                     when, data, lost_seen_index % 8, lost_seen_index / 8, lost_running[lost_seen_index]));
+      return;
+    end
+    lost_seen_index = index;
+  endfunction
 
   // Writes that apply from a given frame
   task automatic apply_changes();
@@ -741,7 +864,8 @@ module wetland_demux_tb;
     write_register(FRAME_COUNT_ADDR, 0);
     write_register(DROP_COUNT_ADDR, 0);
     write_register(EARLY_COUNT_ADDR, 0);
-    write_register(STATUS_ADDR, 32'h0000_0007);
+    write_register(PEAK_LOST_ADDR, 0);
+    write_register(STATUS_ADDR, 32'h0000_0017);
     for (int pair = 0; pair < config_pairs; pair++) begin
       address = config_words[2 * pair][11:0];
       if (config_words[2 * pair][31:12] != 0)
@@ -788,7 +912,9 @@ module wetland_demux_tb;
     expect_register(FRAME_COUNT_ADDR, frames_expected, when);
     expect_register(DROP_COUNT_ADDR, drops_expected > 16'hffff ? 16'hffff : drops_expected, when);
     expect_register(EARLY_COUNT_ADDR, early_expected > 16'hffff ? 16'hffff : early_expected, when);
-    expect_register(STATUS_ADDR, {28'b0, 1'b0, frames_expected > 0, early_expected > 0, drops_expected > 0}, when);
+    expect_register(PEAK_LOST_ADDR, lost_final(), when);
+    expect_register(STATUS_ADDR, {27'b0, lost_expected > 0, 1'b0, frames_expected > 0, early_expected > 0,
+                                  drops_expected > 0}, when);
   endtask
 
   task automatic arm_stream();
@@ -811,8 +937,12 @@ module wetland_demux_tb;
         play_adc();
         polling = 0;
       end
-      if (change_count == 0)
+      if (change_count == 0 && lost_watch == 0)
         poll_status();
+      if (lost_watch == 1)
+        watch_lost_irq();
+      if (lost_watch == 2)
+        clear_in_events();
       apply_changes();
       if (fabric_reset_in_traffic)
         disturb_fabric();
@@ -919,6 +1049,8 @@ module wetland_demux_tb;
     ready_mode = pattern;
     load_case(case_name);
     check_case_frames(case_name);
+    if (file_present({"build/eco1/src/tests/cases/", case_name, ".chg.hex"}))
+      load_changes(case_name);
     run_case(case_name);
   endtask
 
@@ -938,13 +1070,147 @@ module wetland_demux_tb;
     expect_register(DROP_COUNT_ADDR, 0, "after clearing DROP_COUNT");
   endtask
 
-  // Writes in the idle window that applies them from a given frame
-  task automatic test_change(input int pattern);
-    ready_mode = pattern;
-    load_case(case_name);
-    check_case_frames(case_name);
-    load_changes(case_name);
-    run_case(case_name);
+  // Lost peaks
+
+  // A lost event far from every other event must reach PEAK_LOST and irq by itself
+  task automatic watch_lost_irq();
+    logic [31:0] data;
+    bit irq_before;
+    int polls;
+
+    data = 0;
+    for (polls = 0; polls < 4000 && data == 0 && adc_line < played_count; polls++) begin
+      irq_before = irq;
+      read_register(PEAK_LOST_ADDR, data);
+      if (data == 0 && irq_before)
+        fail("irq rose before any lost peak");
+    end
+    if (data == 0) begin
+      fail("PEAK_LOST did not rise during the stream");
+      return;
+    end
+    $display("lost: PEAK_LOST reads %0d at ADC line %0d", data, adc_line);
+    check_lost_step(data, "at the first lost event");
+    expect_irq(1, "after the first lost event, with IRQ_ENABLE.LOST alone");
+    expect_register(FRAME_COUNT_ADDR, 0, "right after the first lost event");
+    read_register(STATUS_ADDR, data);
+    if (!data[LOST_BIT] || data[FRAME_BIT])
+      fail($sformatf("STATUS reads %08h right after the first lost event", data));
+  endtask
+
+  // Clear PEAK_LOST at a random point of each frame's W0 writes. Whether the
+  // clear lands before, in or after a beam's event, the count afterwards is
+  // the sum of the beams counted after the clear.
+  task automatic clear_in_events();
+    logic [31:0] data;
+    longint frame_end;
+    longint rise;
+    int offset;
+    int beam;
+    int sum;
+    int landed [0:8];
+
+    foreach (landed[i])
+      landed[i] = 0;
+
+    // Time the first event after the last sample of frame 0
+    wait (adc_line > 0);
+    frame_end = adc_start_cycle + frame_first_line[0] + FRAME_SAMPLES - 1;
+    wait (core_cycle >= frame_end + 250);
+    data = 0;
+    while (data == 0 && core_cycle < frame_end + 1000)
+      read_register(PEAK_LOST_ADDR, data);
+    rise = core_cycle - frame_end;
+    check_lost_step(data, "at the first lost event");
+    $display("lost: PEAK_LOST rises about %0d cycles after the last sample of a frame", rise);
+
+    for (int frame = 1; frame + 1 < frames_expected; frame++) begin
+      frame_end = adc_start_cycle + frame_first_line[frame] + FRAME_SAMPLES - 1;
+      offset = $urandom_range(150) - 50;
+      wait (core_cycle >= frame_end + rise + offset);
+      write_register(PEAK_LOST_ADDR, $urandom);
+      wait (core_cycle >= frame_end + rise + 300);
+      read_register(PEAK_LOST_ADDR, data);
+
+      // Find the first beam counted after the clear
+      sum = 0;
+      beam = 8;
+      while (beam > 0 && sum != int'(data)) begin
+        beam--;
+        sum += lost_of(frame, beam);
+      end
+      if (sum != int'(data)) begin
+        fail($sformatf("PEAK_LOST reads %0d after a clear in frame %0d, which is no sum of its last beams", data, frame));
+      end else begin
+        if (data == 0)
+          beam = 8;
+        landed[beam]++;
+      end
+      lost_base = int'(data);
+      lost_from_frame = frame + 1;
+    end
+    $display("lost: clears before beams 0 to 7 and after beam 7: %0d %0d %0d %0d %0d %0d %0d %0d %0d", landed[0],
+             landed[1], landed[2], landed[3], landed[4], landed[5], landed[6], landed[7], landed[8]);
+  endtask
+
+  // Drop ENABLE after a counted beam, a few cycles later at each attempt, so
+  // that the cut moves through the W0 writes of the beams that follow
+  task automatic enable_cuts(input int attempts);
+    logic [31:0] data;
+    logic [31:0] counted;
+    int sums [0:8];
+    int beams;
+
+    sums[0] = 0;
+    for (int beam = 0; beam < 8; beam++)
+      sums[beam + 1] = sums[beam] + lost_of(0, beam);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      write_register(CTRL_ADDR, 0);
+      write_register(FRAME_COUNT_ADDR, 0);
+      write_register(PEAK_LOST_ADDR, 0);
+      write_register(STATUS_ADDR, 32'h0000_0017);
+      write_register(CTRL_ADDR, 1);
+
+      // A cut frame sends no word
+      comparing = 1;
+      target_index = target_count;
+      fork
+        play_adc();
+        begin
+          counted = 0;
+          while (counted == 0 && adc_line < played_count)
+            read_register(PEAK_LOST_ADDR, counted);
+          wait_core(3 * attempt);
+          write_register(CTRL_ADDR, 0);
+          adc_stop = 1;
+        end
+      join
+      read_register(PEAK_LOST_ADDR, data);
+      beams = 0;
+      while (beams < 8 && sums[beams] != int'(data))
+        beams++;
+      if (sums[beams] != int'(data) || data < counted || counted == 0)
+        fail($sformatf("ENABLE fell with PEAK_LOST at %0d and left %0d, which counts no whole beams", counted, data));
+      $display("lost: ENABLE fell %0d cycles after PEAK_LOST read %0d, leaving %0d beams counted", 3 * attempt,
+               counted, beams);
+
+      // Nothing more is counted once the datapath is cleared
+      wait_core(1200);
+      expect_register(PEAK_LOST_ADDR, data, "after ENABLE fell");
+      expect_register(FRAME_COUNT_ADDR, 0, "after ENABLE fell");
+      expect_register(STATUS_ADDR, {27'b0, data != 0, 4'b0000}, "after ENABLE fell");
+    end
+  endtask
+
+  // PEAK_LOST stops at its limit
+  task automatic check_saturation();
+    if (lost_expected != 16'hffff)
+      fail($sformatf("case %s ends with %0d lost peaks, short of saturation", case_name, lost_expected));
+    write_register(STATUS_ADDR, 1 << LOST_BIT);
+    expect_register(STATUS_ADDR, 1 << FRAME_BIT, "after clearing LOST at saturation");
+    expect_register(PEAK_LOST_ADDR, 32'h0000_ffff, "after clearing LOST at saturation");
+    write_register(PEAK_LOST_ADDR, 32'h0000_ffff);
+    expect_register(PEAK_LOST_ADDR, 0, "after clearing PEAK_LOST at saturation");
   endtask
 
   // Registers
@@ -958,6 +1224,7 @@ module wetland_demux_tb;
     expect_register(FRAME_COUNT_ADDR, 0, when);
     expect_register(DROP_COUNT_ADDR, 0, when);
     expect_register(EARLY_COUNT_ADDR, 0, when);
+    expect_register(PEAK_LOST_ADDR, 0, when);
     for (int i = 0; i < 32; i++)
       expect_register(COEF_BASE + 12'(4 * i), 0, when);
     if (irq)
@@ -983,17 +1250,17 @@ module wetland_demux_tb;
     int strobes;
     int spacing;
 
-    unmapped = '{12'h020, 12'h0fc, 12'h080, 12'h180, 12'h3fc, 12'h804, 12'h810, 12'hffc};
+    unmapped = '{12'h024, 12'h0fc, 12'h080, 12'h180, 12'h3fc, 12'h804, 12'h810, 12'hffc};
 
     $display("registers: reset values");
     expect_reset_values("after power-on");
 
     // Read and write, reserved bits
     $display("registers: read and write");
-    write_register(IRQ_ENABLE_ADDR, 32'hffff_fff8);
+    write_register(IRQ_ENABLE_ADDR, 32'hffff_ffe8);
     expect_register(IRQ_ENABLE_ADDR, 0, "IRQ_ENABLE reserved bits");
     write_register(IRQ_ENABLE_ADDR, 32'hffff_ffff);
-    expect_register(IRQ_ENABLE_ADDR, 32'h0000_0007, "IRQ_ENABLE all ones");
+    expect_register(IRQ_ENABLE_ADDR, 32'h0000_0017, "IRQ_ENABLE all ones");
     write_register(IRQ_ENABLE_ADDR, 32'h0000_0005);
     expect_register(IRQ_ENABLE_ADDR, 32'h0000_0005, "IRQ_ENABLE pattern");
     write_register(IRQ_ENABLE_ADDR, 0);
@@ -1052,7 +1319,7 @@ module wetland_demux_tb;
     expect_register(COEF_BASE, {20'b0, coefs[0][11:0]}, "COEF[0] after partial strobes");
     write_register(adjacency_address[2], ~adjacency[2], SLVERR, 4'b1110);
     expect_register(adjacency_address[2], adjacency[2], "ADJ after partial strobes");
-    write_register(12'h020, 32'h0000_0001, DECERR, 4'b0011);
+    write_register(12'h024, 32'h0000_0001, DECERR, 4'b0011);
 
     // Unmapped addresses, including the images of mapped ones
     foreach (unmapped[i]) begin
@@ -1153,6 +1420,34 @@ module wetland_demux_tb;
     expect_register(STATUS_ADDR, 1 << EARLY_BIT, "after many early strobes");
     if (tgt_valid)
       fail("a target word came from strobes alone");
+
+    // Lost peaks, their status bit and their interrupt
+    $display("registers: lost peaks");
+    write_register(IRQ_ENABLE_ADDR, 0);
+    load_case("peak_counts");
+    check_case_frames("peak_counts");
+    run_case("peak_counts");
+    expect_irq(0, "with IRQ_ENABLE clear and STATUS.LOST set");
+    write_register(IRQ_ENABLE_ADDR, 1 << LOST_BIT);
+    expect_irq(1, "with STATUS.LOST enabled");
+    write_register(IRQ_ENABLE_ADDR, 32'h0000_0008);
+    expect_register(IRQ_ENABLE_ADDR, 0, "IRQ_ENABLE bit 3");
+    expect_irq(0, "with IRQ_ENABLE bit 3 alone");
+    write_register(IRQ_ENABLE_ADDR, 1 << LOST_BIT);
+    expect_irq(1, "with STATUS.LOST enabled again");
+    write_register(STATUS_ADDR, 32'h0000_000f);
+    expect_register(STATUS_ADDR, 1 << LOST_BIT, "after clearing STATUS bits 3:0");
+    expect_irq(1, "after clearing FRAME");
+    write_register(PEAK_LOST_ADDR, 32'h0000_0000, SLVERR, 4'b0111);
+    expect_register(PEAK_LOST_ADDR, lost_expected, "after a partial write to PEAK_LOST");
+    write_register(STATUS_ADDR, 1 << LOST_BIT);
+    expect_register(STATUS_ADDR, 0, "after clearing LOST");
+    expect_irq(0, "after clearing LOST");
+    expect_register(PEAK_LOST_ADDR, lost_expected, "after clearing LOST");
+    write_register(PEAK_LOST_ADDR, 32'hdead_beef);
+    expect_register(PEAK_LOST_ADDR, 0, "after clearing PEAK_LOST");
+    expect_register(STATUS_ADDR, 0, "after clearing PEAK_LOST");
+    write_register(IRQ_ENABLE_ADDR, 0);
   endtask
 
   function automatic logic [31:0] config_value(input logic [11:0] address);
@@ -1206,8 +1501,8 @@ module wetland_demux_tb;
     old_value = $urandom & mask;
     new_value = (old_value ^ ($urandom | 32'h0000_0100)) & mask;
     other_value = $urandom & 32'h0000_ffff;
-    irq_value = $urandom_range(7, 1);
-    next_irq_value = irq_value ^ $urandom_range(7, 1);
+    irq_value = irq_enable_bits($urandom_range(15, 1));
+    next_irq_value = irq_value ^ irq_enable_bits($urandom_range(15, 1));
     direction = is_write ? "write" : "read";
     when = $sformatf("%s reset %0d half cycles into a %s of %s", reset_name(kind), step, direction,
                      register_name(target));
@@ -1315,6 +1610,11 @@ module wetland_demux_tb;
     expect_register(ID_ADDR, ID_VALUE, when);
   endtask
 
+  // Four random mask bits placed on IRQ_ENABLE[4] and [2:0]
+  function automatic logic [31:0] irq_enable_bits(input logic [3:0] bits);
+    return {27'b0, bits[3], 1'b0, bits[2:0]};
+  endfunction
+
   // Length of a transfer in fabric_clk cycles
   task automatic measure_transfer(input bit is_write, output int cycles);
     logic [31:0] data;
@@ -1386,19 +1686,28 @@ module wetland_demux_tb;
     end
   endtask
 
-  // A core reset in traffic clears the datapath but not the adjacency words
-  task automatic core_reset_in_traffic();
+  // A core reset in traffic clears the datapath but not the adjacency words.
+  // Among the W0 writes it also clears the lost count, and the next run counts
+  // from zero.
+  task automatic core_reset_in_traffic(input bit among_writes);
     int delay;
     logic [31:0] data;
 
-    $display("resets: core reset in traffic");
+    $display("resets: core reset in traffic%s", among_writes ? ", among the W0 writes" : "");
     configure(case_name);
     arm_stream();
     fork
       play_adc();
       begin
-        wait (lasts_seen >= 1);
-        delay = $urandom_range(600, 10);
+        if (among_writes) begin
+          data = 0;
+          while (data == 0 && adc_line < played_count)
+            read_register(PEAK_LOST_ADDR, data);
+          delay = $urandom_range(40);
+        end else begin
+          wait (lasts_seen >= 1);
+          delay = $urandom_range(600, 10);
+        end
         wait_core(delay);
         comparing = 0;
         adc_stop = 1;
@@ -1531,6 +1840,8 @@ module wetland_demux_tb;
   endtask
 
   task automatic test_resets(input int part);
+    string own_case;
+
     load_case(case_name);
     check_case_frames(case_name);
     if (part == 1) begin
@@ -1538,7 +1849,16 @@ module wetland_demux_tb;
       address_before_data();
     end else begin
       ready_mode = READY_RANDOM;
-      core_reset_in_traffic();
+      own_case = case_name;
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) begin
+          case_name = "lost_beams";
+          load_case(case_name);
+          check_case_frames(case_name);
+        end
+        core_reset_in_traffic(pass == 1);
+      end
+      case_name = own_case;
       $display("resets: fabric reset in traffic");
       ready_mode = READY_BURSTS;
       load_case("workload");
@@ -1547,6 +1867,74 @@ module wetland_demux_tb;
       load_case(case_name);
       reset_from_random_state();
       leave_test_mode();
+    end
+  endtask
+
+  // Cases compared word for word, with the cases that follow them in a run.
+  // Every case is played from this one loop, to keep the compiled bench small.
+  task automatic play_cases();
+    string names [0:1];
+    int patterns [0:1];
+    int watches [0:1];
+    int count;
+
+    names[0] = case_name;
+    watches[0] = 0;
+    watches[1] = 0;
+    count = 2;
+    case (test_name)
+      "adjacency_bins": begin
+        patterns = '{READY_RANDOM, READY_ALWAYS};
+        names[1] = "lost_beams";
+        watches[1] = 2;
+      end
+      "chain": begin
+        patterns = '{READY_BURSTS, READY_ALWAYS};
+        names[1] = "peak_counts";
+        watches[1] = 1;
+      end
+      "strobes": begin
+        patterns = '{READY_ALWAYS, READY_ALWAYS};
+        names[1] = "fir_ties";
+      end
+      "moved_source": begin
+        patterns = '{READY_BURSTS, READY_ALWAYS};
+        names[1] = "lost_saturation";
+      end
+      "threshold_change": begin
+        patterns = '{READY_ALWAYS, READY_ALWAYS};
+        names[1] = "lost_threshold";
+      end
+      "adjacency_change": begin
+        patterns = '{READY_RANDOM, READY_ALWAYS};
+        count = 1;
+      end
+      default: begin
+        patterns = '{READY_RANDOM, READY_ALWAYS};
+        count = 1;
+      end
+    endcase
+
+    for (int play = 0; play < count; play++) begin
+      case_name = names[play];
+      lost_watch = watches[play];
+      if (lost_watch == 1)
+        write_register(IRQ_ENABLE_ADDR, 1 << LOST_BIT);
+      test_case(patterns[play]);
+      if (lost_watch == 1)
+        write_register(IRQ_ENABLE_ADDR, 0);
+      lost_watch = 0;
+    end
+
+    // Follow-ups that are no plain case
+    if (test_name == "moved_source")
+      check_saturation();
+    if (test_name == "last_word") begin
+      case_name = "lost_beams";
+      load_case(case_name);
+      check_case_frames(case_name);
+      configure(case_name);
+      enable_cuts(12);
     end
   endtask
 
@@ -1593,22 +1981,11 @@ module wetland_demux_tb;
     $display("%s: out of reset, case %s", test_name, case_name);
     case (test_name)
       "workload": test_workload();
-      "adjacency_bins": test_case(READY_RANDOM);
-      "chain": test_case(READY_BURSTS);
-      "strobes": begin
-        test_case(READY_ALWAYS);
-
-        // Follow with the FIR rounding ties
-        case_name = "fir_ties";
-        test_case(READY_ALWAYS);
-      end
-      "last_word": test_case(READY_RANDOM);
-      "moved_source": test_case(READY_BURSTS);
       "fifo_full": test_fifo_full();
-      "threshold_change": test_change(READY_ALWAYS);
-      "adjacency_change": test_change(READY_RANDOM);
       "registers": test_registers();
       "resets": test_resets(part);
+      "adjacency_bins", "chain", "strobes", "last_word", "moved_source", "threshold_change", "adjacency_change":
+        play_cases();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
