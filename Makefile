@@ -1,17 +1,12 @@
 # Wetland-DEMUX build
 
-# Release 1.1 is built from a patched copy of the released sources in its own folder.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN_JSON := eco/wetland_demux_eco1.json
-
 include tools/tools.mk
 
 FLOW_DIR := build/flow
 FINAL_DIR ?= $(FLOW_DIR)
 
 # ID register of the release that the own checks expect after reset
-DESIGN_ID ?= 57440001
+DESIGN_ID ?= 57440002
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -23,6 +18,18 @@ export NETLIST := $(FLOW_NETLIST)
 .PHONY: all floorplan place reports picture layout-picture check-floorplan peak-table ci signoff FORCE
 
 all: place
+
+# Cases where the bench reads them
+# The bench reads its cases from the folder that release 1.1's patched copy of the sources used, so every
+# bench run is preceded by a fresh copy of tests/cases there.
+BENCH_CASES := build/eco1/src/tests/cases
+
+.PHONY: bench-cases
+
+bench-cases:
+	@rm -rf $(BENCH_CASES)
+	@mkdir -p $(dir $(BENCH_CASES))
+	@cp -r tests/cases $(BENCH_CASES)
 
 # Content stamps
 # A stamp holds the sums of its stage's inputs and is rewritten only when they change, so a stage reruns
@@ -73,10 +80,6 @@ include flow/route.mk
 # Hand-off views
 include flow/handoff.mk
 
-# Release 1.1
-include eco/eco.mk
-include flow/eco.mk
-
 # Project checks by simulation
 include tools/sim.mk
 
@@ -126,8 +129,7 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan ci-function-release-1.1 \
-	ci-early-release-1.1
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
@@ -141,7 +143,7 @@ unit:
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-function:
+ci-function: bench-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 
 # The checker runs in the flow's own folder, resolved because it refuses symbolic links.
@@ -171,12 +173,7 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release-1.0
-
-# Sign off both releases, release 1.0 first since release 1.1 is made on its layout
-signoff: signoff-release-1.0 signoff-release-1.1
-
-signoff-release-1.0: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bench-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 

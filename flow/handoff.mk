@@ -103,7 +103,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK_DIR)/sdc_%.sums $(HANDOFF_SPEFS)
 		|| { tail -20 $(HANDOFF_WORK_DIR)/sdc_$*.log; exit 1; }
 	@grep -h "^write_sdc: " $(HANDOFF_WORK_DIR)/sdc_$*.log
 
-# Build the views of the level that FINAL_DIR names, and those of both releases
+# Build the views of the level that FINAL_DIR names
 handoff: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -117,7 +117,7 @@ handoff-views: $(HANDOFF_VIEWS)
 CHECK_HANDOFF_ARGS = --timer "$(TIMER)" --scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) \
 	$(HANDOFF_FAST_LIBS:%=--liberty fast=%)
 
-# Check the views of the level that FINAL_DIR names, and those of both releases
+# Check the views of the level that FINAL_DIR names
 check-handoff: check-handoff-views
 
 check-handoff-views: handoff-views
