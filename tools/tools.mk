@@ -77,32 +77,14 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 SIM = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) --top $(BENCH_TOP) $(SIM_MODELS)
 
 .PHONY: sim sim-gates
-sim:
+sim: bench-cases
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim: $$run"; \
 		$(SIM) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
 
-sim-gates: $(SYNTH_NETLIST)
+sim-gates: $(SYNTH_NETLIST) bench-cases
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim-gates: $$run"; \
 		$(SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
-
-# Synthesis of release 1.1
-# The patched copy of the RTL is synthesized with release 1.0's script and settings.
-ECO_SYNTH_DIR ?= build/eco1/synth
-ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN_JSON)"))["files"])' 2> /dev/null)
-
-.PHONY: eco-synth
-
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched tools/synth.tcl $(wildcard constraints/*)
-	@mkdir -p $(ECO_SYNTH_DIR)
-	@echo "synth: release 1.1, $(words $(ECO_RTL_FILES)) sources to $@"
-	@gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) \
-		2> $(ECO_SYNTH_DIR)/synth.log || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-	@grep -h "FLOW-040\|FLOW-042\|MAP-008" $(ECO_SYNTH_DIR)/synth.log || true
-	@head -3 $(ECO_SYNTH_DIR)/results.txt | tail -2 | sed 's/^/synth: release 1.1 /'
