@@ -219,3 +219,25 @@ something is linked from its row.
      - 54,957 / 55,271
      - 841,303 / 846,866
      - :doc:`s7_release_1_1`
+   * - B1
+     - 130db42
+     - release 1.1's function folded into the RTL, release 1.0's floorplan: clean checkout, whole sign-off, own checks: SIGNOFF PASS
+     - +0.680 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 55,114
+     - 842,366
+     - :doc:`b1_baseline`
+   * - M1
+     - 130db42
+     - synthesis with the hierarchy kept, and B1's power by group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49,061 (hierarchy kept)
+     - n/a
+     - :doc:`m1_measurement`
