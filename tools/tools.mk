@@ -88,3 +88,17 @@ sim-gates: $(SYNTH_NETLIST) bench-cases
 		echo "sim-gates: $$run"; \
 		$(SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
+
+# Synthesis with every module kept, for cell counts by unit
+# The netlist is for measurement only and never goes to layout.
+UNITS_DIR ?= build/synth_units
+
+.PHONY: synth-units
+
+synth-units: $(DESIGN_JSON) $(RTL_FILES) tools/synth_units.tcl $(wildcard constraints/*)
+	@mkdir -p $(UNITS_DIR)
+	@echo "synth-units: $(words $(RTL_FILES)) sources, every module kept, to $(UNITS_DIR)"
+	gatesyn --run-record $(UNITS_DIR)/run.json tools/synth_units.tcl $(UNITS_DIR) $(RTL_FILES) 2> $(UNITS_DIR)/synth.log || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|MAP-008" $(UNITS_DIR)/synth.log || true
+	@cat $(UNITS_DIR)/units.txt
+	@echo "synth-units: cells of every instance in $(UNITS_DIR)/instances.tsv"
