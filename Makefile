@@ -120,6 +120,18 @@ layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/layout_p
 
 peak-table: $(FLOW_DIR)/6_place_peak_table.log
 
+# Power of the final layout by group
+# The sign-off power check works at the typical corner, so the groups are read from the typical views.
+POWER_RUN ?= build/signoff/$(TOP)
+TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+
+.PHONY: power-groups
+
+power-groups:
+	python3 scripts/power_groups.py --table $(POWER_RUN)/power/instances.tsv --def $(FINAL_DIR)/final.def \
+		$(addprefix --liberty ,$(TYPICAL_LIBS))
+
 # Floorplan and scan check
 check-floorplan: $(FLOW_DIR)/6_place.def
 	@CHECK_DEF=$< $(LAYOUT_VIEW) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
