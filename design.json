@@ -14,6 +14,7 @@
     "rtl/fft_banks.sv",
     "rtl/fft_engine.sv",
     "rtl/fft_radix4.sv",
+    "rtl/id_value.sv",
     "rtl/peak_detect.sv",
     "rtl/peak_table.sv",
     "rtl/reset_sync.sv",

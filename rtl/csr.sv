@@ -39,7 +39,6 @@ module csr (
   output logic        irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5744_0002;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -53,6 +52,7 @@ module csr (
   localparam logic [2:0] REG_DROP_COUNT = 3'd6;
   localparam logic [2:0] REG_EARLY_COUNT = 3'd7;
 
+  logic [31:0] id;
   logic        aligned;
   logic        select_reg;
   logic        select_lost;
@@ -116,12 +116,19 @@ module csr (
     end
   end
 
+  // ID register
+  id_value #(
+    .VALUE(32'h5744_0002)
+  ) u_id (
+    .id(id)
+  );
+
   // read data
   always_comb begin
     read_value = '0;
     if (select_reg) begin
       case (req_addr[4:2])
-        REG_ID: read_value = ID_VALUE;
+        REG_ID: read_value = id;
         REG_CTRL: read_value[0] = enable;
         REG_STATUS: read_value[4:0] = {status_lost, assign_busy, status};
         REG_IRQ_ENABLE: read_value[4:0] = {irq_enable_lost, 1'b0, irq_enable};

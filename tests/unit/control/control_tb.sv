@@ -114,6 +114,8 @@ module control_tb;
   logic        drop = 1'b0;
   logic        frame_end = 1'b0;
   logic        assign_busy = 1'b0;
+  logic        lost_valid = 1'b0;
+  logic [4:0]  lost_amount = '0;
 
   reset_sync u_core_reset_sync (
     .clk(core_clk),
@@ -224,6 +226,8 @@ module control_tb;
     .early_strobe(early_strobe),
     .drop(drop),
     .frame_end(frame_end),
+    .lost_valid(lost_valid),
+    .lost_amount(lost_amount),
     .assign_busy(assign_busy),
     .irq_core(irq_core)
   );
@@ -672,7 +676,7 @@ module control_tb;
   task automatic test_reset_values();
     int errors_at_start;
     begin_test(errors_at_start);
-    read_expect(ADDR_ID, 32'h5744_0001, OKAY);
+    read_expect(ADDR_ID, 32'h5744_0002, OKAY);
     read_expect(ADDR_CTRL, 32'h0, OKAY);
     read_expect(ADDR_STATUS, 32'h0, OKAY);
     read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
@@ -701,7 +705,7 @@ module control_tb;
         fail("ENABLE output differs from CTRL");
       end
       write_expect(ADDR_IRQ_ENABLE, pattern, 4'b1111, OKAY);
-      read_expect(ADDR_IRQ_ENABLE, {29'h0, pattern[2:0]}, OKAY);
+      read_expect(ADDR_IRQ_ENABLE, {27'h0, pattern[4], 1'b0, pattern[2:0]}, OKAY);
       write_expect(ADDR_THRESHOLD, pattern, 4'b1111, OKAY);
       read_expect(ADDR_THRESHOLD, {16'h0, pattern[15:0]}, OKAY);
       if (threshold !== pattern[15:0]) begin
@@ -709,7 +713,7 @@ module control_tb;
       end
     end
     write_expect(ADDR_ID, 32'h1234_5678, 4'b1111, OKAY);
-    read_expect(ADDR_ID, 32'h5744_0001, OKAY);
+    read_expect(ADDR_ID, 32'h5744_0002, OKAY);
     write_expect(ADDR_CTRL, 32'h0, 4'b1111, OKAY);
     write_expect(ADDR_IRQ_ENABLE, 32'h0, 4'b1111, OKAY);
     end_test("control_registers", errors_at_start);
@@ -789,7 +793,7 @@ module control_tb;
     end
 
     // unmapped and unaligned addresses
-    unmapped = '{12'h020, 12'h0FC, 12'h180, 12'h3FC, 12'h800, 12'hFFC, 12'h005, 12'h402};
+    unmapped = '{12'h024, 12'h0FC, 12'h180, 12'h3FC, 12'h800, 12'hFFC, 12'h005, 12'h402};
     foreach (unmapped[i]) begin
       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'b1111, DECERR);
       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'b0001, DECERR);
@@ -1143,7 +1147,7 @@ module control_tb;
         fail($sformatf("first write after a %s reset: response %b", reset_name(which), resp));
       end
       read_expect(ADDR_THRESHOLD, value, OKAY);
-      read_expect(ADDR_ID, 32'h5744_0001, OKAY);
+      read_expect(ADDR_ID, 32'h5744_0002, OKAY);
     end
     end_test($sformatf("first_access_after_%s_reset", reset_name(which)), errors_at_start);
   endtask
