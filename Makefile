@@ -146,8 +146,9 @@ FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equival
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
 
-# Unit tests of the FFT, the channelizer, the back end and the control path, each against its golden data
-UNIT_TESTS := fft chan backend control
+# Unit tests of the twiddle table's fields, the butterfly, the FFT, the channelizer, the back end and the
+# control path, each against its golden data
+UNIT_TESTS := twiddle butterfly fft chan backend control
 
 unit:
 	@for test in $(UNIT_TESTS); do echo "unit: $$test"; bash tests/unit/$$test/run.sh || exit 1; done
