@@ -30,16 +30,20 @@ module fft_radix4 #(
     logic signed [16:0] pair_im [4];
     logic [5:0]         twiddle_index [1:3];
     logic signed [11:0] rom_re [1:3];
-    logic signed [11:0] rom_im [1:3];
+    logic signed [12:0] rom_sum [1:3];
+    logic signed [12:0] rom_difference [1:3];
 
     logic signed [17:0] sum_re [4];
     logic signed [17:0] sum_im [4];
+    logic signed [18:0] sum_re_im [1:3];
     logic signed [11:0] twiddle_re [1:3];
-    logic signed [11:0] twiddle_im [1:3];
+    logic signed [12:0] twiddle_sum [1:3];
+    logic signed [12:0] twiddle_difference [1:3];
     logic               unity;
     logic signed [17:0] unity_re [1:3];
     logic signed [17:0] unity_im [1:3];
 
+    logic signed [30:0] shared_product [1:3];
     logic signed [30:0] product_re [4];
     logic signed [30:0] product_im [4];
     logic [19:0]        scaled_re [4];
@@ -88,13 +92,15 @@ module fft_radix4 #(
 
     for (genvar k = 1; k < 4; k++) begin : gen_twiddle
         twiddle_rom u_rom (
-            .index      (twiddle_index[k]),
-            .twiddle_re (rom_re[k]),
-            .twiddle_im (rom_im[k])
+            .index              (twiddle_index[k]),
+            .twiddle_re         (rom_re[k]),
+            .twiddle_sum        (rom_sum[k]),
+            .twiddle_difference (rom_difference[k])
         );
     end
 
-    // Stage 1: butterfly sums, with y1 = p1 - j p3 and y3 = p1 + j p3, and twiddles
+    // Stage 1: butterfly sums, with y1 = p1 - j p3 and y3 = p1 + j p3, the twiddle
+    // fields and the pre-sum a + b of each rotated leg
     always_ff @(posedge stage_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             sum_tag <= '0;
@@ -103,8 +109,10 @@ module fft_radix4 #(
                 sum_im[n] <= '0;
             end
             for (int k = 1; k < 4; k++) begin
+                sum_re_im[k] <= '0;
                 twiddle_re[k] <= '0;
-                twiddle_im[k] <= '0;
+                twiddle_sum[k] <= '0;
+                twiddle_difference[k] <= '0;
             end
             unity <= 1'b0;
         end else begin
@@ -117,9 +125,13 @@ module fft_radix4 #(
             sum_im[1] <= pair_im[1] - pair_re[3];
             sum_re[3] <= pair_re[1] - pair_im[3];
             sum_im[3] <= pair_im[1] + pair_re[3];
+            sum_re_im[1] <= (pair_re[1] + pair_im[3]) + (pair_im[1] - pair_re[3]);
+            sum_re_im[2] <= (pair_re[0] - pair_re[2]) + (pair_im[0] - pair_im[2]);
+            sum_re_im[3] <= (pair_re[1] - pair_im[3]) + (pair_im[1] + pair_re[3]);
             for (int k = 1; k < 4; k++) begin
                 twiddle_re[k] <= rom_re[k];
-                twiddle_im[k] <= rom_im[k];
+                twiddle_sum[k] <= rom_sum[k];
+                twiddle_difference[k] <= rom_difference[k];
             end
             unity <= in_step == 6'd0;
         end
@@ -129,12 +141,16 @@ module fft_radix4 #(
     assign product_re[0] = 31'(sum_re[0]) <<< 11;
     assign product_im[0] = 31'(sum_im[0]) <<< 11;
 
-    // Exponent 0 is exactly 2048, which the 12-bit table holds as 0, so add y * 2048 instead
+    // Multiply (a + jb)(c + jd) with three products: re = c(a + b) - b(c + d) and
+    // im = c(a + b) + a(d - c). The 31-bit sums are exact, so the rounding below is unchanged.
+    // Exponent 0 is exactly 2048, which the 12-bit table holds as zeros, so the products
+    // are 0 there and y * 2048 can be ORed in instead of added.
     for (genvar leg = 1; leg < 4; leg++) begin : gen_product
         assign unity_re[leg] = unity ? sum_re[leg] : 18'sd0;
         assign unity_im[leg] = unity ? sum_im[leg] : 18'sd0;
-        assign product_re[leg] = sum_re[leg] * twiddle_re[leg] - sum_im[leg] * twiddle_im[leg] + (31'(unity_re[leg]) <<< 11);
-        assign product_im[leg] = sum_re[leg] * twiddle_im[leg] + sum_im[leg] * twiddle_re[leg] + (31'(unity_im[leg]) <<< 11);
+        assign shared_product[leg] = sum_re_im[leg] * twiddle_re[leg];
+        assign product_re[leg] = (shared_product[leg] - sum_im[leg] * twiddle_sum[leg]) | (31'(unity_re[leg]) <<< 11);
+        assign product_im[leg] = (shared_product[leg] + sum_re[leg] * twiddle_difference[leg]) | (31'(unity_im[leg]) <<< 11);
     end
 
     // Stage 2: keep the quotient by 2^13 with the half and sticky bits

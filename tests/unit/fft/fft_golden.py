@@ -219,11 +219,18 @@ def hex_text(header, words, digits):
 
 
 def print_rom():
-    for part, name in ((0, "twiddle_re"), (1, "twiddle_im")):
-        for exponent in range(1, 46):
-            value = twiddle(exponent)[part]
-            literal = ("-12'sd%d" % -value) if value < 0 else ("12'sd%d" % value)
-            print("            6'd%d: %s = %s;" % (exponent, name, literal))
+    exponents = sorted({k * step for stage in (1, 2, 3) for _, _, step in stage_butterflies(stage)
+                        for k in (1, 2, 3)} - {0})
+    fields = (
+        ("twiddle_re", 12, lambda c, d: c),
+        ("twiddle_sum", 13, lambda c, d: c + d),
+        ("twiddle_difference", 13, lambda c, d: d - c),
+    )
+    for name, width, value_of in fields:
+        for exponent in exponents:
+            value = value_of(*twiddle(exponent))
+            sign = "-" if value < 0 else ""
+            print("            6'd%d: %s = %s%d'sd%d;" % (exponent, name, sign, width, abs(value)))
 
 
 def cross_check(rng):
