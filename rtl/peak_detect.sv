@@ -6,6 +6,7 @@ module peak_detect #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         scan_en,
 
   input  logic         lane_valid,
   input  logic [2:0]   lane_beam,
@@ -42,7 +43,19 @@ module peak_detect #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Load the lane words only with stage 3 results
+  // The engine drives stage 1 and 2 results on the same wires, which would otherwise
+  // toggle the squarers in two of every three butterflies.
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_valid),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_beam <= '0;
       in_k <= '0;
@@ -69,13 +82,28 @@ module peak_detect #(
   logic [3:0]  power_k;
   logic [15:0] power [LANES];
 
+  logic power_clk;
+
+  clock_gate u_power_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(power_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_valid <= 1'b0;
+    end else begin
+      power_valid <= in_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
       power_beam <= '0;
       power_k <= '0;
     end else begin
-      power_valid <= in_valid && !clear;
       power_beam <= in_beam;
       power_k <= in_k;
     end
@@ -90,10 +118,10 @@ module peak_detect #(
     assign q_value = in_data[32 * d + 15 -: 16];
     assign square_sum = i_value * i_value + q_value * q_value;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge power_clk or negedge rst_n) begin
       if (!rst_n) begin
         power[d] <= '0;
-      end else if (in_valid) begin
+      end else begin
         power[d] <= square_sum[31:16];
       end
     end

@@ -373,6 +373,7 @@ module wetland_demux #(
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
     .clear(clear),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
     .lane_beam(lane_beam),
     .lane_k(lane_k),

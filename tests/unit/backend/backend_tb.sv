@@ -66,6 +66,7 @@ module backend_tb;
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
     .lane_beam(lane_beam),
     .lane_k(lane_k),
