@@ -55,12 +55,27 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   }
   puts ""
   puts "SRAM clock pin lead over its port row (ns, positive when the SRAM is clocked first)"
-  puts [format "%-6s %-6s %-40s %8s %5s %8s %8s %8s %8s" mode corner sram clock row "row min" "row mean" \
-    "row max" lead]
+  puts [format "%-6s %-6s %-40s %8s %5s %8s %8s %8s %8s %8s" mode corner sram clock row "row min" "row mean" \
+    "row max" lead "to first"]
   foreach row $lead_rows {
-    puts [format "%-6s %-6s %-40s %8.3f %5d %8.3f %8.3f %8.3f %8.3f" {*}$row]
+    puts [format "%-6s %-6s %-40s %8.3f %5d %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$row]
   }
   puts ""
+
+  # Hold every SRAM ahead of its whole port row
+  # The inputs need about 1 ns of hold at the slow corner and get at most one delay cell each, so an SRAM
+  # that is not clocked before the first flop of its row fails hold there. The clock paths are the same in
+  # both modes and sign-off times hold in both at both corners, so every mode and corner is held.
+  set late {}
+  foreach row $lead_rows {
+    lassign $row mode corner sram
+    if {[lindex $row end] <= 0.0} {
+      lappend late [format "%s in %s at the %s corner (%.3f ns)" $sram $mode $corner [lindex $row end]]
+    }
+  }
+  if {[llength $late] > 0} {
+    stop "[llength $late] SRAM leads over the first flop of the port row are not positive: [join $late {, }]"
+  }
   puts "clock_trees: PASS, [llength $tree_rows] tree figures and [llength $lead_rows] SRAM leads from $def_file"
   exit 0
 }
@@ -238,6 +253,7 @@ foreach name $srams {
   }
   lassign [spread $sram_values] sram_first sram_mean sram_last
   lassign [spread $row_values] row_first row_mean row_last
-  puts [format "clock_trees: lead %s %s %s %.4f %d %.4f %.4f %.4f %.4f" $mode $corner $name $sram_mean \
-    [llength $row_values] $row_first $row_mean $row_last [expr {$row_mean - $sram_mean}]]
+  puts [format "clock_trees: lead %s %s %s %.4f %d %.4f %.4f %.4f %.4f %.4f" $mode $corner $name $sram_mean \
+    [llength $row_values] $row_first $row_mean $row_last [expr {$row_mean - $sram_mean}] \
+    [expr {$row_first - $sram_last}]]
 }
