@@ -85,7 +85,12 @@ clock-trees:
 	done
 	DEF=$(CLOCK_DEF) SPEF_SLOW=$(CLOCK_SPEF_SLOW) SPEF_FAST=$(CLOCK_SPEF_FAST) $(CLOCK_CHECK)
 
-# Read a layout with only the core clock, then an unreadable one, then take the parasitics away
+CLOCK_LATE_DEF = $(CHECKS_DIR)/clock_trees/late_sram.def
+
+# Read a layout with only the core clock, then an unreadable one, then take the parasitics away, then clock
+# an SRAM after its port row
+# In the last copy SRAM branch buffers 0 and 1 become delay cells and buffer 0 hangs on branch 1, because
+# one delay cell alone leaves a lead of about 0.05 ns at the fast corner.
 clock-trees-broken:
 	@mkdir -p $(CHECKS_DIR)/clock_trees
 	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/missing.log,no layout or parasitics,\
@@ -95,3 +100,12 @@ clock-trees-broken:
 	@echo "not a layout" > $(CHECKS_DIR)/clock_trees/unreadable.def
 	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/unreadable.log,cannot read,\
 		DEF=$(CHECKS_DIR)/clock_trees/unreadable.def $(CLOCK_CHECK))
+	@for file in "$(CLOCK_DEF)" "$(CLOCK_SPEF_SLOW)" "$(CLOCK_SPEF_FAST)"; do \
+		test -n "$$file" -a -f "$$file" || { echo "clock-trees-broken: no layout or parasitics file '$$file'"; exit 1; }; \
+	done
+	@sed -e 's/^\( *- sram_clock_buffer_[01] \)[a-z0-9_]* /\1sg13g2_dlygate4sd3_1 /' -e 's/ ( sram_clock_buffer_0 A )//' \
+		-e 's/^\( *- sram_clock_1 \)/\1( sram_clock_buffer_0 A ) /' $(CLOCK_DEF) > $(CLOCK_LATE_DEF)
+	@test $$(grep -c "sram_clock_buffer_[01] sg13g2_dlygate4sd3_1 \|- sram_clock_1 ( sram_clock_buffer_0 A )" \
+		$(CLOCK_LATE_DEF)) -eq 3 || { echo "clock-trees-broken: $(CLOCK_DEF) lacks SRAM branches 0 and 1"; exit 1; }
+	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/late_sram.log,leads over the first flop,\
+		DEF=$(CLOCK_LATE_DEF) SPEF_SLOW=$(CLOCK_SPEF_SLOW) SPEF_FAST=$(CLOCK_SPEF_FAST) $(CLOCK_CHECK))
