@@ -3,6 +3,7 @@
 module adjacency_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
@@ -47,6 +48,7 @@ module adjacency_ram (
   logic [7:0]  sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
+  logic        wdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,10 +62,17 @@ module adjacency_ram (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(axi_start),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_wdata <= '0;
-    end else if (axi_start) begin
+    end else begin
       sram_wdata <= axi_wdata;
     end
   end
@@ -78,9 +87,29 @@ module adjacency_ram (
   );
 
   // Capture the read data
+  // The macro output changes only after an access, so the capture flops are
+  // clocked only in the cycle after one. Only their clock is gated, and no
+  // logic sits between the macro output and their inputs.
   logic [31:0] read_data;
+  logic        sram_accessed;
+  logic        capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_accessed <= 1'b0;
+    end else begin
+      sram_accessed <= sram_enable;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(sram_accessed),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

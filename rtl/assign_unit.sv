@@ -6,6 +6,7 @@ module assign_unit #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        frame_detected,
 
   input  logic        w0_en,
@@ -63,14 +64,22 @@ module assign_unit #(
   // already decided, and the two passes never share a candidate.
   logic [ENTRIES-1:0] shadow_valid;
   logic [ENTRIES-1:0] shadow_upper;
+  logic               shadow_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(w0_en),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_valid <= '0;
       shadow_upper <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (w0_en && w0_addr == 6'(i)) begin
+        if (w0_addr == 6'(i)) begin
           shadow_valid[i] <= w0_data[23];
           shadow_upper[i] <= w0_data[21];
         end
@@ -142,8 +151,17 @@ module assign_unit #(
   // Track pending candidates
   logic [ORDER-1:0] pending;
   logic [ORDER-1:0] first_pending;
+  logic             pending_clk;
+  logic             pending_moved;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(start || issue),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
@@ -158,8 +176,9 @@ module assign_unit #(
   end
 
   // Find the next candidate
-  // Register the lowest pending position every cycle. It is used at most every seventh
-  // cycle, so its one-cycle lag after an issue does no harm.
+  // Register the lowest pending position. It is used at most every seventh cycle, so
+  // its one-cycle lag after an issue does no harm. It is loaded only in the cycle after
+  // the pending bits change, and otherwise already holds their lowest position.
   logic [POSITION_BITS-1:0] scan_position;
   logic [5:0]               scan_index;
   logic [2:0]               scan_beam;
@@ -185,7 +204,24 @@ module assign_unit #(
     end
   end
 
+  logic next_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_moved <= 1'b0;
+    end else begin
+      pending_moved <= start || issue;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk(clk),
+    .enable(pending_moved),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_found <= 1'b0;
       next_position <= '0;
@@ -210,14 +246,30 @@ module assign_unit #(
   logic        candidate_upper;
   logic [5:0]  candidate_bin;
   logic [15:0] candidate_power;
+  logic        candidate_clk;
+  logic        entry_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(in_flight && step == 4'd2),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_index <= '0;
       candidate_beam <= '0;
       candidate_source <= '0;
       candidate_upper <= 1'b0;
-    end else if (issue) begin
+    end else begin
       candidate_index <= next_index;
       candidate_beam <= next_beam;
       candidate_source <= next_source;
@@ -225,11 +277,11 @@ module assign_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_bin <= '0;
       candidate_power <= '0;
-    end else if (in_flight && step == 4'd2) begin
+    end else begin
       candidate_bin <= r0_data[21:16];
       candidate_power <= r0_data[15:0];
     end
@@ -261,12 +313,20 @@ module assign_unit #(
   logic        match_found;
   logic [15:0] match_power;
   logic [23:0] pair_data [2];
+  logic        match_clk;
 
   assign match_bin = (step == 4'd2) ? read_bin : candidate_bin;
   assign pair_data[0] = r1_data;
   assign pair_data[1] = r2_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_match_gate (
+    .clk(clk),
+    .enable(issue || in_flight),
+    .test_enable(scan_en),
+    .gated_clk(match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_found <= 1'b0;
       match_power <= '0;
@@ -292,25 +352,41 @@ module assign_unit #(
   logic [22:0] product_high;
   logic [23:0] product_low;
   logic [30:0] product;
+  logic        gain_clk;
+  logic        sum_clk;
 
   assign gain_half = candidate_upper ? adj_rd_data[31:16] : adj_rd_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(step == 4'd5),
+    .test_enable(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(step == 4'd6),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       owner <= 1'b0;
       product_high <= '0;
       product_low <= '0;
-    end else if (step == 4'd5) begin
+    end else begin
       owner <= gain_half[15];
       product_high <= match_power * gain_half[14:8];
       product_low <= match_power * gain_half[7:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else if (step == 4'd6) begin
+    end else begin
       product <= {product_high, 8'h00} + 31'(product_low);
     end
   end
@@ -334,13 +410,16 @@ module assign_unit #(
   // Hold each word until its last bit is known
   logic        held_valid;
   logic [31:0] held_word;
+  logic        keep_word;
+  logic        held_clk;
+  logic        push_clk;
+
+  assign keep_word = decide && !drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_word <= '0;
       push_valid <= 1'b0;
-      push_data <= '0;
       frame_end <= 1'b0;
       frame_number <= '0;
     end else if (clear) begin
@@ -351,19 +430,48 @@ module assign_unit #(
     end else begin
       push_valid <= 1'b0;
       frame_end <= 1'b0;
-      if (decide && !drop) begin
+      if (keep_word) begin
         push_valid <= held_valid;
-        push_data <= held_word;
         held_valid <= 1'b1;
-        held_word <= decided_word;
       end
       if (finish) begin
         push_valid <= 1'b1;
-        push_data <= held_valid ? {1'b1, held_word[30:0]} : {2'b10, frame_number, 25'h0000000};
         held_valid <= 1'b0;
         frame_end <= 1'b1;
         frame_number <= frame_number + 5'd1;
       end
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(keep_word && !clear),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  clock_gate u_push_gate (
+    .clk(clk),
+    .enable((keep_word || finish) && !clear),
+    .test_enable(scan_en),
+    .gated_clk(push_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_word <= '0;
+    end else begin
+      held_word <= decided_word;
+    end
+  end
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_data <= '0;
+    end else if (finish) begin
+      push_data <= held_valid ? {1'b1, held_word[30:0]} : {2'b10, frame_number, 25'h0000000};
+    end else begin
+      push_data <= held_word;
     end
   end
 

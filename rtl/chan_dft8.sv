@@ -4,6 +4,7 @@ module chan_dft8 (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               scan_en,
   input  logic               v_valid,
   input  logic [2:0]         v_branch,
   input  logic [5:0]         v_time,
@@ -55,14 +56,14 @@ module chan_dft8 (
   logic signed [15:0] pair_q;
 
   // Stage 1 pipeline
-  logic               s1_add_valid;
-  logic [1:0]         s1_add_index;
-  logic [5:0]         s1_add_time;
-  logic signed [16:0] s1_add_sum_i;
-  logic signed [16:0] s1_add_sum_q;
-  logic signed [16:0] s1_add_diff_i;
-  logic signed [16:0] s1_add_diff_q;
-  logic signed [16:0] s1_add_minus_i;
+  logic               turn_clk;
+  logic               mult_clk;
+  logic               round_clk;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+  logic signed [16:0] diff_i;
+  logic signed [16:0] diff_q;
+  logic signed [16:0] minus_i;
 
   logic               s1_turn_valid;
   logic [1:0]         s1_turn_index;
@@ -92,21 +93,28 @@ module chan_dft8 (
   logic signed [15:0] s1_bottom_q;
 
   // Stage 2
-  logic signed [15:0] s1_keep_top_i [2];
-  logic signed [15:0] s1_keep_top_q [2];
-  logic signed [15:0] s1_keep_bottom_i [2];
-  logic signed [15:0] s1_keep_bottom_q [2];
-  logic signed [15:0] s2_a_i [2];
-  logic signed [15:0] s2_a_q [2];
-  logic signed [15:0] s2_b_i [2];
-  logic signed [15:0] s2_b_q [2];
-  logic signed [15:0] s2_i [4];
-  logic signed [15:0] s2_q [4];
-  logic signed [15:0] s2_even_i [4];
-  logic signed [15:0] s2_even_q [4];
+  logic signed [15:0] keep_top_i [2];
+  logic signed [15:0] keep_top_q [2];
+  logic signed [15:0] keep_bottom_i [3];
+  logic signed [15:0] keep_bottom_q [3];
+  logic               run_02;
+  logic               run_13;
+  logic [1:0]         run_late;
   logic               rotate;
-  logic               s2_even_load;
-  logic               hold_load;
+  logic signed [15:0] s2_a_i;
+  logic signed [15:0] s2_a_q;
+  logic signed [15:0] s2_b_i;
+  logic signed [15:0] s2_b_q;
+  logic signed [15:0] s2_top_i;
+  logic signed [15:0] s2_top_q;
+  logic signed [15:0] s2_bottom_i;
+  logic signed [15:0] s2_bottom_q;
+  logic signed [15:0] side_i;
+  logic signed [15:0] side_q;
+  logic               clk_02;
+  logic               clk_13;
+  logic               clk_46;
+  logic               clk_57;
 
   // Stage 3 and output
   logic signed [15:0] hold_even_i [4];
@@ -128,71 +136,102 @@ module chan_dft8 (
   assign branch_q = v_q;
 
   // Keep v0 to v3 until their partners arrive
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
-        first_i[n] <= '0;
-        first_q[n] <= '0;
+  for (genvar n = 0; n < 4; n++) begin : g_first
+    logic               word_clk;
+    logic signed [15:0] word_i;
+    logic signed [15:0] word_q;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(v_valid && (v_branch == 3'(n))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_i <= '0;
+        word_q <= '0;
+      end else begin
+        word_i <= branch_i;
+        word_q <= branch_q;
       end
-    end else if (v_valid && !v_branch[2]) begin
-      first_i[v_branch[1:0]] <= branch_i;
-      first_q[v_branch[1:0]] <= branch_q;
     end
+
+    assign first_i[n] = word_i;
+    assign first_q[n] = word_q;
   end
 
   assign pair_i = first_i[v_branch[1:0]];
   assign pair_q = first_q[v_branch[1:0]];
 
-  // Stage 1, sums and differences
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_add_valid <= 1'b0;
-      s1_add_index <= '0;
-      s1_add_time <= '0;
-      s1_add_sum_i <= '0;
-      s1_add_sum_q <= '0;
-      s1_add_diff_i <= '0;
-      s1_add_diff_q <= '0;
-      s1_add_minus_i <= '0;
-    end else begin
-      s1_add_valid <= v_valid && v_branch[2] && !clear;
-      s1_add_index <= v_branch[1:0];
-      s1_add_time <= v_time;
-      s1_add_sum_i <= 17'(pair_i) + 17'(branch_i);
-      s1_add_sum_q <= 17'(pair_q) + 17'(branch_q);
-      s1_add_diff_i <= 17'(pair_i) - 17'(branch_i);
-      s1_add_diff_q <= 17'(pair_q) - 17'(branch_q);
-      s1_add_minus_i <= 17'(branch_i) - 17'(pair_i);
-    end
-  end
+  // Clock the stage 1 registers only for a valid butterfly
+  // Stage 1 works in four cycles of the eight that a group takes.
+  clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(v_valid && v_branch[2]),
+    .test_enable(scan_en),
+    .gated_clk(turn_clk)
+  );
 
-  // Stage 1, twiddle operands
-  // W8^1 and W8^3 reduce to 1448 times a sum or difference of the parts.
-  // W8^0 and W8^2 take the plain or swapped parts.
-  always_comb begin
-    case (s1_add_index)
-      2'd0: begin
-        rotated_i = 18'(s1_add_diff_i);
-        rotated_q = 18'(s1_add_diff_q);
-      end
-      2'd1: begin
-        rotated_i = 18'(s1_add_diff_i) + 18'(s1_add_diff_q);
-        rotated_q = 18'(s1_add_diff_q) + 18'(s1_add_minus_i);
-      end
-      2'd2: begin
-        rotated_i = 18'(s1_add_diff_q);
-        rotated_q = 18'(s1_add_minus_i);
-      end
-      default: begin
-        rotated_i = 18'(s1_add_diff_q) + 18'(s1_add_minus_i);
-        rotated_q = 18'(s1_add_minus_i) - 18'(s1_add_diff_q);
-      end
-    endcase
-  end
+  clock_gate u_mult_gate (
+    .clk(clk),
+    .enable(s1_turn_valid),
+    .test_enable(scan_en),
+    .gated_clk(mult_clk)
+  );
+
+  clock_gate u_round_gate (
+    .clk(clk),
+    .enable(s1_mult_valid),
+    .test_enable(scan_en),
+    .gated_clk(round_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_turn_valid <= 1'b0;
+      s1_mult_valid <= 1'b0;
+      s1_valid <= 1'b0;
+    end else begin
+      s1_turn_valid <= v_valid && v_branch[2] && !clear;
+      s1_mult_valid <= s1_turn_valid && !clear;
+      s1_valid <= s1_mult_valid && !clear;
+    end
+  end
+
+  // Stage 1, sums, differences and twiddle operands
+  // W8^1 and W8^3 reduce to 1448 times a sum or difference of the parts.
+  // W8^0 and W8^2 take the plain or swapped parts.
+  assign sum_i = 17'(pair_i) + 17'(branch_i);
+  assign sum_q = 17'(pair_q) + 17'(branch_q);
+  assign diff_i = 17'(pair_i) - 17'(branch_i);
+  assign diff_q = 17'(pair_q) - 17'(branch_q);
+  assign minus_i = 17'(branch_i) - 17'(pair_i);
+
+  always_comb begin
+    case (v_branch[1:0])
+      2'd0: begin
+        rotated_i = 18'(diff_i);
+        rotated_q = 18'(diff_q);
+      end
+      2'd1: begin
+        rotated_i = 18'(diff_i) + 18'(diff_q);
+        rotated_q = 18'(diff_q) + 18'(minus_i);
+      end
+      2'd2: begin
+        rotated_i = 18'(diff_q);
+        rotated_q = 18'(minus_i);
+      end
+      default: begin
+        rotated_i = 18'(diff_q) + 18'(minus_i);
+        rotated_q = 18'(minus_i) - 18'(diff_q);
+      end
+    endcase
+  end
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_turn_index <= '0;
       s1_turn_time <= '0;
       s1_turn_top_i <= '0;
@@ -201,22 +240,20 @@ module chan_dft8 (
       s1_turn_rotated_q <= '0;
       s1_turn_diagonal <= 1'b0;
     end else begin
-      s1_turn_valid <= s1_add_valid && !clear;
-      s1_turn_index <= s1_add_index;
-      s1_turn_time <= s1_add_time;
-      s1_turn_top_i <= halve_sat(s1_add_sum_i);
-      s1_turn_top_q <= halve_sat(s1_add_sum_q);
+      s1_turn_index <= v_branch[1:0];
+      s1_turn_time <= v_time;
+      s1_turn_top_i <= halve_sat(sum_i);
+      s1_turn_top_q <= halve_sat(sum_q);
       s1_turn_rotated_i <= rotated_i;
       s1_turn_rotated_q <= rotated_q;
-      s1_turn_diagonal <= s1_add_index[0];
+      s1_turn_diagonal <= v_branch[0];
     end
   end
 
   // Stage 1, twiddle product
   // Both twiddle scales are brought to 2^9: 1448 = 8 * 181 and 2048 = 8 * 256.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mult_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_mult_valid <= 1'b0;
       s1_mult_index <= '0;
       s1_mult_time <= '0;
       s1_mult_top_i <= '0;
@@ -224,7 +261,6 @@ module chan_dft8 (
       s1_mult_scaled_i <= '0;
       s1_mult_scaled_q <= '0;
     end else begin
-      s1_mult_valid <= s1_turn_valid && !clear;
       s1_mult_index <= s1_turn_index;
       s1_mult_time <= s1_turn_time;
       s1_mult_top_i <= s1_turn_top_i;
@@ -240,9 +276,8 @@ module chan_dft8 (
   end
 
   // Stage 1, rounding
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
       s1_index <= '0;
       s1_time <= '0;
       s1_top_i <= '0;
@@ -250,7 +285,6 @@ module chan_dft8 (
       s1_bottom_i <= '0;
       s1_bottom_q <= '0;
     end else begin
-      s1_valid <= s1_mult_valid && !clear;
       s1_index <= s1_mult_index;
       s1_time <= s1_mult_time;
       s1_top_i <= s1_mult_top_i;
@@ -260,87 +294,196 @@ module chan_dft8 (
     end
   end
 
-  // Keep stage 1 outputs 0, 1, 4 and 5 for stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 2; n++) begin
-        s1_keep_top_i[n] <= '0;
-        s1_keep_top_q[n] <= '0;
-        s1_keep_bottom_i[n] <= '0;
-        s1_keep_bottom_q[n] <= '0;
+  // Keep stage 1 outputs 0, 1, 4, 5 and 6 for stage 2
+  for (genvar n = 0; n < 3; n++) begin : g_keep
+    logic               keep_clk;
+    logic signed [15:0] bottom_i;
+    logic signed [15:0] bottom_q;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(s1_valid && (s1_index == 2'(n))),
+      .test_enable(scan_en),
+      .gated_clk(keep_clk)
+    );
+
+    always_ff @(posedge keep_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bottom_i <= '0;
+        bottom_q <= '0;
+      end else begin
+        bottom_i <= s1_bottom_i;
+        bottom_q <= s1_bottom_q;
       end
-    end else if (s1_valid && !s1_index[1]) begin
-      s1_keep_top_i[s1_index[0]] <= s1_top_i;
-      s1_keep_top_q[s1_index[0]] <= s1_top_q;
-      s1_keep_bottom_i[s1_index[0]] <= s1_bottom_i;
-      s1_keep_bottom_q[s1_index[0]] <= s1_bottom_q;
+    end
+
+    assign keep_bottom_i[n] = bottom_i;
+    assign keep_bottom_q[n] = bottom_q;
+
+    if (n < 2) begin : g_top
+      logic signed [15:0] top_i;
+      logic signed [15:0] top_q;
+
+      always_ff @(posedge keep_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          top_i <= '0;
+          top_q <= '0;
+        end else begin
+          top_i <= s1_top_i;
+          top_q <= s1_top_q;
+        end
+      end
+
+      assign keep_top_i[n] = top_i;
+      assign keep_top_q[n] = top_q;
     end
   end
 
-  // Stage 2, two butterflies for outputs 2 and 3 of stage 1
-  // Output 2 pairs with W8^0 and output 3 with W8^2.
-  assign rotate = s1_index[0];
+  // Stage 2, one butterfly a cycle
+  // Pairs (0, 2) and (1, 3) run when stage 1 delivers outputs 2 and 3, and pairs
+  // (4, 6) and (5, 7) in the two cycles after. Output 7 is then still in the stage 1
+  // registers, because the next group's first butterfly is at least five cycles away.
+  // A group cut by a strobe before its last branch runs at most pair (0, 2), after
+  // the group before has left, and the next group overwrites what it wrote.
+  assign run_02 = s1_valid && (s1_index == 2'd2);
+  assign run_13 = s1_valid && (s1_index == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_late <= '0;
+    end else if (clear) begin
+      run_late <= '0;
+    end else begin
+      run_late <= {run_late[0], run_13};
+    end
+  end
+
+  // Select the butterfly operands
+  // Pairs (1, 3) and (5, 7) take W8^2, the others W8^0.
+  always_comb begin
+    if (run_late[0]) begin
+      s2_a_i = keep_bottom_i[0];
+      s2_a_q = keep_bottom_q[0];
+      s2_b_i = keep_bottom_i[2];
+      s2_b_q = keep_bottom_q[2];
+    end else if (run_late[1]) begin
+      s2_a_i = keep_bottom_i[1];
+      s2_a_q = keep_bottom_q[1];
+      s2_b_i = s1_bottom_i;
+      s2_b_q = s1_bottom_q;
+    end else begin
+      s2_a_i = keep_top_i[s1_index[0]];
+      s2_a_q = keep_top_q[s1_index[0]];
+      s2_b_i = s1_top_i;
+      s2_b_q = s1_top_q;
+    end
+  end
+
+  assign rotate = run_late[1] || (!run_late[0] && s1_index[0]);
 
   always_comb begin
-    s2_a_i[0] = s1_keep_top_i[s1_index[0]];
-    s2_a_q[0] = s1_keep_top_q[s1_index[0]];
-    s2_b_i[0] = s1_top_i;
-    s2_b_q[0] = s1_top_q;
-    s2_a_i[1] = s1_keep_bottom_i[s1_index[0]];
-    s2_a_q[1] = s1_keep_bottom_q[s1_index[0]];
-    s2_b_i[1] = s1_bottom_i;
-    s2_b_q[1] = s1_bottom_q;
-    for (int k = 0; k < 2; k++) begin
-      s2_i[2*k] = halve_sat(17'(s2_a_i[k]) + 17'(s2_b_i[k]));
-      s2_q[2*k] = halve_sat(17'(s2_a_q[k]) + 17'(s2_b_q[k]));
-      if (rotate) begin
-        s2_i[2*k+1] = halve_sat(17'(s2_a_q[k]) - 17'(s2_b_q[k]));
-        s2_q[2*k+1] = halve_sat(17'(s2_b_i[k]) - 17'(s2_a_i[k]));
-      end else begin
-        s2_i[2*k+1] = halve_sat(17'(s2_a_i[k]) - 17'(s2_b_i[k]));
-        s2_q[2*k+1] = halve_sat(17'(s2_a_q[k]) - 17'(s2_b_q[k]));
-      end
+    s2_top_i = halve_sat(17'(s2_a_i) + 17'(s2_b_i));
+    s2_top_q = halve_sat(17'(s2_a_q) + 17'(s2_b_q));
+    if (rotate) begin
+      s2_bottom_i = halve_sat(17'(s2_a_q) - 17'(s2_b_q));
+      s2_bottom_q = halve_sat(17'(s2_b_i) - 17'(s2_a_i));
+    end else begin
+      s2_bottom_i = halve_sat(17'(s2_a_i) - 17'(s2_b_i));
+      s2_bottom_q = halve_sat(17'(s2_a_q) - 17'(s2_b_q));
     end
   end
 
-  // Load a group only on its last branch. A group cut by a strobe never gets
-  // there and is dropped, and the new group overwrites what it left behind.
-  assign s2_even_load = s1_valid && (s1_index == 2'd2);
-  assign hold_load = s1_valid && (s1_index == 2'd3);
+  // Write each butterfly into the hold registers
+  // Pair i of stage 3 is (hold_even[i], hold_odd[i]). Output 2 of stage 2 waits one
+  // cycle in the side register, because the group before still reads pair 1 then.
+  clock_gate u_gate_02 (
+    .clk(clk),
+    .enable(run_02),
+    .test_enable(scan_en),
+    .gated_clk(clk_02)
+  );
 
-  // Keep the even stage 2 outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_13 (
+    .clk(clk),
+    .enable(run_13),
+    .test_enable(scan_en),
+    .gated_clk(clk_13)
+  );
+
+  clock_gate u_gate_46 (
+    .clk(clk),
+    .enable(run_late[0]),
+    .test_enable(scan_en),
+    .gated_clk(clk_46)
+  );
+
+  clock_gate u_gate_57 (
+    .clk(clk),
+    .enable(run_late[1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_57)
+  );
+
+  always_ff @(posedge clk_02 or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        s2_even_i[k] <= '0;
-        s2_even_q[k] <= '0;
-      end
-    end else if (s2_even_load) begin
-      for (int k = 0; k < 4; k++) begin
-        s2_even_i[k] <= s2_i[k];
-        s2_even_q[k] <= s2_q[k];
-      end
+      hold_even_i[0] <= '0;
+      hold_even_q[0] <= '0;
+      side_i <= '0;
+      side_q <= '0;
+    end else begin
+      hold_even_i[0] <= s2_top_i;
+      hold_even_q[0] <= s2_top_q;
+      side_i <= s2_bottom_i;
+      side_q <= s2_bottom_q;
     end
   end
 
-  // Hold a whole group while its eight beams leave
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_13 or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_odd_i[0] <= '0;
+      hold_odd_q[0] <= '0;
+      hold_odd_i[1] <= '0;
+      hold_odd_q[1] <= '0;
+      hold_even_i[1] <= '0;
+      hold_even_q[1] <= '0;
+    end else begin
+      hold_odd_i[0] <= s2_top_i;
+      hold_odd_q[0] <= s2_top_q;
+      hold_odd_i[1] <= s2_bottom_i;
+      hold_odd_q[1] <= s2_bottom_q;
+      hold_even_i[1] <= side_i;
+      hold_even_q[1] <= side_q;
+    end
+  end
+
+  // The stage 1 registers still hold the group's time index here
+  always_ff @(posedge clk_46 or negedge rst_n) begin
     if (!rst_n) begin
       hold_time <= '0;
-      for (int k = 0; k < 4; k++) begin
-        hold_even_i[k] <= '0;
-        hold_even_q[k] <= '0;
-        hold_odd_i[k] <= '0;
-        hold_odd_q[k] <= '0;
-      end
-    end else if (hold_load) begin
+      hold_even_i[2] <= '0;
+      hold_even_q[2] <= '0;
+      hold_even_i[3] <= '0;
+      hold_even_q[3] <= '0;
+    end else begin
       hold_time <= s1_time;
-      for (int k = 0; k < 4; k++) begin
-        hold_even_i[k] <= s2_even_i[k];
-        hold_even_q[k] <= s2_even_q[k];
-        hold_odd_i[k] <= s2_i[k];
-        hold_odd_q[k] <= s2_q[k];
-      end
+      hold_even_i[2] <= s2_top_i;
+      hold_even_q[2] <= s2_top_q;
+      hold_even_i[3] <= s2_bottom_i;
+      hold_even_q[3] <= s2_bottom_q;
+    end
+  end
+
+  always_ff @(posedge clk_57 or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_odd_i[2] <= '0;
+      hold_odd_q[2] <= '0;
+      hold_odd_i[3] <= '0;
+      hold_odd_q[3] <= '0;
+    end else begin
+      hold_odd_i[2] <= s2_top_i;
+      hold_odd_q[2] <= s2_top_q;
+      hold_odd_i[3] <= s2_bottom_i;
+      hold_odd_q[3] <= s2_bottom_q;
     end
   end
 
@@ -373,7 +516,7 @@ module chan_dft8 (
       beam_time <= hold_time;
       beam_data <= {halve_sat(out_sum_i), halve_sat(out_sum_q)};
       beam_frame_start <= out_busy && (hold_time == 6'd0) && (out_beam == 3'd0);
-      if (hold_load) begin
+      if (run_late[0]) begin
         out_busy <= 1'b1;
         out_beam <= '0;
       end else if (out_busy) begin
@@ -383,7 +526,9 @@ module chan_dft8 (
     end
   end
 
-  // Check that a group never loads while the one before is still leaving
-  assert property (@(posedge clk) hold_load |-> (!out_busy || out_beam == 3'd7));
+  // Check that the stage 2 slots never meet and that a group never starts while
+  // the one before is still leaving
+  assert property (@(posedge clk) disable iff (!rst_n) (run_02 || run_13) |-> run_late == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) run_late[0] |-> (!out_busy || out_beam == 3'd7));
 
 endmodule

@@ -4,6 +4,7 @@ module chan_polyphase (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               scan_en,
   input  logic               smp_valid,
   input  logic [9:0]         smp_i,
   input  logic [9:0]         smp_q,
@@ -35,8 +36,8 @@ module chan_polyphase (
     end
   endfunction
 
-  logic [9:0]         line_i [24];
-  logic [9:0]         line_q [24];
+  logic [9:0]         history_i [8][3];
+  logic [9:0]         history_q [8][3];
   logic [1:0]         depth;
   logic [1:0]         depth_now;
   logic signed [9:0]  tap_i [4];
@@ -55,21 +56,39 @@ module chan_polyphase (
   logic signed [23:0] acc_i;
   logic signed [23:0] acc_q;
 
-  // Shift the 24-sample history
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 24; k++) begin
-        line_i[k] <= '0;
-        line_q[k] <= '0;
-      end
-    end else if (smp_valid) begin
-      line_i[0] <= smp_i;
-      line_q[0] <= smp_q;
-      for (int k = 1; k < 24; k++) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
+  // Keep the last three samples of each branch
+  // A branch line loads only on its own sample, one cycle in eight, so each line
+  // has a clock gate of its own.
+  for (genvar p = 0; p < 8; p++) begin : g_branch
+    logic       branch_clk;
+    logic [9:0] line_i [3];
+    logic [9:0] line_q [3];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(smp_valid && (smp_branch == 3'(p))),
+      .test_enable(scan_en),
+      .gated_clk(branch_clk)
+    );
+
+    always_ff @(posedge branch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int m = 0; m < 3; m++) begin
+          line_i[m] <= '0;
+          line_q[m] <= '0;
+        end
+      end else begin
+        line_i[0] <= smp_i;
+        line_q[0] <= smp_q;
+        for (int m = 1; m < 3; m++) begin
+          line_i[m] <= line_i[m-1];
+          line_q[m] <= line_q[m-1];
+        end
       end
     end
+
+    assign history_i[p] = line_i;
+    assign history_q[p] = line_q;
   end
 
   // Count whole blocks of 8 since the strobe
@@ -97,8 +116,8 @@ module chan_polyphase (
     tap_q[0] = smp_q;
     for (int m = 1; m < 4; m++) begin
       if (depth_now >= 2'(m)) begin
-        tap_i[m] = line_i[8*m-1];
-        tap_q[m] = line_q[8*m-1];
+        tap_i[m] = history_i[smp_branch][m-1];
+        tap_q[m] = history_q[smp_branch][m-1];
       end else begin
         tap_i[m] = '0;
         tap_q[m] = '0;

@@ -3,6 +3,7 @@
 module target_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push_valid,
   input  logic [31:0] push_data,
@@ -50,20 +51,32 @@ module target_fifo (
   logic [7:0]  write_addr;
   logic [31:0] write_data;
   logic [7:0]  write_pointer;
+  logic        write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
+    end else begin
+      write_enable <= accept;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_addr <= '0;
       write_data <= '0;
       write_pointer <= '0;
     end else begin
-      write_enable <= accept;
-      if (accept) begin
-        write_addr <= write_pointer;
-        write_data <= push_data;
-        write_pointer <= write_pointer + 8'd1;
-      end
+      write_addr <= write_pointer;
+      write_data <= push_data;
+      write_pointer <= write_pointer + 8'd1;
     end
   end
 
@@ -76,6 +89,7 @@ module target_fifo (
   logic        read_enable;
   logic [7:0]  read_addr;
   logic [7:0]  read_pointer;
+  logic        read_clk;
 
   assign read_issue = stored_count != 9'd0 && (reserved != 3'(SKID_DEPTH) || pop);
 
@@ -92,14 +106,25 @@ module target_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
+    end else begin
+      read_enable <= read_issue;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issue),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_addr <= '0;
       read_pointer <= '0;
     end else begin
-      read_enable <= read_issue;
-      if (read_issue) begin
-        read_addr <= read_pointer;
-        read_pointer <= read_pointer + 8'd1;
-      end
+      read_addr <= read_pointer;
+      read_pointer <= read_pointer + 8'd1;
     end
   end
 
@@ -121,18 +146,34 @@ module target_fifo (
   );
 
   // Capture the read data
+  // The capture flops take the macro output with no logic in between, and only
+  // their clock is gated.
   logic        read_done;
   logic        captured_valid;
   logic [31:0] captured_data;
+  logic        capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
       captured_valid <= 1'b0;
-      captured_data <= '0;
     end else begin
       read_done <= read_enable;
       captured_valid <= read_done;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_data <= '0;
+    end else begin
       captured_data <= sram_rdata;
     end
   end
@@ -157,14 +198,32 @@ module target_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= '0;
-      end
       skid_tail <= '0;
     end else if (captured_valid) begin
-      skid[skid_tail] <= captured_data;
       skid_tail <= skid_tail + 2'd1;
     end
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic        skid_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(captured_valid && (skid_tail == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= captured_data;
+      end
+    end
+
+    assign skid[i] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -100,6 +100,7 @@ module backend_tb;
   assign_unit #(.PEAK_DEPTH(PEAK_DEPTH)) u_assign_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .frame_detected(frame_detected),
     .w0_en(w0_en),
@@ -127,6 +128,7 @@ module backend_tb;
   adjacency_ram u_adjacency_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_en(adj_rd_en),
     .rd_addr(adj_rd_addr),
     .rd_data(adj_rd_data),
@@ -143,6 +145,7 @@ module backend_tb;
   target_fifo u_target_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_data(push_data),
     .tgt_valid(tgt_valid),

@@ -13,7 +13,7 @@ python3 "$here/gen_golden.py" --out "$out"
 
 # Build the testbench with the kit's clock gate model
 echo "run.sh: building the testbench"
-verilator --binary --timing --build-jobs 2 --timescale 1ns/1ps \
+verilator --binary --timing --assert --build-jobs 2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
   --Mdir "$out/obj" -o tb_chan --top tb_chan \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \

@@ -93,6 +93,7 @@ module tb_chan;
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .scan_en(scan_en),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
     .smp_q(smp_q),
@@ -111,6 +112,7 @@ module tb_chan;
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .scan_en(scan_en),
     .v_valid(v_valid),
     .v_branch(v_branch),
     .v_time(v_time),
@@ -139,6 +141,7 @@ module tb_chan;
     .clk(clk),
     .rst_n(rst_n),
     .clear(1'b0),
+    .scan_en(scan_en),
     .v_valid(direct_valid),
     .v_branch(direct_branch),
     .v_time(direct_time),
@@ -230,6 +233,58 @@ module tb_chan;
                          earlies[early_next], cycle - line_cycle[earlies[early_next]]));
         end
         early_next++;
+      end
+    end
+  end
+
+  // Count the edges behind the clock gates
+  // Every valid sample clocks exactly one branch line of the filter. A DFT sample
+  // of branch 0 to 3 clocks one gate, and one of branch 4 to 7 at most the three
+  // stage 1 gates, one keep gate and, on branch 7, the four stage 2 gates. A gate
+  // that stays open gives about one edge a cycle more and fails the check.
+  int fir_edges = 0;
+  int fir_budget = 0;
+  int dft_edges = 0;
+  int dft_budget = 0;
+  int dft_floor = 0;
+
+  for (genvar p = 0; p < 8; p++) begin : g_fir_edges
+    always @(posedge u_chan_polyphase.g_branch[p].branch_clk) begin
+      if (rst_n) fir_edges++;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_first_edges
+    always @(posedge u_chan_dft8.g_first[n].word_clk) begin
+      if (rst_n) dft_edges++;
+    end
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_keep_edges
+    always @(posedge u_chan_dft8.g_keep[n].keep_clk) begin
+      if (rst_n) dft_edges++;
+    end
+  end
+
+  always @(posedge u_chan_dft8.turn_clk) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.mult_clk) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.round_clk) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.clk_02) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.clk_13) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.clk_46) if (rst_n) dft_edges++;
+  always @(posedge u_chan_dft8.clk_57) if (rst_n) dft_edges++;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (scan_en) begin
+        fir_budget += 8;
+        dft_budget += 14;
+      end else begin
+        fir_budget += int'(smp_valid);
+        if (v_valid) begin
+          dft_floor++;
+          dft_budget += !v_branch[2] ? 1 : (v_branch == 3'd7 ? 7 : 4);
+        end
       end
     end
   end
@@ -397,6 +452,14 @@ module tb_chan;
     end
     if (beam_seen == 0 || branch_seen == 0) begin
       fail("no beam word was checked");
+    end
+    $display("tb_chan: %0d filter line edges for %0d samples, %0d DFT edges for %0d samples (at most %0d)",
+             fir_edges, fir_budget, dft_edges, dft_floor, dft_budget);
+    if (fir_edges != fir_budget) begin
+      fail($sformatf("the filter lines took %0d clock edges, expected %0d", fir_edges, fir_budget));
+    end
+    if (dft_edges < dft_floor || dft_edges > dft_budget) begin
+      fail($sformatf("the DFT registers took %0d clock edges, expected %0d to %0d", dft_edges, dft_floor, dft_budget));
     end
 
     $display("tb_chan: %0d chain words and %0d direct words checked, %0d cut by a clear, %0d early strobes",
