@@ -46,9 +46,9 @@ FLOW_SETTINGS := flow/settings.tcl
 $(FLOW_DIR)/1_floorplan.sums: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/2_scan.sums: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/3_macros.sums: $(FLOW_DIR)/2_scan.odb flow/macro_place.tcl $(FLOW_SETTINGS)
-$(FLOW_DIR)/4_pins.sums: $(FLOW_DIR)/3_macros.odb flow/pin_place.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/4_pins.sums: $(FLOW_DIR)/3_macros.odb flow/pin_place.tcl flow/north_pins.txt $(FLOW_SETTINGS)
 $(FLOW_DIR)/5_grid.sums: $(FLOW_DIR)/4_pins.odb flow/power_grid.tcl $(FLOW_SETTINGS)
-$(FLOW_DIR)/6_place.sums: $(FLOW_DIR)/5_grid.odb flow/place.tcl flow/pin_place.tcl flow/scan_stitch.tcl \
+$(FLOW_DIR)/6_place.sums: $(FLOW_DIR)/5_grid.odb flow/place.tcl flow/pin_place.tcl flow/north_pins.txt flow/scan_stitch.tcl \
 	flow/checks.tcl $(SDC_FILES) $(FLOW_SETTINGS)
 
 # Stages

@@ -63,9 +63,9 @@ place $bank(1) $east_x $north_y R0
 place $bank(2) $west_x $strip_bottom MX
 place $bank(3) $east_x $strip_bottom MX
 
-# Place the adjacency SRAM under the peak table column
-# It is wider than the column, so it reaches under bank 3 and is kept far enough below it for its
-# pin escapes to run east.
+# Place the adjacency SRAM in the east block's northeast corner
+# It sits under the column east of banks 1 and 3, far enough below bank 3 that the assignment unit and
+# the peak table fit between its pins and the peak detector at the channel's east mouth.
 set adjacency_width [ord::dbu_to_microns [[$adjacency getMaster] getWidth]]
 set adjacency_height [ord::dbu_to_microns [[$adjacency getMaster] getHeight]]
 set adjacency_x [snap [expr {$core_right - $adjacency_width}] $site_width]
@@ -82,11 +82,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Keep the placer out of the narrow channels
 # Logic packed between two macros leaves no room for the wires that pass there, so the gaps between the
-# bank columns and the strip between the adjacency SRAM and bank 3 get soft blockages.
+# bank columns get soft blockages.
 set bank_right [expr {$west_x + $bank_width}]
 create_blockage -soft -region [list $bank_right $north_y $east_x $core_top]
 create_blockage -soft -region [list $bank_right $strip_bottom $east_x [expr {$strip_bottom + $bank_height}]]
-create_blockage -soft -region [list $adjacency_x [expr {$adjacency_y + $adjacency_height}] \
-  [expr {$east_x + $bank_width}] $strip_bottom]
 
 write_db $results/3_macros.odb

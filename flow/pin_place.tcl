@@ -83,25 +83,52 @@ foreach name [concat tgt_valid tgt_ready [lreverse [bus_bits tgt_data 32]]] {
   set y [expr {$y + $pin_pitch}]
 }
 
-# Fix the core clock at the top of the gap
-place_pin -pin_name core_clk -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
-  -location [list [snap $gap_center $track_pitch_x] [expr {$die_height - $pin_length / 2.0}]]
-
-# Group the north pins
-# The fabric side and its own scan chain enter in the northwest, west of bank 0. The core's reset, test
-# controls and scan chains share the top of the gap with the core clock.
-set fabric_pins [concat [ports_like s_axi_*] irq fabric_clk fabric_rst_n \
-  "$scan_in_port\[$fabric_chain\]" "$scan_out_port\[$fabric_chain\]"]
-set gap_pins [list core_rst_n $scan_enable test_mode]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend gap_pins "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+# Read the north pin order
+# Release 1.1's order along the north edge is kept, so only the offsets follow the new outline.
+set channel [open $north_pin_order]
+set north_names {}
+foreach line [split [read $channel] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend north_names $line
+  }
 }
-set_io_pin_constraint -pin_names $fabric_pins -region top:$core_margin_x-[expr {$bank_west - $macro_halo}]
-set_io_pin_constraint -pin_names $gap_pins -region top:$gap_west-$gap_east
+close $channel
+set clock_index [lsearch -exact $north_names core_clk]
+set first_core [lsearch -exact $north_names core_rst_n]
+set north_ports [lsort [concat [ports_like s_axi_*] [ports_like scan_*] [ports_like *_clk] [ports_like *_rst_n] \
+  irq test_mode]]
+if {[lsort $north_names] ne $north_ports || $clock_index < 0 || $first_core < 0} {
+  error "pin_place: $north_pin_order does not list the north pins"
+}
 
-# Place the north pins
-# The placement stage places them again once the cells they serve have places.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $north_pin_spacing
+# Fix the fabric pins west of bank 0
+# The fabric side and its own scan chain enter in the northwest, from the west end of the edge.
+set x $fabric_pin_start
+foreach name [lrange $north_names 0 [expr {$first_core - 1}]] {
+  place_pin -pin_name $name -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
+    -location [list [snap $x $track_pitch_x] [expr {$die_height - $pin_length / 2.0}]]
+  set x [expr {$x + $north_pin_spacing}]
+}
+if {$x > $bank_west - $macro_halo} {
+  error "pin_place: the fabric pins reach [format %.2f $x] um, past bank 0's halo"
+}
+
+# Fix the core pins at the top of the gap
+# The core clock stands over the gap's centre, and the reset, test controls and scan chains keep their
+# places beside it in the north pin order.
+set clock_x [snap $gap_center $track_pitch_x]
+for {set index $first_core} {$index < [llength $north_names]} {incr index} {
+  if {$index < $clock_index} {
+    set offset [expr {-$core_clock_clearance - ($clock_index - 1 - $index) * $north_pin_spacing}]
+  } elseif {$index > $clock_index} {
+    set offset [expr {$core_clock_clearance_east + ($index - $clock_index - 1) * $north_pin_spacing}]
+  } else {
+    set offset 0.0
+  }
+  place_pin -pin_name [lindex $north_names $index] -layer $pin_layer_vertical \
+    -pin_size [list $pin_width $pin_length] \
+    -location [list [snap [expr {$clock_x + $offset}] $track_pitch_x] [expr {$die_height - $pin_length / 2.0}]]
+}
 
 if {![info exists placing]} {
   write_db $results/4_pins.odb

@@ -38,6 +38,116 @@ if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
 
+# Find the macros and the outline
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set strip_bottom [expr {$die_height / 2.0 + $core_margin_y}]
+set east_left [expr {$die_width / 2.0 + $core_margin_x}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set name [string map {\\ ""} [$inst getName]]
+    regexp {^u_[a-z_]+} $name unit
+    regexp {u_bank[0-9]} $name unit
+    set macro_box($unit) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+lassign $macro_box(u_target_fifo) fifo_left fifo_bottom fifo_right fifo_top
+lassign $macro_box(u_adjacency_ram) adjacency_left adjacency_bottom adjacency_right adjacency_top
+lassign $macro_box(u_bank0) bank0_left bank0_bottom
+lassign $macro_box(u_bank3) bank3_left bank3_bottom bank3_right bank3_top
+lassign $macro_box(u_bank2) bank2_left bank2_bottom bank2_right bank2_top
+lassign $macro_box(u_bank1) bank1_left bank1_bottom bank1_right
+set detector_bottom [expr {$bank3_top + $macro_halo}]
+
+# Give each unit's logic the unit of the flip-flops it feeds
+# Only flip-flops keep their unit's name in the flat netlist, so gates take the unit of the nearest
+# flip-flop downstream, found by walking back from every flip-flop at once. The walk does not start from
+# the units that only read others' registers, whose read multiplexers belong beside the registers read.
+proc unit_of_cells {block readers} {
+  set unit_of {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_[a-z0-9_]+} [string map {\\ ""} [$inst getName]] unit] && ![[$inst getMaster] isBlock]} {
+      dict set unit_of $inst $unit
+      if {$unit ni $readers} {
+        lappend frontier $inst
+      }
+    }
+  }
+  set seen_nets {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      set unit [dict get $unit_of $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $seen_nets $net]} {
+          continue
+        }
+        dict set seen_nets $net 1
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $unit_of $source] && ![[$source getMaster] isBlock]} {
+            dict set unit_of $source $unit
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $unit_of
+}
+
+# Fence the units along the data flow for global placement
+# The channelizer fills the east block by the notch, the peak detector the column east of bank 1 and the
+# channel's east end, the peak table, the assignment unit and the adjacency SRAM's port rows the band
+# between the detector and the adjacency SRAM's pins, and the register block and the crossing share the
+# channel above the gap. Each fence leaves the rows along an SRAM's pin edge free for its port rows. The
+# fences hold only while the cells find their places, and are taken away before repair and
+# legalization, which would push new buffers out of them.
+set table_left [expr {$adjacency_left - $peak_table_reach}]
+set gap_center [expr {($bank2_right + $bank3_left) / 2.0}]
+set channel_bottom [expr {$bank3_top + $macro_halo + $port_row_depth}]
+set channel_top [expr {$bank1_bottom - $macro_halo - $port_row_depth}]
+set fences [list \
+  channelizer {u_chan_polyphase u_chan_dft8 u_coef_bank u_adc_input} [list \
+    [list [expr {$east_left + $fence_clearance}] $core_margin_y [expr {$table_left - $macro_halo}] \
+      [expr {$strip_bottom - $macro_halo - $fence_clearance}]] \
+    [list [expr {$table_left - $macro_halo}] [expr {$fifo_top + $macro_halo + $port_row_depth}] \
+      [expr {$adjacency_left - $macro_halo}] [expr {$adjacency_top + $macro_halo}]]] \
+  detector {u_peak_detect} [list \
+    [list [expr {$bank1_right + $macro_halo}] $detector_bottom [expr {$die_width - $core_margin_x}] \
+      [expr {$die_height - $core_margin_y}]] \
+    [list [expr {$bank1_right - $detector_reach}] $channel_bottom [expr {$bank1_right + $macro_halo}] $channel_top]] \
+  peak_table {u_peak_table u_assign_unit u_adjacency_ram} [list \
+    [list $table_left [expr {$adjacency_top + $macro_halo}] [expr {$die_width - $core_margin_x}] $detector_bottom]] \
+  registers {u_csr u_cdc_handshake} [list \
+    [list [expr {$gap_center - $register_fence_width / 2.0}] $channel_bottom \
+      [expr {$gap_center + $register_fence_width / 2.0}] [expr {$channel_bottom + $register_fence_height}]]]]
+set unit_of [unit_of_cells $block {u_csr u_cdc_handshake}]
+foreach {name units boxes} $fences {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  }
+  set area 0.0
+  set members 0
+  dict for {inst unit} $unit_of {
+    if {$unit in $units} {
+      $region addInst $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr members
+    }
+  }
+  puts [format "place: fence %s holds %d cells of %s, %.0f um2, in %s" $name $members $units $area \
+    [join [lmap box $boxes {format "(%.0f, %.0f) to (%.0f, %.0f)" {*}$box}] ", "]]
+}
+
 # Place the cells with the pins free
 global_placement -skip_io -density $place_density
 
@@ -56,6 +166,11 @@ buffer_ports -inputs -outputs
 
 # Place again for timing
 global_placement -timing_driven -density $place_density
+
+# Take the fences away
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -30,9 +30,9 @@ foreach corner {slow fast} {
 set rc_script $platform_dir/setRC.tcl
 
 # Floorplan
-# The outline is derived from the cell area of the frozen netlist, before scan (692,564 um2 at a peak-table
-# depth of 3), at the specification's initial utilization.
-set logic_area_um2 692564
+# The outline is derived from the cell area of release 2.0's netlist at its RTL freeze, before scan
+# (656,118 um2), at the specification's initial utilization.
+set logic_area_um2 656118
 set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite
@@ -54,8 +54,8 @@ set max_routing_layer Metal5
 
 # Macros
 set macro_halo 20
-set bank_gap 100
-set adjacency_clearance 60
+set bank_gap 140
+set adjacency_clearance 200
 
 # Pins
 set pin_layer_vertical Metal2
@@ -66,6 +66,10 @@ set pin_pitch 2.52
 set notch_pin_offset 10
 set east_pin_offset 6
 set north_pin_spacing 2.4
+set north_pin_order flow/north_pins.txt
+set fabric_pin_start 9.12
+set core_clock_clearance 13.44
+set core_clock_clearance_east 48.96
 
 # Power grid
 set rail_width 0.44
@@ -88,6 +92,17 @@ set scan_band_height 15.12
 
 # Placement
 set place_density 0.60
+
+# Fences of global placement
+# The peak table's band reaches this far west of the adjacency SRAM, the detector's box this far into the
+# channel, and the register block's box stands on the channel's floor above the gap. Every fence keeps
+# fence_clearance from the notch's inner corner and port_row_depth from an SRAM's pin edge.
+set peak_table_reach 350
+set register_fence_width 300
+set register_fence_height 170
+set detector_reach 150
+set fence_clearance 30
+set port_row_depth 40
 set max_placed_utilization 0.65
 
 # Routing

@@ -174,7 +174,7 @@ lassign [edges $bank(1)] b1_left b1_bottom b1_right b1_top
 lassign [edges $bank(2)] b2_left b2_bottom b2_right b2_top
 lassign [edges $bank(3)] b3_left b3_bottom b3_right b3_top
 report [expr {$core_top - $b0_top < $row_height && $core_top - $b1_top < $row_height}] "banks 0 and 1 against the north edge"
-report [expr {$b2_bottom == $strip_bottom && $b3_bottom == $strip_bottom}] "banks 2 and 3 on the notch's level"
+report [expr {[near $b2_bottom $strip_bottom 0.01] && [near $b3_bottom $strip_bottom 0.01]}] "banks 2 and 3 on the notch's level"
 report [expr {$b0_left == $b2_left && $b1_left == $b3_left}] "bank columns aligned"
 set gap [expr {$b1_left - $b0_right}]
 report [near $gap $bank_gap 1.0] [format "gap between the columns is %.2f um" $gap]
@@ -230,7 +230,7 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-report [expr {$soft >= 3}] "soft blockages over the narrow channels ($soft)"
+report [expr {$soft >= 2}] "soft blockages over the gaps between the bank columns ($soft)"
 
 # Sort the pins by edge
 proc pin_edge {bterm} {
@@ -303,6 +303,25 @@ foreach name $order {
   set previous $y
 }
 report $descending "ADC pins run south from the corner as adc_i\[9:0\], adc_q\[9:0\]"
+
+# Check the north pin order
+# Release 1.1's order along the north edge is kept, west to east.
+set channel [open $north_pin_order]
+set expected {}
+foreach line [split [read $channel] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend expected $line
+  }
+}
+close $channel
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] > 0 && [pin_edge $bterm] eq "north"} {
+    lappend north_pins [list [$bterm getName] [lindex [pin_box [$bterm getName]] 0]]
+  }
+}
+set order [lmap pin [lsort -real -index 1 $north_pins] {lindex $pin 0}]
+report [expr {$order eq $expected}] "north pins stand in release 1.1's order ([llength $order] pins)"
 
 # Walk a net forward through buffers and inverter pairs
 # Repair builds fanout trees from either, so a load is taken only where the inverters along its way
