@@ -49,7 +49,7 @@ $(FLOW_DIR)/3_macros.sums: $(FLOW_DIR)/2_scan.odb flow/macro_place.tcl $(FLOW_SE
 $(FLOW_DIR)/4_pins.sums: $(FLOW_DIR)/3_macros.odb flow/pin_place.tcl flow/north_pins.txt $(FLOW_SETTINGS)
 $(FLOW_DIR)/5_grid.sums: $(FLOW_DIR)/4_pins.odb flow/power_grid.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/6_place.sums: $(FLOW_DIR)/5_grid.odb flow/place.tcl flow/pin_place.tcl flow/north_pins.txt flow/scan_stitch.tcl \
-	flow/checks.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+	flow/spares.tcl flow/id_ties.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_SETTINGS)
 
 # Stages
 # Each stage runs one script of flow/ from the database of the stage before.
@@ -137,11 +137,34 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 	@CHECK_DEF=$< $(LAYOUT_VIEW) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 		grep -h "^check_floorplan: " $(FLOW_DIR)/check_floorplan.log; exit $$status
 
+# Floorplan check on broken copies
+# Each copy of the placed layout carries one fault: spares missing, a unit without spares, a spare of another
+# kind, a spare driving a net or left untied, an ID tie missing, floating or away from its group, and two
+# north pins swapped. The check must fail on every one.
+FLOORPLAN_FAULTS := no_spares bare_unit wrong_kind driven_output loose_input id_missing id_floating id_moved \
+	id_group_far north_order
+FLOORPLAN_BROKEN_DIR := build/checks/floorplan
+
+.PHONY: check-floorplan-broken
+
+check-floorplan-broken: $(FLOW_DIR)/6_place.def
+	@mkdir -p $(FLOORPLAN_BROKEN_DIR)
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		IN_DEF=$< OUT_DEF=$(FLOORPLAN_BROKEN_DIR)/$$fault.def FAULT=$$fault $(LAYOUT_VIEW) tests/floorplan/break_def.tcl \
+			> $(FLOORPLAN_BROKEN_DIR)/$$fault.break.log 2>&1 || { tail -5 $(FLOORPLAN_BROKEN_DIR)/$$fault.break.log; exit 1; }; \
+		if CHECK_DEF=$(FLOORPLAN_BROKEN_DIR)/$$fault.def $(LAYOUT_VIEW) scripts/check_floorplan.tcl \
+			> $(FLOORPLAN_BROKEN_DIR)/$$fault.log 2>&1; then \
+			echo "check-floorplan-broken: $$fault passed where it must fail"; exit 1; fi; \
+		grep -q "check_floorplan: FAIL" $(FLOORPLAN_BROKEN_DIR)/$$fault.log \
+			|| { tail -5 $(FLOORPLAN_BROKEN_DIR)/$$fault.log; echo "check-floorplan-broken: $$fault stopped without a verdict"; exit 1; }; \
+		echo "check-floorplan-broken: $$fault fails as it must: $$(grep -m 1 'check_floorplan: FAIL' $(FLOORPLAN_BROKEN_DIR)/$$fault.log | cut -c 23-)"; \
+	done
+
 # Continuous integration
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit

@@ -172,6 +172,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Add the spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
+# Group the ID tie cells
+source [file join [file dirname [info script]] id_ties.tcl]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

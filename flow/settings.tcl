@@ -112,3 +112,54 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Reports
 set peak_table_instance u_peak_table
 set read_data_register {r(\d)_data}
+
+# Spare cells
+# About one logic cell in a hundred is a spare, counted as synthesis counts logic cells (buffers, delay
+# cells and ties aside). Clusters hold two cells of each kind, and their inputs share tie cells within the
+# kit's fanout limit of 8.
+set spare_fraction 0.01
+set spare_fraction_limits {0.008 0.015}
+set spare_kinds {
+  inv sg13g2_inv_1
+  buf sg13g2_buf_1
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  xor2 sg13g2_xor2_1
+  mux2 sg13g2_mux2_1
+}
+set spare_copies 2
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_row_width 16
+set non_logic_cells {^sg13g2_(buf|dlygate|tie|fill|decap|antenna)}
+
+# Cells of each unit in the synthesis with the hierarchy kept (make synth-units, release 2.0's RTL)
+# The flat netlist keeps unit names on flip-flops only, so the clusters are shared out by this table and
+# placed over each unit's flip-flops. A unit with at least spare_unit_share of the cells must hold a
+# cluster within spare_reach of its flip-flops.
+set unit_cells {
+  u_fft_engine 15431
+  u_peak_detect 8356
+  u_chan_polyphase 6193
+  u_peak_table 3863
+  u_chan_dft8 3833
+  u_assign_unit 2448
+  u_coef_bank 891
+  u_csr 877
+  u_fft_banks 634
+  u_target_fifo 622
+  u_cdc_handshake 466
+  u_axi_lite_slave 201
+}
+set spare_unit_share 0.05
+set spare_reach 50
+
+# ID tie cells
+# The 32 ties of the ID register stand as one group beside the register block's read data flops, so that
+# a metal-only change can move any bit to a neighbor of the other level.
+set id_ties {u_csr.u_id.g_bit*}
+set id_bits 32
+set id_columns 8
+set id_anchor {u_csr.rsp_rdata*}
+set id_box 100
+set id_reach 100

@@ -509,6 +509,165 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {[lsort -unique $supply_pins] eq "TopMetal1"}] "supply pins are on TopMetal1"
 
+# Sort the spares, flip-flops and ID ties
+set spare_masters [dict values $spare_kinds]
+set spares {}
+set spare_clusters {}
+set logic_cells 0
+set id_tie_cells {}
+set anchor_x {}
+set anchor_y {}
+foreach unit [dict keys $unit_cells] {
+  set unit_flop_points($unit) {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [string map {\\ ""} [$inst getName]]
+  lassign [edges $inst] left bottom right top
+  set center [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+  if {[regexp {^spare_(.+)_(\d+)_([a-z0-9]+)_(\d+)$} $name -> unit cluster kind copy]} {
+    if {$kind ne "tie"} {
+      lappend spares $inst
+      dict lappend spare_clusters "u_$unit $cluster" $center
+    }
+    continue
+  }
+  if {[$master getType] eq "CORE" && ![regexp $non_logic_cells [$master getName]]} {
+    incr logic_cells
+  }
+  if {[string match $id_ties $name] && [string match sg13g2_tie* [$master getName]]} {
+    lappend id_tie_cells $inst
+  }
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+    if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit] && [info exists unit_flop_points($unit)]} {
+      lappend unit_flop_points($unit) $center
+    }
+    if {[string match $id_anchor $name]} {
+      lappend anchor_x [lindex $center 0]
+      lappend anchor_y [lindex $center 1]
+    }
+  }
+}
+
+# Check the spare count and kinds
+lassign $spare_fraction_limits fewest most
+set fraction [expr {$logic_cells > 0 ? double([llength $spares]) / $logic_cells : 0.0}]
+report [expr {$fraction >= $fewest && $fraction <= $most}] \
+  [format "%d spare cells in %d clusters are %.2f%% of %d logic cells" [llength $spares] [dict size $spare_clusters] \
+    [expr {100 * $fraction}] $logic_cells]
+set other_kinds {}
+foreach inst $spares {
+  if {[[$inst getMaster] getName] ni $spare_masters} {
+    lappend other_kinds [$inst getName]
+  }
+}
+report [expr {[llength $other_kinds] == 0}] \
+  "every spare is of a planned kind ([join [dict keys $spare_kinds] {, }]) [join [lrange $other_kinds 0 2]]"
+
+# Check the spare pins
+# An output counts as open where it has no net or is alone on its net. An input must hang on a tie cell
+# that feeds at most spare_tie_fanout pins.
+set driven {}
+set loose {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driven $pin
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set tied 0
+      set fanout [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $fanout <= $spare_tie_fanout} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend loose $pin
+      }
+    }
+  }
+}
+report [expr {[llength $driven] == 0}] \
+  "every spare output is open ([llength $driven] connected) [join [lrange $driven 0 2]]"
+report [expr {[llength $loose] == 0}] \
+  "every spare input is tied, at most $spare_tie_fanout to a tie ([llength $loose] not) [join [lrange $loose 0 2]]"
+
+# Check the clusters over the units
+# Each cluster's center is measured to the nearest flip-flop of its unit.
+set table_cells [tcl::mathop::+ {*}[dict values $unit_cells]]
+set covered {}
+foreach key [lsort -dictionary [dict keys $spare_clusters]] {
+  set points [dict get $spare_clusters $key]
+  lassign $key unit cluster
+  set cluster_x 0.0
+  set cluster_y 0.0
+  foreach point $points {
+    set cluster_x [expr {$cluster_x + [lindex $point 0] / [llength $points]}]
+    set cluster_y [expr {$cluster_y + [lindex $point 1] / [llength $points]}]
+  }
+  set nearest inf
+  if {[info exists unit_flop_points($unit)]} {
+    foreach point $unit_flop_points($unit) {
+      set nearest [expr {min($nearest, hypot([lindex $point 0] - $cluster_x, [lindex $point 1] - $cluster_y))}]
+    }
+  }
+  if {$nearest <= $spare_reach} {
+    dict incr covered $unit
+  }
+  puts [format "check_floorplan: cluster %s %d at (%.1f, %.1f) um, %d cells, %.1f um from a flip-flop of its unit" \
+    $unit $cluster $cluster_x $cluster_y [llength $points] $nearest]
+}
+set bare {}
+dict for {unit cells} $unit_cells {
+  if {double($cells) / $table_cells >= $spare_unit_share && ![dict exists $covered $unit]} {
+    lappend bare $unit
+  }
+}
+set percent [expr {round(100 * $spare_unit_share)}]
+report [expr {[llength $bare] == 0}] \
+  "every unit of $percent% of the cells or more has a cluster within $spare_reach um of its flip-flops [join $bare]"
+
+# Check the ID tie cells
+report [expr {[llength $id_tie_cells] == $id_bits}] \
+  "[llength $id_tie_cells] ID tie cells match $id_ties, $id_bits due"
+set floating {}
+set tie_x {}
+set tie_y {}
+foreach inst $id_tie_cells {
+  lassign [edges $inst] left bottom right top
+  lappend tie_x $left $right
+  lappend tie_y $bottom $top
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+      lappend floating [$inst getName]
+    }
+  }
+}
+report [expr {[llength $id_tie_cells] > 0 && [llength $floating] == 0}] \
+  "every ID tie drives its bit [join [lrange $floating 0 2]]"
+if {[llength $id_tie_cells] > 0 && [llength $anchor_x] > 0} {
+  set group_width [expr {[tcl::mathfunc::max {*}$tie_x] - [tcl::mathfunc::min {*}$tie_x]}]
+  set group_height [expr {[tcl::mathfunc::max {*}$tie_y] - [tcl::mathfunc::min {*}$tie_y]}]
+  set group_x [expr {([tcl::mathfunc::max {*}$tie_x] + [tcl::mathfunc::min {*}$tie_x]) / 2}]
+  set group_y [expr {([tcl::mathfunc::max {*}$tie_y] + [tcl::mathfunc::min {*}$tie_y]) / 2}]
+  set register_x [expr {[tcl::mathop::+ {*}$anchor_x] / [llength $anchor_x]}]
+  set register_y [expr {[tcl::mathop::+ {*}$anchor_y] / [llength $anchor_y]}]
+  set apart [expr {hypot($group_x - $register_x, $group_y - $register_y)}]
+  report [expr {$group_width <= $id_box && $group_height <= $id_box}] \
+    [format "ID ties stand in a %.1f x %.1f um box at (%.1f, %.1f) um" $group_width $group_height $group_x $group_y]
+  report [expr {$apart <= $id_reach}] [format "ID ties are %.1f um from the centroid of %d read data flops" $apart \
+    [llength $anchor_x]]
+} else {
+  report 0 "ID ties ([llength $id_tie_cells]) and read data flops ([llength $anchor_x]) are there to be measured"
+}
+
 if {$failures > 0} {
   error "check_floorplan: $failures checks failed"
 }
