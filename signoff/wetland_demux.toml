@@ -73,3 +73,19 @@ reason = "the registered interrupt level enters the fabric through sync_2ff"
 
 [power]
 workload = "test=workload"
+
+# Goals of release 2.0
+# The outline at release 2.0's RTL freeze is a 2,237.76 x 1,398.60 um box around the L, set from 52%
+# initial utilization of its own synthesis. The cell and power goals are 6.3% and 3.3% below release 1.1's
+# 48,033 cells and 50.65 mW.
+[[goal]]
+figure = "die_area_um2"
+max = 3129732
+
+[[goal]]
+figure = "synth_cells"
+max = 45000
+
+[[goal]]
+figure = "power_mw"
+max = 49.0
