@@ -172,6 +172,62 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Stand each SRAM's capture flip-flops at their pins
+# Nothing may sit between an SRAM output and its flip-flop, and the macro's output drives at most 64 fF.
+# Timing-driven placement may have buffered the way to a distant flip-flop, so those buffers go, and each
+# flip-flop is moved beside its pin, outside the halo, where legalization finds it a site.
+proc sram_output_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [list $inst $iterm]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set capture_buffers {}
+foreach item [sram_output_nets $block] {
+  set nets [list [[lindex $item 1] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] \
+        && [get_property [lindex [get_lib_cells */[[$cell getMaster] getName]] 0] is_buffer]} {
+        lappend capture_buffers [$cell getName]
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+if {[llength $capture_buffers] > 0} {
+  remove_buffers {*}$capture_buffers
+}
+set moved 0
+foreach item [sram_output_nets $block] {
+  lassign $item inst iterm
+  set box [$inst getBBox]
+  set row_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu $capture_reach] \
+    : [$box yMin] - [ord::microns_to_dbu [expr {$capture_reach + $row_height}]]}]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+      [$load getInst] setLocation $pin_x $row_y
+      incr moved
+    }
+  }
+}
+puts "place: $moved SRAM capture flip-flops moved to their pins, [llength $capture_buffers] buffers before them removed"
+
 # Add the spare cells
 source [file join [file dirname [info script]] spares.tcl]
 

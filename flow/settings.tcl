@@ -103,6 +103,7 @@ set register_fence_height 170
 set detector_reach 150
 set fence_clearance 30
 set port_row_depth 40
+set capture_reach 24
 set max_placed_utilization 0.65
 
 # Routing
