@@ -324,3 +324,104 @@ the change was made.
        counted at its last, since only the point of an ``ENABLE`` cut would move.
      - Case ``lost_beams``. The exact cycle is not tested and is listed as a known
        weakness.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 was reviewed in the same way, against the whole plan,
+the released specification, interface notes, run records and the butterfly, DFT,
+detector and twiddle RTL. The outline at 52% for about 44,000 cells, the
+identities of the three-product multiply, the unity twiddle's own path and the
+new clock gates held open in shift by ``scan_en`` held. V1 to V5 are the review's
+faults. W1 to W4 were found while the release was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - The three-product multiply overflowed the table and the pre-sum. For
+       T(1) = (2038, -201), d - c = -2239 wraps to 1857 in 12 bits, so an impulse
+       of 4096 at time index 1 gives 1948 instead of -100 at stage 1. 29 of the
+       30 nonzero exponents overflow. Legs of +-17,500 give a + b = 140,000, which
+       wraps in 18 bits.
+     - c stays 12 bits, c + d and d - c are 13 bits in the table, a + b is 19 bits
+       and the products are summed in 31 bits (:doc:`spec`, 64-point FFT).
+     - The butterfly unit test: every output against the model at all 30 nonzero
+       exponents and the unity path, with every full-scale corner of the legs and
+       both cases above. The twiddle check: the table elaborated with literal
+       overflow fatal, which fails on copies with one entry widened.
+   * - V2
+     - minor
+     - The plan's text had the SRAM clock 0.6 ns after its port rows, which gives
+       -1.28 ns of hold at ``A_DIN``.
+     - The SRAM clock pins lead their port rows by about 0.6 ns, with at most one
+       delay cell on each input, as the released layout already did.
+     - The clock-tree check, which fails where an SRAM is not clocked before the
+       first flip-flop of its port row and fails on a copy whose SRAM branch
+       buffers are delay cells; hold at the SRAM inputs at both corners in run S8.
+   * - V3
+     - minor
+     - The plan kept ``ID`` 0x57440002 while a latency may change, and a later
+       metal-only change could not set a new ID.
+     - The ID names the register map, which release 2.0 keeps. Each ID bit comes
+       from a tie cell of its own, and the 32 ties stand as one group beside the
+       register block.
+     - The bench's ID reads (run ``registers``). The floorplan check finds the 32
+       ties, each driving its bit, in one group by the read data, and fails on
+       copies with a tie missing, floating or moved away.
+   * - V4
+     - minor
+     - One lock cannot serve every release: the lock holds the current job's
+       bench, which release 1.0's commit does not have.
+     - The locked limits do not change, release 2.0's goals stand in its own
+       configuration, and old releases are rebuilt from their commits, where only
+       the lock check compares the newer bench.
+     - None.
+   * - V5
+     - minor
+     - Removing datapath resets saves nothing, because every flip-flop of the kit
+       has a reset pin. The plan put the four banks at about 23.8 mW of the
+       workload's 50.65 mW.
+     - The reset lever is dropped. The power split was measured before any change:
+       sign-off puts the banks at 5.49 mW, since the workload runs the banks at
+       about half of full throughput and sign-off weights the access energies by
+       independent enable probabilities, and the registers at 26.6 mW.
+     - Run M1 (B1's split) and run S8 (release 2.0's).
+   * - W1
+     - minor
+     - The plan's squarer lever: synthesis already builds ``x*x`` as a squarer
+       (411 logic cells against 975 for a product), and squarers written by hand
+       came out 44% larger.
+     - The power lanes keep I^2 + Q^2 as written. Their gates are the lever there.
+     - Run M1's operator table.
+   * - W2
+     - serious
+     - Placement regions naming only a unit's flip-flops acted as fences against
+       every other cell, so the units' gates were placed outside them, up to 1 mm
+       from their flip-flops. Setup read -9.79 ns at placement.
+     - Fences hold every cell of a unit, found by walking back from its
+       flip-flops, and are removed before repair and legalization.
+     - Runs P3 and P4.
+   * - W3
+     - minor
+     - The walk gave the coefficient bank's read multiplexer to the register block,
+       which it feeds, so 384 coefficient bits crossed the gap between the bank
+       columns to the register block's fence, and global routing overflowed there.
+     - The walk does not start from the register block and the crossing, which
+       only read other units' registers.
+     - Runs P7 and P8.
+   * - W4
+     - minor
+     - The peak table's fence covered the rows along the adjacency SRAM's pins, and
+       the channel fences those along the banks' pins, so port-row flip-flops were
+       placed away from their SRAMs. The adjacency address missed by 0.9 ns.
+     - Every fence keeps 40 um from an SRAM's pin edge, and the adjacency SRAM's
+       port rows join the peak table's fence.
+     - Runs P8 and P9, and the SRAM clock lead in the clock-tree check.

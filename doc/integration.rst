@@ -4,26 +4,31 @@ Integration notes
 Wetland-DEMUX is delivered as a hard macro with an L-shaped outline. The receiver
 chip places four copies, one per photodiode channel, each with the ADC's digital
 correction block in its notch. This guide gives what you need to place, connect,
-time, fill and test the macro. The figures of release 1.0 come from the final
-layout of run S3 (``runs/s3_release.rst``), and those of release 1.1 from run S6
-(``runs/s6_release_1_1.rst``).
+time, fill and test the macro. It describes release 2.0, whose figures come from
+its final layout of run S9 (``runs/s9_release_2_0.rst``). Releases 1.0 and 1.1 are
+described by this guide at their own commits.
 
-Release 1.1 adds the lost-peak count (see :doc:`interface`). It was made on
-release 1.0's routed layout, so the outline, the pins and their order, the
-supplies, the placement of every release 1.0 cell and the clock trees are
-release 1.0's. Only the timing models, the netlist, the parasitics and the GDS
-change, and the LEF changes only in the antenna figures of ``scan_en``, whose
-tree gained buffers.
+Release 2.0 is laid out afresh, so compared with release 1.1 the chip sees:
+
+- a smaller outline (2,237.76 x 1,398.60 um against 2,261.76 x 1,413.72 um), with
+  the notch's inner corner at (1,118.88, 699.30) um;
+- every port on the same edge and in the same order along it, at new offsets on
+  the north edge and unchanged offsets from the inner corner on the notch edges
+  and from the south end on the east edge (Pins);
+- new timing models, clock insertion delays and ADC hold figures (Clocks);
+- scan chains of new lengths (Test);
+- 432 spare cells and a group of ID tie cells for later metal-only changes
+  (Spare cells).
+
+The register map, the ``ID`` (0x57440002), the supplies and the constraints do
+not change.
 
 Views
 -----
 
-``make handoff`` builds every view of both releases, release 1.0's into
-``build/handoff/`` and release 1.1's into ``build/eco1/handoff/``, under the same
-file names. ``make check-handoff`` checks the views of both releases in the same
-way.
-They start the layout flow and the change themselves when a layout is missing.
-None of the views is kept in the repository.
+``make handoff`` builds every view into ``build/handoff/``, and ``make
+check-handoff`` checks them. They start the layout flow themselves when a layout
+is missing. None of the views is kept in the repository.
 
 ================================  ===========================================  ==========================
 File                              Contents                                     Built from
@@ -39,7 +44,7 @@ File                              Contents                                     B
 ``wetland_demux_fast.spef``       parasitics, capacitance x 0.88               final database
 ``wetland_demux_func.sdc``        functional constraints, stand-alone          final database, design SDC
 ``wetland_demux_shift.sdc``       scan shift constraints, stand-alone          final database, design SDC
-``edge_pins.csv``                 order of the notch pins                      final DEF
+``edge_pins.csv``                 order and offsets of the pins on every edge  final DEF
 ================================  ===========================================  ==========================
 
 Each timing model is written in a session of its own with one corner loaded, so
@@ -53,16 +58,16 @@ The delivered SDCs stand alone. They read in a plain timer session with only the
 netlist, the cell and SRAM Liberty files and the SPEF, and they hold no ``source``
 command, no procedure and no path of the build machine. Every port budget counts
 from a register clock pin near the mean arrival of its clock
-(``u_peak_detect.done_power[43]$_DFFE_PP0P_/CLK`` for ``core_clk``,
-``u_axi_lite_slave.s_axi_rdata[0]$_DFFE_PP0P_/CLK`` for ``fabric_clk``), named by
+(``u_assign_unit.candidate_power[14]$_DFF_PP0_/CLK`` for ``core_clk``,
+``u_cdc_handshake.held_wdata[10]$_DFFE_PP_/CLK`` for ``fabric_clk``), named by
 ``-reference_pin``. The design's own constraints in ``constraints/`` remain the
 source for sign-off and the flow.
 
 The views are timed with the standard-cell Liberty of the layout flow's IHP SG13G2
-platform (revision 0.1.3), which is also what sign-off reads. The kit's newer cell
-Liberty (revision 0.1.4) times the same layout about 0.29 ns slower at the slow
-corner. Setup slack stays positive with it (+0.54 ns against +0.82 ns), but your
-chip timing must use one revision for the whole chip.
+platform (revision 0.1.3), which synthesis, the flow and sign-off also read. The
+kit's newer cell Liberty (revision 0.1.4) timed release 1.0's layout about
+0.29 ns slower at the slow corner, so your chip timing must use one revision for
+the whole chip.
 
 Outline
 -------
@@ -73,41 +78,50 @@ obstruction on every routing layer that stops 0.5 um short of its inner edges, s
 the notch pins stay reachable from the correction block by abutment. The LEF
 also carries an overlap polygon of the L.
 
-=====================  ==========================
-Figure                 Value
-=====================  ==========================
-box                    2,261.76 x 1,413.72 um
-notch (southwest)      1,130.88 x 706.86 um
-inner corner           (1,130.88, 706.86) um
-L area                 2.398 mm2
-=====================  ==========================
+=====================  ==========================  ==========================
+Figure                 Release 2.0                 Release 1.1
+=====================  ==========================  ==========================
+box                    2,237.76 x 1,398.60 um      2,261.76 x 1,413.72 um
+notch (southwest)      1,118.88 x 699.30 um        1,130.88 x 706.86 um
+inner corner           (1,118.88, 699.30) um       (1,130.88, 706.86) um
+L area                 2.347 mm2                   2.398 mm2
+=====================  ==========================  ==========================
 
-Notch pins
-----------
+Pins
+----
 
-The samples enter on the notch's west-facing inner edge (x = 1,130.88 um) and the
-strobe on its south-facing inner edge (y = 706.86 um), next to the inner corner.
-The correction block's owner mirrors this order on the facing edges.
-``edge_pins.csv`` gives every notch pin with its edge, its offset from the inner
-corner along that edge, its position and its layer. The pitch is 2.52 um.
+Every port keeps release 1.1's edge and its place in the order along that edge.
+``edge_pins.csv`` gives every pin with its edge, its offset along the edge, its
+position and its layer: on the notch edges the offset counts from the inner
+corner, on the north edge from the west end and on the east edge from the south
+end.
+
+The samples enter on the notch's west-facing inner edge (x = 1,118.88 um) and the
+strobe on its south-facing inner edge (y = 699.30 um), next to the inner corner.
+The correction block's owner mirrors this order on the facing edges. The offsets
+from the inner corner are release 1.1's, so only the corner has moved. The pitch
+is 2.52 um.
 
 ==============  =================================  ===========  =========  ===========
 Edge            Pins, from the inner corner        Offset (um)  Layer      Position
 ==============  =================================  ===========  =========  ===========
-west-facing     ``adc_i[9]`` down to ``adc_i[0]``  10.08 to     Metal3     y = 696.78
-                                                   32.76                   to 674.10
-west-facing     ``adc_q[9]`` down to ``adc_q[0]``  35.28 to     Metal3     y = 671.58
-                                                   57.96                   to 648.90
-south-facing    ``adc_chirp``                      10.08        Metal2     x = 1,120.80
+west-facing     ``adc_i[9]`` down to ``adc_i[0]``  10.08 to     Metal3     y = 689.22
+                                                   32.76                   to 666.54
+west-facing     ``adc_q[9]`` down to ``adc_q[0]``  35.28 to     Metal3     y = 664.02
+                                                   57.96                   to 641.34
+south-facing    ``adc_chirp``                      10.08        Metal2     x = 1,108.80
 ==============  =================================  ===========  =========  ===========
 
-Other edges
------------
-
-``tgt_*`` leave on the east edge next to the target FIFO. Clocks, resets, AXI4-Lite,
-``irq`` and the scan ports are on the north edge, with ``core_clk`` at the north end
-of the gap between the bank columns and ``fabric_clk`` with the AXI pins in the
-northwest. The DEF and LEF give every position.
+``tgt_valid``, ``tgt_ready`` and ``tgt_data[0]`` to ``tgt_data[31]`` leave on the
+east edge next to the target FIFO's read port, from 150.36 to 233.52 um above the
+south edge at a pitch of 2.52 um on Metal3, as in release 1.1. The 135 north pins
+are on Metal2 in release 1.1's order. The fabric side (the AXI4-Lite pins,
+``irq``, ``fabric_clk``, ``fabric_rst_n`` and chain 7's scan pins) runs from
+9.12 um to 287.52 um at a pitch of 2.4 um, west of bank 0, where release 1.1
+spread the same pins to 364.32 um. The core side stands around ``core_clk`` at
+1,126.56 um, above the gap between the bank columns: ``core_rst_n``, chains 0 to 6
+and ``test_mode`` from 1,077.12 to 1,113.12 um and ``scan_en`` at 1,175.52 um,
+each 12 um west of its place in release 1.1.
 
 Clocks
 ------
@@ -117,45 +131,43 @@ the register clock pins of the final layout, from ``make clock-trees`` on the
 hand-off parasitics, is the same in both modes, because shift changes only the
 period:
 
-==============  ======  =======  ==========  ==========  ==========
-Clock           Corner  Release  Minimum     Mean        Maximum
-==============  ======  =======  ==========  ==========  ==========
-``core_clk``    slow    1.0      0.854 ns    1.499 ns    1.652 ns
-``core_clk``    slow    1.1      0.857 ns    1.505 ns    1.655 ns
-``core_clk``    fast    1.0      0.387 ns    0.651 ns    0.705 ns
-``core_clk``    fast    1.1      0.389 ns    0.654 ns    0.707 ns
-``fabric_clk``  slow    both     0.714 ns    0.724 ns    0.731 ns
-``fabric_clk``  fast    both     0.332 ns    0.337 ns    0.341 ns
-==============  ======  =======  ==========  ==========  ==========
+==============  ======  ==========  ==========  ==========
+Clock           Corner  Minimum     Mean        Maximum
+==============  ======  ==========  ==========  ==========
+``core_clk``    slow    0.981 ns    1.764 ns    1.841 ns
+``core_clk``    fast    0.417 ns    0.755 ns    0.792 ns
+``fabric_clk``  slow    0.636 ns    0.643 ns    0.649 ns
+``fabric_clk``  fast    0.294 ns    0.302 ns    0.308 ns
+==============  ======  ==========  ==========  ==========
 
-Release 1.1 adds 42 flip-flops to the ``core_clk`` tree on seven new leaf
-buffers, which moves its figures by a few picoseconds.
+Release 1.1's ``core_clk`` mean was 1.505 ns (slow) and 0.654 ns (fast), so
+release 2.0's tree is about 0.26 ns longer at the slow corner, and its
+``fabric_clk`` tree about 0.08 ns shorter.
 
-The minimum of ``core_clk`` is the SRAM clock pins, which are clocked about
-0.6 ns (slow) and 0.25 ns (fast) ahead of their port rows on purpose. The
-timing models already contain these delays, so balance your tree to the models'
-arcs, not to the clock pin.
+The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.53 to
+0.68 ns (slow) and 0.21 to 0.30 ns (fast) ahead of the first flip-flop of their
+port rows on purpose. The timing models already contain these delays, so balance
+your tree to the models' arcs, not to the clock pin.
 
-Because the ADC pin registers sit at the end of a tree of about 1.5 ns, the ADC
-inputs must be held after the ``core_clk`` edge at the macro pin. The functional
-models give, at 0.1 ns transitions on the clock and the data:
+Because the ADC pin registers sit at the end of the tree, the ADC inputs must be
+held after the ``core_clk`` edge at the macro pin. The functional models give,
+at 0.1 ns transitions on the clock and the data:
 
-==============  =======  ==========================  ==========================
-Corner          Release  Setup before the edge       Hold after the edge
-==============  =======  ==========================  ==========================
-slow            1.0      -0.769 to -0.673 ns         0.959 to 1.057 ns
-slow            1.1      -0.776 to -0.680 ns         0.967 to 1.065 ns
-fast            1.0      -0.335 to -0.300 ns         0.414 to 0.457 ns
-fast            1.1      -0.339 to -0.304 ns         0.419 to 0.460 ns
-==============  =======  ==========================  ==========================
+==============  ==========================  ==========================  ==========================
+Corner          Setup before the edge       Hold after the edge         Release 1.1's hold
+==============  ==========================  ==========================  ==========================
+slow            -1.103 to -0.462 ns         0.820 to 1.400 ns           0.967 to 1.065 ns
+fast            -0.509 to -0.216 ns         0.356 to 0.630 ns           0.419 to 0.460 ns
+==============  ==========================  ==========================  ==========================
 
 A negative setup means that the data may change up to that long after the edge
-and still be captured. The samples must stay stable for 1.07 ns (slow) and
-0.46 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
-one chip tree clocks both the correction block and the macro, the correction
-block's clock-to-output delay and wiring, plus any lead of its clock over the
-macro's, must cover that time, or delay cells must be added on the samples.
-``make check-handoff`` prints these figures from the models of each build.
+and still be captured. The samples must stay stable for 1.40 ns (slow) and
+0.63 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin, longer
+than release 1.1's 1.07 and 0.46 ns. When one chip tree clocks both the
+correction block and the macro, the correction block's clock-to-output delay and
+wiring, plus any lead of its clock over the macro's, must cover that time, or
+delay cells must be added on the samples. ``make check-handoff`` prints these
+figures from the models of each build.
 
 Supplies
 --------
@@ -168,9 +180,44 @@ nothing on TopMetal2, so your TopMetal2 straps may cross the L anywhere. Keep
 side by side for over 50 um.
 
 The block's share of the static drop is 3% of the supply on each rail. Sign-off
-measured 0.084% (1.01 mV) with an ideal feed at the block's own TopMetal1 pins and
-the workload's power of 50.5 mW. Your grid's drop down to those pins adds to it
+measured 0.090% on VDD (1.08 mV) and 0.070% on VSS with an ideal feed at the
+block's own TopMetal1 pins and the workload's power of 35.5 mW. Your grid's drop down to those pins adds to it
 and must stay within the chip's own share.
+
+Spare cells
+-----------
+
+The macro carries 432 spare cells for metal-only changes, 1.0% of its logic
+cells, in 36 clusters of twelve: two each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``.
+Every input is tied low through one of the cluster's three ``sg13g2_tielo``
+cells, and every output is open. A cluster's cells are named
+``spare_<unit>_<cluster>_<kind>_<copy>`` and its ties
+``spare_<unit>_<cluster>_tie_<n>``. The clusters stand over the flip-flops of the
+unit they serve, in proportion to the unit's cells. There are no spare
+flip-flops. The centres below are in um from the die's lower left corner.
+
+=====================  ========  ==============================================================
+Unit                   Clusters  Centres
+=====================  ========  ==============================================================
+``u_fft_engine``       13        (376, 904), (464, 1138), (545, 948), (711, 1135), (660, 1041),
+                                 (749, 939), (861, 1157), (883, 947), (1010, 1126),
+                                 (1185, 1128), (1359, 1008), (1465, 1035), (1700, 1111)
+``u_peak_detect``      7         (2168, 920), (2000, 936), (1770, 1092), (1983, 1100),
+                                 (2005, 1255), (2167, 1146), (2157, 1287)
+``u_chan_polyphase``   5         (1401, 86), (1201, 76), (1221, 225), (1424, 322), (1219, 380)
+``u_peak_table``       3         (1831, 612), (2004, 782), (2116, 617)
+``u_chan_dft8``        3         (1465, 494), (1579, 297), (1699, 417)
+``u_assign_unit``      2         (1655, 585), (2162, 741)
+``u_coef_bank``        1         (1276, 557)
+``u_csr``              1         (1151, 936)
+``u_fft_banks``        1         (963, 1089)
+=====================  ========  ==============================================================
+
+The ``ID`` register reads 32 tie cells (``u_csr.u_id.g_bit[N]``, 8 tie-high and
+24 tie-low), which stand as one group of about 15 x 15 um at (1,044, 943) um,
+beside the register block's read data. A metal-only change can set a new ID by
+moving a bit's wire to a neighbouring tie of the other level.
 
 Fill and density
 ----------------
@@ -188,21 +235,21 @@ The block has full scan in eight chains, stitched by placement. Chain i runs fro
 ``scan_in[i]`` to ``scan_out[i]``, both on the north edge.
 
 ========  ==============  ===========  ===========  ============================
-Chain     Clock           Release 1.0  Release 1.1  Ports
+Chain     Clock           Release 2.0  Release 1.1  Ports
 ========  ==============  ===========  ===========  ============================
-0         ``core_clk``    848          848          ``scan_in[0]``, ``scan_out[0]``
-1         ``core_clk``    848          848          ``scan_in[1]``, ``scan_out[1]``
-2         ``core_clk``    848          848          ``scan_in[2]``, ``scan_out[2]``
-3         ``core_clk``    849          856          ``scan_in[3]``, ``scan_out[3]``
-4         ``core_clk``    848          865          ``scan_in[4]``, ``scan_out[4]``
-5         ``core_clk``    848          863          ``scan_in[5]``, ``scan_out[5]``
-6         ``core_clk``    849          852          ``scan_in[6]``, ``scan_out[6]``
+0         ``core_clk``    846          848          ``scan_in[0]``, ``scan_out[0]``
+1         ``core_clk``    846          848          ``scan_in[1]``, ``scan_out[1]``
+2         ``core_clk``    847          848          ``scan_in[2]``, ``scan_out[2]``
+3         ``core_clk``    846          856          ``scan_in[3]``, ``scan_out[3]``
+4         ``core_clk``    847          865          ``scan_in[4]``, ``scan_out[4]``
+5         ``core_clk``    846          863          ``scan_in[5]``, ``scan_out[5]``
+6         ``core_clk``    847          852          ``scan_in[6]``, ``scan_out[6]``
 7         ``fabric_clk``  100          100          ``scan_in[7]``, ``scan_out[7]``
 ========  ==============  ===========  ===========  ============================
 
-Release 1.1's 42 new flip-flops sit inside chains 3 to 6, between flip-flops of
-release 1.0, so every chain keeps its first and last flip-flop. Test patterns
-for release 1.1 must use its lengths.
+Release 2.0 has 6,025 flip-flops, 55 fewer than release 1.1, and its chains are
+stitched afresh by placement, so every chain's order and length is new. Test
+patterns for release 2.0 must use its lengths.
 
 For shift, hold ``scan_en`` and ``test_mode`` high and both resets released, and
 run both clocks at up to 25 MHz. ``test_mode`` opens every clock gate and passes

@@ -5,10 +5,12 @@ This document gives everything that is seen at the ports and registers of
 ``wetland_demux``, with the outcome wherever two requests can meet on one address
 or resource. The function behind the ports is in :doc:`spec`.
 
-It covers release 1.0 and release 1.1. Release 1.1 adds the lost-peak count
-(``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Every other
-port, register, latency and target word is the same in both releases, cycle for
-cycle. Rows and paragraphs that hold for one release only say so.
+It covers releases 1.0, 1.1 and 2.0. Release 1.1 adds the lost-peak count
+(``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Release 2.0
+has release 1.1's ports, registers, ``ID`` (0x57440002) and latencies (Latency).
+Every other port, register, latency and target word is the same in all releases,
+cycle for cycle. Rows and paragraphs that
+hold for one release only say so.
 
 Ports
 -----
@@ -87,6 +89,18 @@ The stream may stall for any time. The path holds at most 256 words. When it is
 full a word is dropped, ``DROP_COUNT`` is incremented and ``STATUS.OVERFLOW`` is
 set. One place is kept for words with last set, so a frame's last word is dropped
 only when all 256 places are taken.
+
+Latency
+~~~~~~~
+
+The target words of a frame leave after its transform and its assignment, so
+their first word follows the frame's last sample by several hundred cycles, which
+depend on the frame's peaks (569 cycles in the bench's workload, 567 to 570 in its
+``strobes`` run). Release 2.0 computes the DFT one butterfly a cycle, and its
+latency from a group's branch 7 output to beam 0 stays 6 cycles, so every port of
+release 2.0 changes in the same cycle as release 1.1's: the locked bench's twelve
+runs gave the same output trace, cycle for cycle, on both releases' RTL in
+functional mode.
 
 AXI4-Lite transfers
 -------------------

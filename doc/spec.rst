@@ -22,10 +22,16 @@ count: the detector counts every peak of a beam, and the peaks beyond
 ``PEAK_DEPTH`` that the peak table cannot hold are summed in a new register,
 flagged in ``STATUS`` and can raise ``irq`` (:doc:`interface`, Lost peaks). With
 three entries a beam, software can then tell a clean beam from a truncated one.
-Everything else is release 1.0's, cycle for cycle. Release 1.1 is made as a
-functional change on release 1.0's routed layout: its RTL, bench, model and cases
-are one patch (``eco/release_1_1.patch``) on the released files, and the change
-keeps release 1.0's placement, pins and clock tree.
+Release 1.1 was made as a functional change on release 1.0's routed layout, and
+its change is now part of the RTL.
+
+Release 2.0 is the block's next tape-out revision. Its function at the ports and
+registers is release 1.1's, bit for bit, and the register map and ``ID``
+(0x57440002) do not change. It recovers area and power in the arithmetic and the
+clocking (Size), is laid out again in an outline set from its own synthesis
+(Floorplan), and carries spare cells for metal-only changes. Its RTL was frozen
+with the levers below, and every latency at the ports is release 1.1's
+(:doc:`interface`, Latency).
 
 Data flow
 ---------
@@ -97,10 +103,64 @@ of eight 64-point spectra every 512 cycles. The corrected plan of 48,000 cells
 is the figure that the sign-off size check holds the design to.
 
 Release 1.1 synthesizes to 48,033 cells, 160 more than release 1.0, of which 42
-are the new registers. Its change to release 1.0's layout needs 233 gates and the
-42 flip-flops, because the cones of the register block's read data are rebuilt
-around the new register, and adds 358 cells in all with the leaf, reach and
-repair buffers (run S6).
+are the new registers.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps release 1.1's function and recovers area and power where the
+baseline's measurement (run M1) shows them. A lever was kept only where its
+unit's figure fell. The table compares the two with the hierarchy kept
+(``make synth-units``). The flat netlists have 48,033 and 43,614 cells, as the
+sign-off size check counts them.
+
+=======================================  ============  ============  =========================================
+Unit                                     Release 1.1   Release 2.0   Lever
+=======================================  ============  ============  =========================================
+FFT butterfly with its twiddle ROMs      13,965        13,040        three products per twiddle product
+FFT control (rest of ``fft_engine``)     2,457         2,391
+power lanes and detector                 8,531         8,356         lane gates
+channelizer FIR                          6,941         6,193         a gated line per branch
+channelizer DFT                          5,975         3,833         one butterfly a cycle, gated stages
+peak table                               3,849         3,863
+assignment unit                          2,791         2,448         gated candidate and product registers
+everything else                          4,552         4,135         gated FIFO and adjacency registers
+total with the hierarchy kept            49,061        44,259
+=======================================  ============  ============  =========================================
+
+The levers are:
+
+- Three real products per twiddle product (64-point FFT). Twelve 18 x 12
+  multipliers become three of 19 x 12 and six of 18 x 13, which cuts the partial
+  product bits from 2,592 to 2,088, or 19%. The wider table fields and the three
+  pre-sums add 99 flip-flops. The pre-sums are registered in stage 1 beside the
+  butterfly sums, which came out 877 cells smaller than forming them in front of
+  the multipliers.
+- The DFT's butterflies in time (8-point DFT). Stage 1 forms the sums,
+  differences and twiddle operands of a butterfly in one register stage, then the
+  product and the rounding in two more, as the branch outputs arrive. Stage 2
+  runs one butterfly a cycle: pairs (0, 2) and (1, 3) when stage 1 delivers its
+  outputs 2 and 3, then pairs (4, 6) and (5, 7) in the next two cycles, each
+  writing straight into the registers that stage 3 reads. The stage order,
+  twiddles and rounding points are unchanged, and the latency from the branch 7
+  output to beam 0 stays 6 cycles.
+- Clock gates on registers idle in most cycles. Each FIR branch keeps its own
+  three-sample line behind a gate that opens on that branch's sample, one cycle in
+  eight, in place of one 24-sample shift register that moved every cycle. The
+  DFT's stage registers, the power lanes outside stage 3, the assignment unit's
+  candidate and product registers, the FIFO's word registers and the adjacency
+  SRAM's capture row load only when they take a value. A gate replaces the
+  multiplexer that held each of its flip-flops, so it saves cells as well as the
+  clock power of about 7 uW a flip-flop that M1 measured.
+
+Two levers of the plan were not taken. Synthesis already builds ``x*x`` as a
+squarer (411 logic cells for a 16 x 16 square against 975 for a product), and
+squarers written out by hand came out larger, so the power lanes keep I^2 + Q^2
+as written. Dropping resets saves nothing, since every flip-flop of the kit has
+a reset pin.
+
+Release 2.0's RTL was frozen with these levers at 43,614 cells (656,118 um2 of
+cells before scan), from which its outline is set (Floorplan).
 
 Frames and the chirp strobe
 ---------------------------
@@ -195,6 +255,19 @@ A butterfly forms y_k = sum over n of a_n (-j)^(nk) for k = 0 to 3 exactly, then
 ``z_k = sat16(rne(y_k T(e), 13))``, where T(e) is the 12-bit twiddle
 (round(2048 cos(2 pi e / 64)), round(-2048 sin(2 pi e / 64))). For e = 0 the
 factor is exactly 2048 and no multiplier is used, so z_k = sat16(rne(y_k, 2)).
+
+The product y_k T(e) is formed with three real products. With y_k = a + jb and
+T(e) = c + jd, the butterfly computes k1 = c(a + b), k2 = a(d - c) and
+k3 = b(c + d), and takes k1 - k3 as the real part and k1 + k2 as the imaginary
+part, which equal ac - bd and ad + bc. The twiddle table holds c in 12 bits and
+c + d and d - c in 13 bits for the 30 nonzero exponents that the stages use
+(1 to 16, 18, 20, 21, 22, 24, 26, 27, 28, 30, 33, 36, 39, 42 and 45). The sums
+need 13 bits because the magnitudes of c and d add up to 2,896, and every one of
+these exponents but 16 overflows 12 bits there (T(1) = (2038, -201) gives
+d - c = -2239). The pre-sum
+a + b needs 19 bits, since a and b each reach -131,072, and the products are
+summed in 31 bits. The magnitude of ac - bd stays below 2^30, so the sums are exact integers and
+the rounding sees the same value as with four products.
 Every stage therefore scales by 1/4. z_k is written back to the position of
 input k. After stage 3, position 16 m2 + 4 m1 + m0 holds bin 16 m0 + 4 m1 + m2.
 
@@ -467,59 +540,98 @@ the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
    notch        = W/2 x H/2 at the southwest corner
 
 With the first estimate A_c = 630,000 um2 this gives an L of about 2.23 mm2 in a
-box of about 2,180 x 1,365 um with a 1,090 x 682 um notch. The outline is fixed at
-RTL freeze from the frozen netlist (peak-table depth 3), whose cells take
-A_c = 692,564 um2 before scan. With core margins of 7.68 um (x) and 7.56 um (y) and the notch corner
-snapped to the row and site grid, the frozen outline is:
+box of about 2,180 x 1,365 um. The outline is fixed at each RTL freeze from the
+frozen netlist. Release 1.0 took A_c = 692,564 um2, and release 2.0 takes its own
+cells before scan, A_c = 656,118 um2. With core margins of 7.68 um (x) and
+7.56 um (y) and the notch corner snapped to the row and site grid, the outlines
+are:
 
-=====================  ===========================
-Figure                 Frozen outline
-=====================  ===========================
-box                    2,261.76 x 1,413.72 um
-notch                  1,130.88 x 706.86 um
-L (die less notch)     2.398 mm2
-core area of the L     2,342,441 um2
-utilization            52.2% (cells before scan and macros)
-east block height      706.86 um
-=====================  ===========================
+=====================  ===========================  ===========================
+Figure                 Release 1.0 and 1.1          Release 2.0
+=====================  ===========================  ===========================
+box                    2,261.76 x 1,413.72 um       2,237.76 x 1,398.60 um
+die area               3,197,495 um2                3,129,731 um2
+notch                  1,130.88 x 706.86 um         1,118.88 x 699.30 um
+core area of the L     2,342,441 um2                2,292,213 um2
+utilization            52.2%                        51.8%
+=====================  ===========================  ===========================
 
-Scan flip-flops, the clock trees and repair then add about 21% to the cell area
-(839,000 um2 in the final layout).
+The snap to whole rows and sites rounds the box down, which leaves release 2.0 at
+51.8%, within the half point that the floorplan check allows.
+
+The north strip must hold two rows of 136.97 um banks with their halos and a
+channel wide enough for the FFT engine and the port rows. Its core runs from
+706.86 to 1,391.04 um, 684.18 um. Banks 0 and 1 stand on the row at 1,251.18 um
+under the north edge and banks 2 and 3 on the strip's floor, so the channel
+between them is 407.35 um, and 367.35 um inside the two 20 um halos, above the
+350 um that the engine and the power lanes took in release 1.0.
 
 .. code-block:: text
 
     north edge: clocks, resets, AXI, scan; core_clk at the gap
    +------------------------------------------------------------------+
-   | AXI, CDC  | bank 0 (R0, pins south) | | bank 1 (R0, pins south) | peak table,
-   | registers |  FFT engine, port rows, power lanes, peak detector ->  assignment
-   |           | bank 2 (MX, pins north) |g| bank 3 (MX, pins north) | adjacency RAM
-   +-----------------------------------+ a +------------------------+ (MX, pins north)
-   |                                   | p channelizer, coefficients  |
-   |  notch (ADC correction block)     |<- adc_i, adc_q               |
-   |                                   |           target FIFO -> tgt_* (east)
+   | AXI       | bank 0 (R0, pins south) | | bank 1 (R0, pins south) |  peak
+   |           |  FFT engine, port rows  registers,  FFT engine  ->  | detector
+   |           |                         crossing                    |
+   |           | bank 2 (MX, pins north) |g| bank 3 (MX, pins north) |
+   +-----------------------------------+ a +----------------+ peak table,
+   |                                   | p channelizer:   | assignment unit
+   |  notch (ADC correction block)     |<- FIR, DFT,      | adjacency RAM (MX)
+   |                                   |  coefficients    |
+   |                                   |          target FIFO -> tgt_* (east)
    +-----------------------------------+------------------------------+
 
-The four banks form a 2 x 2 block across the north strip with their pins facing a
-channel of about 370 um, which holds the FFT engine, the bank port rows and the
-power lanes. A gap of about 100 um between the bank columns, above the notch's
-inner corner, carries the channelizer's output up to the engine and the clock
-trunk down from the north edge. The channelizer fills the east block's corner
-against both inner edges of the notch, where the samples enter. The peak table
-lies at the channel's east mouth, between the detector and the assignment unit,
-south of the adjacency SRAM. (The first plan fenced it into the column east of banks
-1 and 3. That cost 2.4 ns and congestion, because the assignment unit and the
-adjacency SRAM sit in the east block below, so the placer is left to put it where
-its three read ports are shortest.) The adjacency SRAM sits in the northeast corner of
-the east block with its pins north, and the assignment unit lies between its pins
-and the peak table. The target FIFO lies along the south edge of the east block at
-its east end, and the targets leave on the east edge next to its read port. The
-fabric logic stays in the northwest corner by the AXI pins.
+The four banks form a 2 x 2 block across the north strip with their pins facing
+the channel, which holds the FFT engine and the bank port rows. A gap of 140 um
+between the bank columns, above the notch's inner corner, carries the
+channelizer's output up to the engine and the clock trunk down from the north
+edge. The placement follows the data flow. The channelizer's FIR, DFT and
+coefficient bank fill the east block by the notch, where the samples enter, so
+the DFT stands next to the FIR and its output goes straight up the gap. The peak
+detector fills the column east of bank 1 and the channel's east end, the peak
+table lies below it in the band between bank 3 and the adjacency SRAM, and the
+assignment unit and the adjacency SRAM's port rows share that band along the
+SRAM's pins, so that the table's write port from the detector and its three read
+ports to the assignment unit are all short. The register block and the crossing's
+held registers stand together on the channel's floor above the gap, beside the
+east block, whose coefficient and adjacency ports they reach most. The target
+FIFO lies along the south edge of the east block at its east end, and the targets
+leave on the east edge next to its read port. The AXI slave stays in the
+northwest corner by its pins.
+
+For global placement, fences hold every cell of these units: the gates of a unit
+are found by walking back from its flip-flops, since only flip-flops keep their
+unit's name in the flat netlist. The walk does not start from the register block
+and the crossing, which read the other units' registers, so their read
+multiplexers stand by the registers they read. Every fence keeps 30 um from the
+notch's inner corner and 40 um from an SRAM's pin edge, where the port rows
+stand. The fences are removed before repair and legalization, so later buffers
+go where they are needed.
 
 No macro is turned by 90 degrees. Their supply pins are upright Metal4 stripes,
 which only horizontal Metal5 straps can cross, and a turned two-port bank
-(702.8 um) would not fit the east block's 682 um height either. Macros keep a
-halo of at least 20 um, and the placer is kept out of the channel mouths where
-global routing would overflow.
+(702.8 um) would not fit the east block's 692 um core height either. Macros keep
+a halo of at least 20 um, and soft blockages keep the placer out of the gap
+between the bank columns, where the wires between the east block and the channel
+pass.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the logic cells are spares for metal-only changes: two each of an
+inverter, a buffer, a two-input NAND, a two-input NOR, a two-input XOR and a 2:1
+multiplexer to a cluster. The clusters are shared out over the units in
+proportion to their cells with the hierarchy kept, and each unit's clusters
+stand over its flip-flops. Every spare input is tied low through a tie cell of
+its cluster (at most eight pins a tie), and every output is open. There are no
+spare flip-flops, because a spare flip-flop needs a clock and a scan position
+that a later change could not leave unused. :doc:`integration` lists the
+clusters.
+
+The ``ID`` register's 32 bits come from one tie cell each (``id_value``), which
+synthesis keeps, and the 32 cells are placed as one group beside the register
+block's read data. A metal-only change can then set a new ID by moving a bit's
+wire to a neighbouring tie of the other level.
 
 Pins
 ~~~~
@@ -536,8 +648,13 @@ east                              ``tgt_valid``, ``tgt_ready``,             34
                                   ``tgt_data``
 ================================  ========================================  =====
 
-The order of the pins on the notch's two inner edges is given in
-:doc:`integration`, so that the correction block's owner can mirror it.
+Every port keeps its edge and its place in the order along the edge from
+release 1.1, so release 2.0 changes only the offsets. The north pins are placed
+in release 1.1's order from the west end of the edge (the fabric side, west of
+bank 0) and around the core clock above the gap (the core side), and the
+floorplan check holds that order. The order and offsets of every edge, with those
+of release 1.1, are given in :doc:`integration`, so that the correction block's
+owner can mirror the notch pins.
 
 Power grid
 ~~~~~~~~~~
@@ -552,8 +669,12 @@ Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` enters at the north end of the gap and is balanced to the
-flip-flops and the SRAM clock pins together, with the SRAM clock pins about
-0.6 ns ahead of their port rows. ``fabric_clk`` enters in the northwest and
+flip-flops. Each SRAM's clock pin hangs on the tree through a branch buffer of
+its own, so that it leads its port rows by about 0.6 ns: the SRAM inputs need
+about 1.0 ns of hold at the slow corner against about 0.35 ns of clock to
+output, the lead pays the rest from the setup of the SRAM inputs, and at most
+one delay cell stands on each input. The clock-tree check fails wherever an SRAM
+is not clocked before the first flip-flop of its port row. ``fabric_clk`` enters in the northwest and
 clocks only the AXI side. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``clock_gate`` wrapper, and their test enable (``scan_en``) holds them open in
 shift. The kit's fanout limit of 8 applies to the trees too.

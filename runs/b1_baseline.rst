@@ -1,5 +1,5 @@
 B1: release 1.1's function, folded into the RTL, in release 1.0's floorplan
-=========================================================================
+===========================================================================
 
 Run B1 is the baseline of release 2.0. Release 1.1's change was applied to the
 RTL, bench, model and cases themselves, the ECO level was retired, and the folded

@@ -241,3 +241,47 @@ something is linked from its row.
      - 49,061 (hierarchy kept)
      - n/a
      - :doc:`m1_measurement`
+   * - P3 to P9
+     - before 3ad7bf0 (flow scripts not yet committed)
+     - placement and global route of release 2.0's work-tree netlist, fences from the data flow
+     - -9.79 to +0.56 (ideal clocks)
+     - n/a
+     - n/a
+     - 16,732 down to 20 over capacity
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`p3_floorplan_2_0`
+   * - R6
+     - before 3ad7bf0 (flow scripts not yet committed)
+     - final layout of P9's placement
+     - +0.588 (flow)
+     - 0
+     - +0.029 (flow)
+     - 0
+     - 0 router markers
+     - 53,498
+     - 838,119
+     - :doc:`p3_floorplan_2_0`
+   * - S8
+     - 416bb89
+     - release 2.0, clean checkout, whole sign-off: FAIL (an SRAM output over its capacitance limit, figures not yet recorded)
+     - +0.490 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 53,061
+     - 826,278
+     - :doc:`s8_first_signoff_2_0`
+   * - S9
+     - a2d5600
+     - release 2.0, clean checkout, whole sign-off with its figures recorded, own checks: SIGNOFF PASS
+     - +0.705 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 50,800
+     - 811,026
+     - :doc:`s9_release_2_0`
