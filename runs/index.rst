@@ -285,3 +285,14 @@ something is linked from its row.
      - 50,800
      - 811,026
      - :doc:`s9_release_2_0`
+   * - S10
+     - 204f61f (release 2.0)
+     - release 2.0: clean checkout, whole sign-off with the release bars, own checks, hand-off views: SIGNOFF PASS
+     - +0.705 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 50,800
+     - 811,026
+     - :doc:`s10_release_2_0`
