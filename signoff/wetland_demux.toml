@@ -26,6 +26,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so the netlist gains scan muxes and the scan ports are rewired"
 
+# Spare cells
+# The spares' inputs are tied low and their outputs are open, so no port of the block is constant and the
+# structure check finds nothing of theirs to allow. An [[allow]] entry for them would match nothing, which
+# the check refuses.
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
