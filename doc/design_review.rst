@@ -365,7 +365,8 @@ faults. W1 to W4 were found while the release was laid out.
        delay cell on each input, as the released layout already did.
      - The clock-tree check, which fails where an SRAM is not clocked before the
        first flip-flop of its port row and fails on a copy whose SRAM branch
-       buffers are delay cells; hold at the SRAM inputs at both corners in run S8.
+       buffers are delay cells; hold at the SRAM inputs at both corners and the
+       200 hold delay cells of run S9.
    * - V3
      - minor
      - The plan kept ``ID`` 0x57440002 while a latency may change, and a later

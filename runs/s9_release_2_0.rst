@@ -80,6 +80,12 @@ Own checks
    peak_table: read port R0, 22 data registers, worst setup slack 3.520 ns
    check_handoff: func slow liberty ADC pins need setup -1.103 to -0.462 ns and hold 0.820 to 1.400 ns
 
+Hold at the 1,672 SRAM inputs, read afterwards in one timer session a corner on
+S9's final layout and its hand-off parasitics, without sign-off's 5% derate: the
+worst is bank 1's ``B_DIN[1]`` at +0.25 ns at the slow corner and +0.11 ns at the
+fast corner, both above sign-off's worst hold path of the whole block
+(+0.040 ns).
+
 The chains hold 846, 846, 847, 846, 847, 846, 847 and 100 flip-flops. Every SRAM
 leads the first flip-flop of its port row, by 0.532 to 0.679 ns at the slow
 corner and 0.211 to 0.300 ns at the fast corner, with 200 hold delay cells in
