@@ -606,7 +606,9 @@ and the crossing, which read the other units' registers, so their read
 multiplexers stand by the registers they read. Every fence keeps 30 um from the
 notch's inner corner and 40 um from an SRAM's pin edge, where the port rows
 stand. The fences are removed before repair and legalization, so later buffers
-go where they are needed.
+go where they are needed. Each SRAM's capture flip-flops are then moved beside
+their pins, since nothing may sit between an SRAM output and its flip-flop and
+the output drives at most 64 fF.
 
 No macro is turned by 90 degrees. Their supply pins are upright Metal4 stripes,
 which only horizontal Metal5 straps can cross, and a turned two-port bank
