@@ -2,35 +2,12 @@
 
 set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-# Read slow-corner libraries, macros last
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-
-# Keep the cells and registers of the flat run
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold}
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
 
 # Keep every module
 # The netlist serves only to count cells by unit. Logic is not optimized across module borders here,
 # so the total comes out somewhat above the flat run of synth.tcl.
-set_keep_hierarchy -all
-
-# Read the design
-set_reset_inputs {core_rst_n fabric_rst_n}
-read_rtl -top wetland_demux -arrays bits $sources
-set_thread_count 4
-read_sdc -read_dir /opt/signoff constraints/wetland_demux_func.sdc
-
-# Hold back both clocks for the scan mux
-set_clock_uncertainty -setup [expr {0.225 + 0.18}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.45 + 0.18}] [get_clocks fabric_clk]
+set keep_units 1
+source [file join [file dirname [info script]] synth_setup.tcl]
 
 # Synthesize
 synthesize
