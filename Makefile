@@ -179,6 +179,24 @@ unit:
 ci-steps:
 	@echo $(CI_STEPS)
 
+# Faulty copies of the RTL that the bench lets pass, each caught by the unit test that its patch names, and
+# a harmless copy that the harness must report as missed
+FAULTS_HARMLESS_LOG := build/unit/faults_harmless.log
+
+.PHONY: unit-faults unit-faults-broken
+
+unit-faults:
+	@bash tests/unit/faults.sh
+
+unit-faults-broken:
+	@mkdir -p $(dir $(FAULTS_HARMLESS_LOG))
+	@if FAULTS_CASES_DIR=tests/cases/faults_harmless FAULTS_BUILD_DIR=build/unit/faults_harmless \
+		bash tests/unit/faults.sh > $(FAULTS_HARMLESS_LOG) 2>&1; then \
+		cat $(FAULTS_HARMLESS_LOG); echo "unit-faults-broken: a harmless patch was counted as caught"; exit 1; fi
+	@grep -q "^faults: title_only passes the twiddle unit test" $(FAULTS_HARMLESS_LOG) \
+		|| { cat $(FAULTS_HARMLESS_LOG); echo "unit-faults-broken: the harness failed for another reason"; exit 1; }
+	@echo "unit-faults-broken: the harmless patch is reported as missed, as it must be"
+
 ci-function: bench-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 

@@ -3,8 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUTTERFLY_UNIT_DIR:-$root/build/butterfly/unit}
-rtl=${BUTTERFLY_RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/butterfly/unit}
+rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cd "$root"
 mkdir -p "$build"
@@ -24,7 +24,7 @@ build_bench() {
         tests/unit/butterfly/butterfly_tb.sv \
         "$rtl/fft_radix4.sv" "$table" "$rtl/clock_gate.sv" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-        > "$dir.build.log" 2>&1 || { tail -40 "$dir.build.log"; echo "butterfly unit: FAIL, build error"; exit 1; }
+        > "$dir.build.log" 2>&1 || { tail -40 "$dir.build.log"; echo "butterfly unit: FAIL, build failed"; exit 1; }
 }
 
 echo "butterfly unit: building in $build"

@@ -4,23 +4,24 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${CHAN_UNIT_DIR:-$root/build/chan/unit}
+out=${BUILD_DIR:-$root/build/chan/unit}
+rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Write the golden files
-echo "run.sh: golden files in $out"
+echo "chan unit: golden files in $out"
 python3 "$here/gen_golden.py" --out "$out"
 
 # Build the testbench with the kit's clock gate model
-echo "run.sh: building the testbench"
+echo "chan unit: building the testbench"
 verilator --binary --timing --assert --build-jobs 2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
   --Mdir "$out/obj" -o tb_chan --top tb_chan \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  "$root/rtl/clock_gate.sv" "$root/rtl/coef_bank.sv" "$root/rtl/adc_input.sv" \
-  "$root/rtl/chan_polyphase.sv" "$root/rtl/chan_dft8.sv" \
-  "$here/tb_chan.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+  "$rtl/clock_gate.sv" "$rtl/coef_bank.sv" "$rtl/adc_input.sv" \
+  "$rtl/chan_polyphase.sv" "$rtl/chan_dft8.sv" \
+  "$here/tb_chan.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; echo "chan unit: build failed"; exit 1; }
 
 # Simulate
-echo "run.sh: simulating"
+echo "chan unit: simulating"
 "$out/obj/tb_chan" +golden="$out"

@@ -3,8 +3,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${TWIDDLE_UNIT_DIR:-$root/build/twiddle/unit}
-table=${TWIDDLE_TABLE:-$root/rtl/twiddle_rom.sv}
+build=${BUILD_DIR:-$root/build/twiddle/unit}
+table=${RTL_DIR:-$root/rtl}/twiddle_rom.sv
 cd "$root"
 mkdir -p "$build"
 
