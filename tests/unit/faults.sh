@@ -21,6 +21,11 @@ fi
 
 for patch in "${patches[@]}"; do
   name=$(basename "$patch" .patch)
+  if [ ! -f "$patch" ]; then
+    echo "faults: no patch $patch"
+    missed=$((missed + 1))
+    continue
+  fi
   unit=$(sed -n 's/^unit: //p' "$patch" | head -n 1)
   settings=$(sed -n 's/^settings: //p' "$patch" | head -n 1)
   if [ -z "$unit" ] || [ ! -f "$root/tests/unit/$unit/run.sh" ]; then
