@@ -322,8 +322,10 @@ the change was made.
        a design in which the event wins over the clear fails it. For the same
        reason the bench cannot tell a beam counted at its first rank from one
        counted at its last, since only the point of an ``ENABLE`` cut would move.
-     - Case ``lost_beams``. The exact cycle is not tested and is listed as a known
-       weakness.
+     - Case ``lost_beams`` at the ports. The control unit test places a clear of
+       ``PEAK_LOST`` and a write of 1 to ``STATUS[4]`` one core cycle before, in
+       and one cycle after a lost-peak event, and fails on the patch
+       ``peak_lost_clear_wins``, in which the clear drops the event.
 
 Release 2.0
 -----------

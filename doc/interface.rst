@@ -115,6 +115,9 @@ AXI4-Lite transfers
   until the handshake is idle.
 - Responses: OKAY (2'b00), SLVERR (2'b10), DECERR (2'b11). Read data is zero with
   any error response.
+- ``s_axi_bresp`` holds from one write response to the next, and ``s_axi_rresp``
+  and ``s_axi_rdata`` hold from one read response to the next. They change only in
+  the cycle in which their valid rises, or when a fabric reset clears them.
 
 A transfer takes about four ``fabric_clk`` and four ``core_clk`` cycles of
 handshake, plus the wait for the assignment unit on an adjacency access (at most

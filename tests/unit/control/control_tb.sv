@@ -23,6 +23,7 @@ module control_tb;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h014;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_EARLY_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_PEAK_LOST = 12'h020;
   localparam logic [11:0] ADDR_COEF = 12'h100;
   localparam logic [11:0] ADDR_ADJ = 12'h400;
 
@@ -382,6 +383,66 @@ module control_tb;
     end
   end
 
+  // Raise a lost-peak event at a chosen offset, in core cycles, from the
+  // cycle in which a chosen request reaches the registers. The request is
+  // seen two cycles ahead, as the first stage of its synchronizer rises.
+  bit          lost_armed = 1'b0;
+  bit          lost_fired = 1'b0;
+  int          lost_delay = -1;
+  logic [11:0] lost_address;
+  logic [4:0]  lost_event_amount;
+  int          lost_offset;
+  int          core_cycle = 0;
+  int          lost_request_cycle;
+  int          lost_seen_cycle;
+
+  function automatic void arm_lost(input logic [11:0] address, input int offset, input logic [4:0] amount);
+    lost_address = address;
+    lost_offset = offset;
+    lost_event_amount = amount;
+    lost_request_cycle = -100;
+    lost_seen_cycle = -100;
+    lost_armed = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (req_valid && req_addr == lost_address) begin
+      lost_request_cycle = core_cycle;
+    end
+    if (u_csr.lost_seen) begin
+      lost_seen_cycle = core_cycle;
+    end
+
+    if (lost_fired) begin
+      lost_valid <= 1'b0;
+      lost_fired <= 1'b0;
+    end
+    if (lost_armed && u_cdc_handshake.request && !u_cdc_handshake.u_req_sync.first_stage &&
+        !u_cdc_handshake.request_seen && !u_cdc_handshake.busy && !u_cdc_handshake.acknowledge &&
+        u_cdc_handshake.held_addr == lost_address) begin
+      lost_armed = 1'b0;
+      lost_delay = lost_offset + 1;
+    end
+    if (lost_delay == 0) begin
+      lost_valid <= 1'b1;
+      lost_amount <= lost_event_amount;
+      lost_fired <= 1'b1;
+    end
+    if (lost_delay >= 0) begin
+      lost_delay--;
+    end
+  end
+
+  // Check that the armed event met its request as intended.
+  function automatic void check_lost_placed();
+    if (lost_armed || lost_seen_cycle - lost_request_cycle != lost_offset) begin
+      fail($sformatf("lost-peak event at offset %0d from the request to %h, expected %0d",
+                     lost_seen_cycle - lost_request_cycle, lost_address, lost_offset));
+    end
+    lost_armed = 1'b0;
+  endfunction
+
   // AXI protocol monitor
   int      outstanding = 0;
   realtime core_low_since = 0.0;
@@ -396,6 +457,19 @@ module control_tb;
     for (int i = 0; i < writes.size(); i++) begin
       writes[i].answered = 1'b1;
     end
+  end
+
+  // The response outputs hold from one response to the next, so they may
+  // change only as their valid rises, or in a fabric reset.
+  logic [1:0]  last_bresp;
+  logic [1:0]  last_rresp;
+  logic [31:0] last_rdata;
+  logic        last_bvalid;
+  logic        last_rvalid;
+  bit          responses_held = 1'b0;
+
+  always @(negedge fabric_rst_sync_n) begin
+    responses_held = 1'b0;
   end
 
   // Sample in mid-cycle: a ready and valid seen here complete a handshake
@@ -445,6 +519,23 @@ module control_tb;
         fail($sformatf("%0d transfers outstanding", outstanding));
       end
     end
+
+    // check the held responses
+    if (responses_held) begin
+      if (s_axi_bresp !== last_bresp && !(s_axi_bvalid && !last_bvalid)) begin
+        fail($sformatf("bresp changed from %b to %b without a new response", last_bresp, s_axi_bresp));
+      end
+      if ((s_axi_rresp !== last_rresp || s_axi_rdata !== last_rdata) && !(s_axi_rvalid && !last_rvalid)) begin
+        fail($sformatf("read response changed from %h %b to %h %b without a new response", last_rdata,
+                       last_rresp, s_axi_rdata, s_axi_rresp));
+      end
+    end
+    last_bresp = s_axi_bresp;
+    last_rresp = s_axi_rresp;
+    last_rdata = s_axi_rdata;
+    last_bvalid = s_axi_bvalid;
+    last_rvalid = s_axi_rvalid;
+    responses_held = fabric_rst_sync_n;
   end
 
   // AXI master
@@ -684,6 +775,7 @@ module control_tb;
     read_expect(ADDR_FRAME_COUNT, 32'h0, OKAY);
     read_expect(ADDR_DROP_COUNT, 32'h0, OKAY);
     read_expect(ADDR_EARLY_COUNT, 32'h0, OKAY);
+    read_expect(ADDR_PEAK_LOST, 32'h0, OKAY);
     for (int i = 0; i < 32; i++) begin
       read_expect(ADDR_COEF + 12'(4 * i), 32'h0, OKAY);
     end
@@ -908,6 +1000,103 @@ module control_tb;
     write_expect(ADDR_EARLY_COUNT, 32'h0, 4'b1111, OKAY);
     write_expect(ADDR_FRAME_COUNT, 32'h0, 4'b1111, OKAY);
     end_test("interrupt", errors_at_start);
+  endtask
+
+  task automatic pulse_lost(input logic [4:0] amount);
+    next_core();
+    lost_valid = 1'b1;
+    lost_amount = amount;
+    next_core();
+    lost_valid = 1'b0;
+  endtask
+
+  function automatic logic [4:0] random_lost_amount();
+    return 5'($urandom_range(1, 29));
+  endfunction
+
+  task automatic test_lost_peaks();
+    int errors_at_start;
+    logic [4:0]  amount;
+    logic [15:0] total;
+    begin_test(errors_at_start);
+    write_expect(ADDR_IRQ_ENABLE, 32'h10, 4'b1111, OKAY);
+
+    // events add up and set LOST
+    total = 0;
+    for (int i = 0; i < 4; i++) begin
+      amount = random_lost_amount();
+      pulse_lost(amount);
+      total += 16'(amount);
+    end
+    read_expect(ADDR_PEAK_LOST, {16'h0, total}, OKAY);
+    read_expect(ADDR_STATUS, 32'h10, OKAY);
+    expect_irq(1'b1, "a lost-peak event");
+    write_expect(ADDR_STATUS, 32'h10, 4'b1111, OKAY);
+    read_expect(ADDR_STATUS, 32'h0, OKAY);
+    expect_irq(1'b0, "W1C of LOST");
+
+    // masked, then unmasked
+    write_expect(ADDR_IRQ_ENABLE, 32'h7, 4'b1111, OKAY);
+    amount = random_lost_amount();
+    pulse_lost(amount);
+    total += 16'(amount);
+    wait_fabric(6);
+    if (irq !== 1'b0) begin
+      fail("irq from masked STATUS bit 4");
+    end
+    read_expect(ADDR_STATUS, 32'h10, OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h10, 4'b1111, OKAY);
+    expect_irq(1'b1, "unmasking LOST");
+
+    // only a full write clears the count
+    write_expect(ADDR_PEAK_LOST, 32'h0, 4'b0111, SLVERR);
+    read_expect(ADDR_PEAK_LOST, {16'h0, total}, OKAY);
+    write_expect(ADDR_PEAK_LOST, $urandom(), 4'b1111, OKAY);
+    read_expect(ADDR_PEAK_LOST, 32'h0, OKAY);
+    read_expect(ADDR_STATUS, 32'h10, OKAY);
+
+    // clear and W1C in the cycles around an event
+    for (int offset = -1; offset <= 1; offset++) begin
+      pulse_lost(random_lost_amount());
+      write_expect(ADDR_STATUS, 32'h10, 4'b1111, OKAY);
+      expect_irq(1'b0, "W1C of LOST");
+      amount = random_lost_amount();
+      arm_lost(ADDR_PEAK_LOST, offset, amount);
+      write_expect(ADDR_PEAK_LOST, $urandom(), 4'b1111, OKAY);
+      check_lost_placed();
+      total = (offset < 0) ? 16'h0 : 16'(amount);
+      read_expect(ADDR_PEAK_LOST, {16'h0, total}, OKAY);
+      read_expect(ADDR_STATUS, 32'h10, OKAY);
+      expect_irq(1'b1, $sformatf("an event at offset %0d from a clear", offset));
+
+      amount = random_lost_amount();
+      arm_lost(ADDR_STATUS, offset, amount);
+      write_expect(ADDR_STATUS, 32'h10, 4'b1111, OKAY);
+      check_lost_placed();
+      total += 16'(amount);
+      read_expect(ADDR_PEAK_LOST, {16'h0, total}, OKAY);
+      read_expect(ADDR_STATUS, (offset < 0) ? 32'h0 : 32'h10, OKAY);
+      expect_irq(offset >= 0, $sformatf("an event at offset %0d from a W1C", offset));
+    end
+
+    // the count saturates
+    write_expect(ADDR_PEAK_LOST, 32'h0, 4'b1111, OKAY);
+    repeat (2262) pulse_lost(5'd29);
+    read_expect(ADDR_PEAK_LOST, 32'h0000_FFFF, OKAY);
+
+    // a fabric reset keeps the count, a core reset clears it
+    pulse_reset(RESET_FABRIC, FABRIC_RESET_MIN);
+    settle();
+    read_expect(ADDR_PEAK_LOST, 32'h0000_FFFF, OKAY);
+    read_expect(ADDR_STATUS, 32'h10, OKAY);
+    expect_irq(1'b1, "a fabric reset");
+    pulse_reset(RESET_CORE, CORE_RESET_MIN);
+    settle();
+    read_expect(ADDR_PEAK_LOST, 32'h0, OKAY);
+    read_expect(ADDR_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
+    expect_irq(1'b0, "a core reset");
+    end_test("lost_peaks", errors_at_start);
   endtask
 
   task automatic test_write_before_read();
@@ -1247,6 +1436,7 @@ module control_tb;
     test_errors();
     test_status_counters();
     test_interrupt();
+    test_lost_peaks();
     test_write_before_read();
     bready_delay = 2;
     test_address_before_data();

@@ -1,13 +1,21 @@
 #!/bin/bash
 # Control path unit test
 set -u
-cd "$(dirname "$0")/../../.."
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 
-build=build/control/unit
+# take the RTL and build folders from the caller
+build=${BUILD_DIR:-$root/build/control/unit}
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+rtl_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+cd "$root"
+
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl="rtl/axi_lite_slave.sv rtl/cdc_handshake.sv rtl/csr.sv rtl/id_value.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv"
+rtl=""
+for unit in axi_lite_slave cdc_handshake csr id_value sync_2ff reset_sync clock_gate; do
+  rtl="$rtl $rtl_dir/$unit.sv"
+done
 kit="-v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v -Wno-SPECIFYIGN tests/unit/control/kit_cells.vlt"
-mkdir -p $build
 
 # lint the control units
 echo "lint: control units"
@@ -50,7 +58,7 @@ for seed in $(seq 1 16); do
     low_starts=$((low_starts + 1))
   fi
 done
-echo "start states: $start_failures failed, $low_starts with the synchronized reset starting low"
+echo "start states: $start_failures of 16 with errors, $low_starts with the synchronized reset starting low"
 if [ "$start_failures" -eq 0 ] && [ "$low_starts" -gt 0 ]; then
   passed=$((passed + 1))
 else
