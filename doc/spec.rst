@@ -423,6 +423,10 @@ written (stage 3 of beam 0 starts 341 cycles into the window and lasts about 21)
 so the assignment always ends first. RTL assertions check the 7-cycle bound and
 that no detector write meets a busy assignment.
 
+The adjacency SRAM is enabled once for each candidate, to read its word, and
+once for each ``ADJ`` register access. Its enable is low in every other cycle, so
+its power follows the number of candidates and register accesses.
+
 Target words
 ------------
 

@@ -195,6 +195,11 @@ module backend_tb;
   int          least_margin = 1 << 30;
   logic        stalled = 1'b0;
   logic [31:0] stalled_data = '0;
+  int          decisions = 0;
+  int          adj_accesses = 0;
+  int          adj_writes = 0;
+  int          sram_accesses = 0;
+  int          sram_writes = 0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -255,6 +260,21 @@ module backend_tb;
       end
       if (u_assign_unit.waiting && adj_busy) begin
         collision_cycles++;
+      end
+
+      // Count the adjacency SRAM's accesses at the macro pins
+      if (w1_en) begin
+        decisions++;
+      end
+      if (axi_done) begin
+        adj_accesses++;
+        adj_writes += int'(axi_write);
+      end
+      if (u_adjacency_ram.u_sram.u_macro.A_MEN) begin
+        sram_accesses++;
+      end
+      if (u_adjacency_ram.u_sram.u_macro.A_WEN) begin
+        sram_writes++;
       end
     end
   end
@@ -523,12 +543,20 @@ module backend_tb;
       fail($sformatf("%0d adjacency accesses met frame_detected but the assignment waited %0d cycles",
                      collision_events, collision_cycles));
     end
+    if (sram_accesses != decisions + adj_accesses || sram_writes != adj_writes) begin
+      string found;
+      found = $sformatf("adjacency SRAM enabled in %0d cycles and written in %0d", sram_accesses, sram_writes);
+      fail($sformatf("%s, expected %0d candidate reads and %0d register accesses with %0d writes",
+                     found, decisions, adj_accesses, adj_writes));
+    end
     if (table_collisions == 0 || table_checks == 0) begin
       fail("the table check saw no W0 and W1 collision");
     end
     $display("longest assignment %0d cycles, least gap to the next W0 write %0d cycles", longest_assignment,
              least_margin);
     $display("adjacency collisions %0d cycles, stream stalled %0d cycles", collision_cycles, stall_cycles);
+    $display("adjacency SRAM accesses %0d: %0d candidates, %0d register accesses", sram_accesses, decisions,
+             adj_accesses);
     $display("table port check: %0d reads, %0d W0 and W1 collisions", table_checks, table_collisions);
     $display("frames started %0d cycles apart from cycle %0d", FRAME_CYCLES, first_window);
     if (errors != 0) begin

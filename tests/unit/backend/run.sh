@@ -3,6 +3,7 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/unit/backend}
 depths=${DEPTHS:-"3 4 5 6"}
 cases=$root/tests/cases
@@ -12,9 +13,9 @@ mkdir -p "$build"
 
 # Define FUNCTIONAL for the macro models, and simulate the clock gate on the kit's cell model.
 sources="$root/tests/unit/backend/backend_tb.sv
-  $root/rtl/peak_detect.sv $root/rtl/peak_table.sv $root/rtl/assign_unit.sv
-  $root/rtl/adjacency_ram.sv $root/rtl/sram_1p_256x32.sv $root/rtl/target_fifo.sv
-  $root/rtl/sram_2p_256x32.sv $root/rtl/clock_gate.sv
+  $rtl/peak_detect.sv $rtl/peak_table.sv $rtl/assign_unit.sv
+  $rtl/adjacency_ram.sv $rtl/sram_1p_256x32.sv $rtl/target_fifo.sv
+  $rtl/sram_2p_256x32.sv $rtl/clock_gate.sv
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
