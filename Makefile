@@ -164,7 +164,7 @@ check-floorplan-broken: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
+CI_STEPS ?= unit unit-faults unit-faults-broken ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
