@@ -10,7 +10,7 @@ DESIGN_ID ?= 57440002
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 export RESULTS_DIR := $(FLOW_DIR)
 export NETLIST := $(FLOW_NETLIST)
@@ -164,7 +164,7 @@ check-floorplan-broken: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit unit-faults unit-faults-broken ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
@@ -178,24 +178,6 @@ unit:
 
 ci-steps:
 	@echo $(CI_STEPS)
-
-# Faulty copies of the RTL that the bench lets pass, each caught by the unit test that its patch names, and
-# a harmless copy that the harness must report as missed
-FAULTS_HARMLESS_LOG := build/unit/faults_harmless.log
-
-.PHONY: unit-faults unit-faults-broken
-
-unit-faults:
-	@bash tests/unit/faults.sh
-
-unit-faults-broken:
-	@mkdir -p $(dir $(FAULTS_HARMLESS_LOG))
-	@if FAULTS_CASES_DIR=tests/cases/faults_harmless FAULTS_BUILD_DIR=build/unit/faults_harmless \
-		bash tests/unit/faults.sh > $(FAULTS_HARMLESS_LOG) 2>&1; then \
-		cat $(FAULTS_HARMLESS_LOG); echo "unit-faults-broken: a harmless patch was counted as caught"; exit 1; fi
-	@grep -q "^faults: title_only passes the twiddle unit test" $(FAULTS_HARMLESS_LOG) \
-		|| { cat $(FAULTS_HARMLESS_LOG); echo "unit-faults-broken: the harness failed for another reason"; exit 1; }
-	@echo "unit-faults-broken: the harmless patch is reported as missed, as it must be"
 
 ci-function: bench-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function

@@ -94,3 +94,27 @@ max = 45000
 [[goal]]
 figure = "power_mw"
 max = 49.0
+
+# Faults that the bench lets pass
+# The locked bench runs the peak table at depth 3 alone, cannot place a register write on a known core cycle,
+# compares the AXI read response only while s_axi_rvalid is high, and does not see the SRAM pins. A unit test
+# catches each of these faults.
+[[fault]]
+patch = "tests/cases/faults/read_wait_slverr.patch"
+command = "bash tests/unit/control/run.sh"
+says = "read response changed"
+
+[[fault]]
+patch = "tests/cases/faults/peak_lost_clear_wins.patch"
+command = "bash tests/unit/control/run.sh"
+says = "ERROR read 020:"
+
+[[fault]]
+patch = "tests/cases/faults/adjacency_sram_always_enabled.patch"
+command = "env DEPTHS=3 bash tests/unit/backend/run.sh"
+says = "adjacency SRAM enabled in"
+
+[[fault]]
+patch = "tests/cases/faults/pair_base_next_source.patch"
+command = "env DEPTHS=5 bash tests/unit/backend/run.sh"
+says = ": got "
