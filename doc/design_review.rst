@@ -428,3 +428,61 @@ faults. W1 to W4 were found while the release was laid out.
      - Every fence keeps 40 um from an SRAM's pin edge, and the adjacency SRAM's
        port rows join the peak table's fence.
      - Runs P8 and P9, and the SRAM clock lead in the clock-tree check.
+
+Mutants that survive the bench
+------------------------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in
+control logic. Seven survive the locked bench, in runs B1, S9 and S11 alike.
+Three of them change a port or an SRAM pin under legal stimulus and are caught
+by a unit test, which the sign-off configuration plants as a fault
+(``tests/cases/faults``). The other four change nothing that legal stimulus can
+observe. For each of those the real unit and a copy with the mutant were run
+side by side in a scratch testbench, which compared every port and SRAM pin in
+every cycle over random start states, random traffic and resets of legal length
+at random points: about 150,000 cycles a run at depths 3 to 6 for the back end,
+and 1,500 reset patterns a run for the control path. The RTL was read as well.
+The scratch testbenches are not part of the project, and no mutant was proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Mutant
+     - Effect
+     - Covered by
+   * - ``adjacency_ram``: ``axi_start || rd_en`` stuck at 1 in the SRAM enable
+     - The adjacency SRAM is enabled in every cycle. No output changes, but its
+       read power does.
+     - The back-end unit test counts the SRAM's enables against the candidates
+       and register accesses. Fault ``adjacency_sram_always_enabled``.
+   * - ``assign_unit``: ``step == 4'd2`` stuck at 0 in ``pair_base``
+     - Step 2 reads ranks 4 and 5 of the next candidate's source beam. At the
+       bench's depth of 3 no rank 4 exists.
+     - The back-end unit test at depths 5 and 6. Fault
+       ``pair_base_next_source``.
+   * - ``axi_lite_slave``: ``core_running`` stuck at 0 in the read error branch
+     - The read response turns to SLVERR with zero data in every wait cycle and
+       is right again when ``s_axi_rvalid`` rises.
+     - The control unit test, which requires every response to hold between its
+       valids. Fault ``read_wait_slverr``.
+   * - ``sync_2ff``: the first stage of the crossing's request synchronizer is
+       never reset
+     - Visible only if the fabric's request is high when the core reset is
+       released. The crossing drops the request within about three fabric cycles
+       of a core reset, well inside its minimum length, and starts no request
+       until the core is seen running again.
+     - None possible.
+   * - ``assign_unit``: ``held_word`` is never reset
+     - The stale word reaches ``push_data`` only while ``push_valid`` is low, and
+       the FIFO loads a word only when it is accepted.
+     - None possible.
+   * - ``target_fifo``: ``read_done`` is never reset
+     - The flip-flop loads ``read_enable``, which is low in reset, at the first
+       clock edge of a reset, and every legal reset spans 16 edges or more.
+     - None possible.
+   * - ``assign_unit``: ``issue`` stuck at 1 in ``start || issue``, the enable of
+       the next-candidate registers' clock gate
+     - The next-candidate registers load in every cycle the value they already
+       hold. Only their clock power changes, which no port or SRAM pin shows.
+     - None possible.

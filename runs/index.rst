@@ -296,3 +296,14 @@ something is linked from its row.
      - 50,800
      - 811,026
      - :doc:`s10_release_2_0`
+   * - S11
+     - 3f138fc
+     - release 2.0 after its later commits: clean checkout, whole sign-off with the extra DRC rules, own checks: SIGNOFF PASS
+     - +0.705 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 50,800
+     - 811,026
+     - :doc:`s11_after_release_2_0`
