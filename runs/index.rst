@@ -307,3 +307,14 @@ something is linked from its row.
      - 50,800
      - 811,026
      - :doc:`s11_after_release_2_0`
+   * - S12
+     - fee617b
+     - release 2.0 with four planted faults: clean checkout, whole sign-off, own checks: SIGNOFF PASS
+     - +0.705 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 50,800
+     - 811,026
+     - :doc:`s12_faults_planted`
