@@ -433,7 +433,8 @@ Mutants that survive the bench
 ------------------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in
-control logic. Seven survive the locked bench, in runs B1, S9 and S11 alike.
+control logic. Seven survive the locked bench in runs S9, S11 and S12. B1 also
+left seven, five of them the same.
 Three of them change a port or an SRAM pin under legal stimulus and are caught
 by a unit test, which the sign-off configuration plants as a fault
 (``tests/cases/faults``). The other four change nothing that legal stimulus can

@@ -3,7 +3,7 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=${RTL_DIR:-$root/rtl}
+rtl=$root/rtl
 build=${BUILD_DIR:-$root/build/unit/backend}
 depths=${DEPTHS:-"3 4 5 6"}
 cases=$root/tests/cases

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/butterfly/unit}
-rtl=${RTL_DIR:-$root/rtl}
+rtl=$root/rtl
 cells=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cd "$root"
 mkdir -p "$build"

@@ -5,7 +5,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/chan/unit}
-rtl=${RTL_DIR:-$root/rtl}
+rtl=$root/rtl
 cells=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Write the golden files

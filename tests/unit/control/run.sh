@@ -1,21 +1,13 @@
 #!/bin/bash
 # Control path unit test
 set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$(dirname "$0")/../../.."
 
-# take the RTL and build folders from the caller
-build=${BUILD_DIR:-$root/build/control/unit}
-mkdir -p "$build"
-build=$(cd "$build" && pwd)
-rtl_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
-cd "$root"
-
+build=${BUILD_DIR:-build/control/unit}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=""
-for unit in axi_lite_slave cdc_handshake csr id_value sync_2ff reset_sync clock_gate; do
-  rtl="$rtl $rtl_dir/$unit.sv"
-done
+rtl="rtl/axi_lite_slave.sv rtl/cdc_handshake.sv rtl/csr.sv rtl/id_value.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv"
 kit="-v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v -Wno-SPECIFYIGN tests/unit/control/kit_cells.vlt"
+mkdir -p $build
 
 # lint the control units
 echo "lint: control units"

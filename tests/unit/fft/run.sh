@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/fft/unit}
-rtl=${RTL_DIR:-$root/rtl}
+rtl=$root/rtl
 kit=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.ref
 cd "$root"
 

@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/twiddle/unit}
-table=${RTL_DIR:-$root/rtl}/twiddle_rom.sv
+table=$root/rtl/twiddle_rom.sv
 cd "$root"
 mkdir -p "$build"
 
