@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period 6.667 [get_ports core_clk]
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -56,6 +56,6 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through their own synchronizers, so they are
-# bounded rather than clocked, and removal is met by the synchronizer stages.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# bounded like the crossings rather than clocked, and removal is met by the synchronizer stages.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -10,8 +10,10 @@ set_timing_derate -late 1.05
 
 # Clock crossings
 # The two clocks are asynchronous in every mode. Each crossing enters a two-flop synchronizer or carries a
-# payload that the handshake holds still, so it is bounded to one core period and has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# payload that the handshake holds still, so it is bounded to one functional core period in every mode and
+# has no hold check.
+set crossing_bound 6.667
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,4 +1,4 @@
-# Wetland-DEMUX sign-off limits, from the specification
+# Wetland-DEMUX sign-off limits, from the specification, for the 150 MHz grade
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -13,13 +13,14 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 7.5
+# crossings and reset inputs, one core period
+max_delay_ns = 6.667
 
 # clocks in functional mode
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
@@ -84,7 +85,7 @@ load_ff = 20
 figure = "bench_frame_cycles"
 max = 512
 
-# outline frozen at RTL freeze: 2,261.76 x 1,413.72 um box around the L, from 52% initial utilization
+# footprint of the first outline, set at RTL freeze from 52% initial utilization: 2,261.76 x 1,413.72 um box around the L
 [[goal]]
 figure = "die_area_um2"
 max = 3197500

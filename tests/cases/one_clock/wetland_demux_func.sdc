@@ -1,3 +1,3 @@
 # Clock check case without the fabric clock
 
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period 6.667 [get_ports core_clk]
