@@ -66,7 +66,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # The kit's SRAM models pick their untimed core under FUNCTIONAL, since -nospecify leaves the timed one
 # without its delays.
 SIM_SEED ?= 1
-SIM_PERIOD_NS ?= 7.5
+SIM_PERIOD_NS ?= 6.667
 BENCH_RUNS = python3 -c 'import json; [print(run) for run in (json.load(open("$(DESIGN_JSON)"))["bench"] or {}).get("plusargs", [])]'
 SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
