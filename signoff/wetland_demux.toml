@@ -95,7 +95,7 @@ max = 45000
 figure = "power_mw"
 max = 49.0
 
-# Faults that the bench lets pass
+# Faults that the bench lets pass, and faults of a loop that a unit test aims at
 # The locked bench runs the peak table at depth 3 alone, cannot place a register write on a known core cycle,
 # compares the AXI read response only while s_axi_rvalid is high, and does not see the SRAM pins. A unit test
 # catches each of these faults.
@@ -118,3 +118,10 @@ says = "adjacency SRAM enabled in"
 patch = "tests/cases/faults/pair_base_next_source.patch"
 command = "env DEPTHS=5 bash tests/unit/backend/run.sh"
 says = ": got "
+
+# The detector's rank list is a one-cycle loop: a group that merges against the list from before the
+# group ahead of it loses that group's peaks.
+[[fault]]
+patch = "tests/cases/faults/rank_merge_stale_list.patch"
+command = "env DEPTHS=3 bash tests/unit/backend/run.sh"
+says = "consecutive_groups failed"

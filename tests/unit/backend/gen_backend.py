@@ -22,6 +22,7 @@ class Frame:
         self.threshold = threshold
         self.bins = [[noise(rng) for _ in range(wm.POINTS)] for _ in range(wm.BEAMS)]
         self.event = (NO_EVENT, 0, 0)
+        self.pairs = []
 
     def plant(self, beam, k, value, rng=None):
         self.bins[beam][k % wm.POINTS] = iq_for_power(value, rng) if isinstance(value, int) else value
@@ -249,6 +250,50 @@ def fill_case(rng):
     return adjacency, frames, 16
 
 
+def group_order(f):
+    """Detector group of bin f within its beam: 1 to 14 for the middle groups, 15 for the wrap group."""
+    offset = f % 16
+    return offset if 1 <= offset <= 14 else 15
+
+
+def consecutive_frame(rng, threshold, earlier, first, second, group):
+    """A full list, then a peak in one group and a weaker one in the next, in every beam."""
+    frame = Frame(threshold, rng)
+    for beam in range(wm.BEAMS):
+        # Fill the list from groups 2 and 4
+        places = [16 * lane + offset for offset in (2, 4) for lane in range(4)]
+        for f, value in zip(rng.sample(places, len(earlier)), earlier):
+            frame.plant(beam, f, value, rng)
+
+        # Pair middle groups in even beams
+        lane, other = rng.sample(range(4), 2)
+        if beam % 2 == 0:
+            pair = (16 * lane + group, 16 * other + group + 1)
+
+        # Pair the last middle group with the wrap group in odd beams
+        # The wrap slot holds bin 16d+15 in beams 1 and 5, bin 16d+16 in beam 3 and bin 0 in beam 7.
+        elif beam == 7:
+            pair = (16 * lane + 14, 0)
+        elif beam == 3:
+            pair = (16 * lane + 14, (16 * other + 16) % wm.POINTS)
+        else:
+            pair = (16 * lane + 14, 16 * other + 15)
+        frame.plant(beam, pair[0], first, rng)
+        frame.plant(beam, pair[1], second, rng)
+        frame.pairs.append((beam,) + pair)
+    return frame
+
+
+def consecutive_case(rng):
+    """Peaks in back-to-back groups, which a merge against a stale list loses."""
+    frames = [
+        consecutive_frame(rng, 100, (900, 800, 700, 650, 600, 550), 850, 750, 8),
+        consecutive_frame(rng, 24000, (32000, 30000, 28000, 27000, 26000, 25000), 31000, 29000, 13),
+        consecutive_frame(rng, 1000, (5000, 3000, 2000, 1500, 1200, 1100), 4000, 4000, 10),
+    ]
+    return base_adjacency(), frames, 0
+
+
 def expected(adjacency, frames, release, depth):
     """W0 writes, target words and the drop count, frame by frame."""
     adjacency = list(adjacency)
@@ -313,6 +358,43 @@ def check_mixed(writes, words, depth):
     return problems
 
 
+def table_bins(powers, threshold, depth):
+    return [(entry >> 16) & 0x3F for entry in wm.detect_peaks(powers, threshold, depth) if entry >> 23]
+
+
+def check_consecutive(frames, depth):
+    """Each pair must be lost by a merge of its second group against the list from before its first."""
+    problems = []
+    for number, frame in enumerate(frames):
+        middle = []
+        for beam, first, second in frame.pairs:
+            name = f"frame {number} beam {beam} bins {first} and {second}"
+            powers = [wm.power(z) for z in frame.bins[beam]]
+            without_first = list(powers)
+            without_first[first] = 0
+            without_pair = list(without_first)
+            without_pair[second] = 0
+            if group_order(second) != group_order(first) + 1:
+                problems.append(f"{name}: not in consecutive groups")
+            if group_order(second) < 15:
+                middle.append((beam, first))
+            if len(table_bins(without_pair, frame.threshold, depth)) != depth:
+                problems.append(f"{name}: the earlier peaks leave the list short")
+            if first not in table_bins(powers, frame.threshold, depth):
+                problems.append(f"{name}: the first peak is not kept")
+            if second not in table_bins(without_first, frame.threshold, depth):
+                problems.append(f"{name}: the second peak cannot take the first one's place")
+
+        # Keep two middle pairs back to back for every idle slot
+        # The bench leaves one random slot in four idle for a whole frame, so its groups run in threes
+        # and a run breaks after each lane word w with w mod 3 equal to a phase. Group j is word 16 beam + j + 1.
+        for phase in range(3):
+            joined = [beam for beam, first in middle if (16 * beam + group_order(first) + 1) % 3 != phase]
+            if len(joined) < 2:
+                problems.append(f"frame {number}: phase {phase} leaves {len(joined)} middle pairs back to back")
+    return problems
+
+
 def stimulus(adjacency, frames, release):
     lines = [len(frames), release]
     lines.extend(adjacency)
@@ -332,13 +414,15 @@ def hex_file(lines):
 
 def build(seed):
     files = {}
-    for name, maker in (("mixed", mixed_case), ("fill", fill_case)):
+    for name, maker in (("mixed", mixed_case), ("fill", fill_case), ("consecutive_groups", consecutive_case)):
         rng = random.Random(f"{seed}-{name}")
         adjacency, frames, release = maker(rng)
         files[f"backend_{name}.stim.hex"] = hex_file(stimulus(adjacency, frames, release))
         for depth in DEPTHS:
             writes, words, dropped, reserve_used = expected(adjacency, frames, release, depth)
             problems = check_mixed(writes, words, depth) if name == "mixed" else []
+            if name == "consecutive_groups":
+                problems = check_consecutive(frames, depth)
             if name == "fill" and not reserve_used:
                 problems.append("no frame kept its last word in the reserved place")
             if problems:

@@ -41,7 +41,7 @@ for depth in $depths; do
     continue
   fi
 
-  for case in mixed fill; do
+  for case in mixed fill consecutive_groups; do
     log=$build/d$depth.$case.log
     if "$build/d$depth/Vbackend_tb" +stim="$cases/backend_$case.stim.hex" \
         +expect="$cases/backend_${case}_d$depth.expect.hex" > "$log" 2>&1; then
