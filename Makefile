@@ -120,6 +120,20 @@ layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/layout_p
 
 peak-table: $(FLOW_DIR)/6_place_peak_table.log
 
+# Setup slack by unit at global route
+# Worst slack of each unit, the ten worst pairs of launching and capturing units, the SRAM read paths with
+# their clock leads, and the detector's and the assignment unit's loops.
+$(FLOW_DIR)/8_grt_units.sums: $(FLOW_DIR)/8_grt.odb scripts/timing_by_unit.tcl $(SDC_FILES) $(ROUTE_SETTINGS)
+
+$(FLOW_DIR)/8_grt_units.log: $(FLOW_DIR)/8_grt_units.sums
+	@REPORT_STAGE=8_grt $(LAYOUT) scripts/timing_by_unit.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^timing_by_unit: " $@
+
+.PHONY: timing-by-unit
+
+timing-by-unit: $(FLOW_DIR)/8_grt_units.log
+
 # Power of the final layout by group
 # The sign-off power check works at the typical corner, so the groups are read from the typical views.
 POWER_RUN ?= build/signoff/$(TOP)
