@@ -114,6 +114,66 @@ while {[llength $nets] > 0} {
 }
 puts "cts: [llength $candidates] ungated tree nets"
 
+# Join the latest tree net that still brings a branch in early
+# A net is reached from the nearest of its pins. The guess of the branch delay is corrected by each trial.
+# Where no net near the branch is early enough, the reach is widened, since a longer wire from an upper
+# level still leads.
+proc join_tree_net {input x y probe target name} {
+  global candidates sram_branch_reach sram_branch_tries branch_per_um max_fanout sram_lead_tolerance
+  set joined ""
+  set arrival ""
+  foreach reach [list $sram_branch_reach [expr {2 * $sram_branch_reach}] [expr {8 * $sram_branch_reach}]] {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net driver arrival
+      set distance inf
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]])}]
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$distance <= $reach && $loads < $max_fanout} {
+        lappend ranked [list $net $arrival $distance]
+      }
+    }
+    set branch_base 0.15
+    for {set trial 0} {$trial < $sram_branch_tries} {incr trial} {
+      set best {}
+      foreach item $ranked {
+        lassign $item net arrival distance
+        set guess [expr {$arrival + $branch_base + $branch_per_um * $distance}]
+        if {$guess <= $target + $sram_lead_tolerance && ($best eq "" || $guess > [lindex $best 3])} {
+          set best [list $net $arrival $distance $guess]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best net driver_arrival distance
+      set ranked [lsearch -all -inline -not -exact -index 0 $ranked $net]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $probe slow]
+      set joined $net
+      set branch_base [expr {$arrival - $driver_arrival - $branch_per_um * $distance}]
+      if {$arrival <= $target + $sram_lead_tolerance} {
+        break
+      }
+    }
+    if {$joined ne ""} {
+      break
+    }
+    puts [format "cts: no tree net within %.0f um of %s arrives before %.3f ns, widening the reach" $reach $name $target]
+  }
+  if {$joined eq ""} {
+    error "cts: no tree net arrives early enough for $name, before [format %.3f $target] ns"
+  }
+  return [list $joined $arrival]
+}
+
 # Hang each SRAM on the tree ahead of its port rows
 # A port row holds the flops that launch into the SRAM's inputs or capture its outputs. The branch buffer
 # stands in the first row outside the halo in front of the clock pins, and its input joins a tree net
@@ -166,61 +226,8 @@ foreach sram $srams {
   $buffer setPlacementStatus PLACED
   set probe [get_pins $name/[[lindex $sram_pins($sram) 0] getName]]
 
-  # Join the latest tree net that still brings the SRAM in early
-  # A net is reached from the nearest of its pins. The guess of the branch delay is corrected by each trial.
-  # Where no net near the SRAM is early enough, the reach is widened, since a longer wire from an upper
-  # level still leads the rows.
-  set joined ""
   set input [$buffer findITerm A]
-  foreach reach [list $sram_branch_reach [expr {2 * $sram_branch_reach}] [expr {8 * $sram_branch_reach}]] {
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate net driver arrival
-      set distance inf
-      foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]])}]
-      }
-      set loads [expr {[llength [$net getITerms]] - 1}]
-      if {$distance <= $reach && $loads < $max_fanout} {
-        lappend ranked [list $net $arrival $distance]
-      }
-    }
-    set branch_base 0.15
-    for {set trial 0} {$trial < $sram_branch_tries} {incr trial} {
-      set best {}
-      foreach item $ranked {
-        lassign $item net arrival distance
-        set guess [expr {$arrival + $branch_base + $branch_per_um * $distance}]
-        if {$guess <= $target + $sram_lead_tolerance && ($best eq "" || $guess > [lindex $best 3])} {
-          set best [list $net $arrival $distance $guess]
-        }
-      }
-      if {$best eq ""} {
-        break
-      }
-      lassign $best net driver_arrival distance
-      set ranked [lsearch -all -inline -not -exact -index 0 $ranked $net]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      estimate_parasitics -placement
-      set arrival [clock_arrival $probe slow]
-      set joined $net
-      set branch_base [expr {$arrival - $driver_arrival - $branch_per_um * $distance}]
-      if {$arrival <= $target + $sram_lead_tolerance} {
-        break
-      }
-    }
-    if {$joined ne ""} {
-      break
-    }
-    puts [format "cts: no tree net within %.0f um of %s arrives before %.3f ns, widening the reach" $reach $name $target]
-  }
-  if {$joined eq ""} {
-    error "cts: no tree net arrives early enough for $name, before [format %.3f $target] ns"
-  }
+  lassign [join_tree_net $input $sram_x $sram_y $probe $target $name] joined arrival
 
   # Lengthen the branch until the SRAM arrives on time
   # Each buffer goes in ahead of the branch buffer and is kept only if it brings the arrival nearer.
@@ -261,6 +268,86 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
+# Lead the ADC pin registers
+# They sit at the far end of the tree, so the correction block would have to hold the samples for most of
+# the tree's insertion delay after the edge at the macro pin. Their own branch from an upper tree net
+# clocks them adc_clock_lead ahead of the other registers, which the port skew limit allows, and the
+# path into the channelizer has the logic to carry the shorter hold.
+set adc_flops {}
+foreach end [get_fanout -from [get_ports adc_*] -endpoints_only -flat] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    error "cts: [$inst getName] behind an ADC pin is not a flip-flop"
+  }
+  if {$inst ni $adc_flops} {
+    lappend adc_flops $inst
+  }
+}
+set adc_pins [lmap inst $adc_flops {get_pins [$inst getName]/CLK}]
+set adc_mean [mean [lmap pin $adc_pins {clock_arrival $pin slow}]]
+set target [expr {$adc_mean - $adc_clock_lead}]
+
+# Give them leaf buffers of their own
+# The registers are taken off their leaf nets in rows of at most the fanout limit, and a leaf buffer that
+# is left driving nothing is removed.
+set adc_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $adc_flops]
+set adc_branch [odb::dbNet_create $block adc_clock]
+$adc_branch setSigType CLOCK
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $adc_clock_buffer] adc_clock_buffer]
+[$branch_buffer findITerm X] connect $adc_branch
+set old_nets {}
+set center_x 0
+set center_y 0
+set leaves 0
+for {set first 0} {$first < [llength $adc_flops]} {incr first $max_fanout} {
+  set row [lrange $adc_flops $first [expr {$first + $max_fanout - 1}]]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $adc_clock_buffer] adc_clock_leaf_$leaves]
+  set leaf_net [odb::dbNet_create $block adc_clock_leaf_$leaves]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $adc_branch
+  [$leaf findITerm X] connect $leaf_net
+  set x 0
+  set y 0
+  foreach inst $row {
+    set clock [$inst findITerm CLK]
+    lappend old_nets [$clock getNet]
+    $clock disconnect
+    $clock connect $leaf_net
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / [llength $row]}]
+    set y [expr {$y + $inst_y / [llength $row]}]
+  }
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set center_x [expr {$center_x + $x}]
+  set center_y [expr {$center_y + $y}]
+  incr leaves
+}
+set center_x [expr {$center_x / $leaves}]
+set center_y [expr {$center_y / $leaves}]
+$branch_buffer setLocation $center_x $center_y
+$branch_buffer setPlacementStatus PLACED
+foreach net [lsort -unique $old_nets] {
+  set loads [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[llength $loads] == 0 && [get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+    set candidates [lsearch -all -inline -not -exact -index 0 $candidates $net]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# Join the tree early enough
+set probe [lindex $adc_pins 0]
+lassign [join_tree_net [$branch_buffer findITerm A] $center_x $center_y $probe $target "the ADC pin registers"] \
+  joined arrival
+set_dont_touch [get_cells {adc_clock_buffer adc_clock_leaf_*}]
+estimate_parasitics -placement
+set arrivals [lmap pin $adc_pins {clock_arrival $pin slow}]
+puts [format "cts: %d ADC pin registers hang on %s through %d leaf buffers, %.3f to %.3f ns against %.3f ns before, lead %.3f ns" \
+  [llength $adc_flops] [$joined getName] $leaves [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  $adc_mean [expr {$adc_mean - [mean $arrivals]}]]
+
 # Time with the tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now
 # that the tree stands, with the SRAMs' own hold margin.
@@ -293,5 +380,19 @@ foreach sram $srams {
   puts [format "cts: %s leads its port rows by %.3f ns at the slow corner and %.3f ns at the fast corner" \
     [$sram getName] {*}$leads]
 }
+
+set target_pins {}
+foreach end [get_fanin -to [get_ports tgt_*] -startpoints_only -flat] {
+  if {[get_property $end is_register_clock]} {
+    lappend target_pins $end
+  }
+}
+set leads {}
+foreach corner $corners {
+  lappend leads [expr {[mean [lmap pin $target_pins {clock_arrival $pin $corner}]] \
+    - [mean [lmap pin $adc_pins {clock_arrival $pin $corner}]]}]
+}
+puts [format "cts: the ADC pin registers lead the target stream's by %.3f ns at the slow corner and %.3f ns at the fast corner" \
+  {*}$leads]
 
 write_db $results/7_cts.odb

@@ -24,6 +24,12 @@ set sram_chain_limit 6
 set sram_branch_tries 6
 set sram_branch_reach 500
 
+# ADC pin registers
+# Their branch leads the rest of the tree by adc_clock_lead at the slow corner, which shortens the hold
+# that the samples need at the pins by as much and stays within the port skew limit.
+set adc_clock_lead 0.35
+set adc_clock_buffer sg13g2_buf_8
+
 # A first guess of the branch delay per micron from the tree net, in ns.
 set branch_per_um 0.0003
 
