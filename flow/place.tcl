@@ -164,8 +164,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # and the second placement puts them next to their pins.
 buffer_ports -inputs -outputs
 
-# Place again for timing
-global_placement -timing_driven -density $place_density
+# Place again for timing and routing
+# The routability pass spreads the cells of congested places, which moves the FFT engine's west end into
+# the bay west of banks 0 and 2 and takes the crowding out of the channel.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Take the fences away
 foreach region [$block getRegions] {
