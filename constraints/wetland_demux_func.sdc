@@ -8,7 +8,10 @@ set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Fabric clock
-create_clock -name fabric_clk -period 15.0 [get_ports fabric_clk]
+# The fabric clock is specified at 15 ns and timed at 13.25 ns, because the power workload runs it at
+# twice the core period (13.26 ns at the slowest), and no clock of the workload may run faster than it is
+# signed off. Every AXI budget keeps its absolute figure.
+create_clock -name fabric_clk -period 13.25 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.45 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 

@@ -20,7 +20,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # Clock periods of each mode, and the clock of each scan chain
 MODES = {
-    "func": {"core_clk": 6.667, "fabric_clk": 15.0},
+    "func": {"core_clk": 6.667, "fabric_clk": 13.25},
     "shift": {"core_clk": 40.0, "fabric_clk": 40.0},
 }
 SCAN_CLOCKS = {chain: "fabric_clk" if chain == 7 else "core_clk" for chain in range(8)}
