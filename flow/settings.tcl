@@ -30,9 +30,9 @@ foreach corner {slow fast} {
 set rc_script $platform_dir/setRC.tcl
 
 # Floorplan
-# The outline is derived from the cell area of release 2.0's netlist at its RTL freeze, before scan
-# (656,118 um2), at the specification's initial utilization.
-set logic_area_um2 656118
+# The outline is derived from the cell area of release 3.0's netlist at its RTL freeze, before scan
+# (665,408 um2), at the specification's initial utilization.
+set logic_area_um2 665408
 set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite

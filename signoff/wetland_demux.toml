@@ -79,13 +79,18 @@ reason = "the registered interrupt level enters the fabric through sync_2ff"
 [power]
 workload = "test=workload"
 
-# Goals of release 2.0
-# The outline at release 2.0's RTL freeze is a 2,237.76 x 1,398.60 um box around the L, set from 52%
-# initial utilization of its own synthesis. The cell and power goals are 6.3% and 3.3% below release 1.1's
-# 48,033 cells and 50.65 mW.
+# Goals of release 3.0
+# The outline at release 3.0's RTL freeze is set from 52% initial utilization of its own synthesis at
+# 6.667 ns (665,408 um2 of cells before scan), which snaps to release 2.0's 2,237.76 x 1,398.60 um box.
+# The cells must fit release 1.0's footprint, so the routed cell area stays within release 1.0's
+# 841,303 um2 (run S4). The cell and power goals are release 2.0's.
 [[goal]]
 figure = "die_area_um2"
 max = 3129732
+
+[[goal]]
+figure = "cell_area_um2"
+max = 841303
 
 [[goal]]
 figure = "synth_cells"
