@@ -335,7 +335,7 @@ the released specification, interface notes, run records and the butterfly, DFT,
 detector and twiddle RTL. The outline at 52% for about 44,000 cells, the
 identities of the three-product multiply, the unity twiddle's own path and the
 new clock gates held open in shift by ``scan_en`` held. V1 to V5 are the review's
-faults. W1 to W4 were found while the release was laid out.
+faults. V6 to V9 were found while the release was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +397,14 @@ faults. W1 to W4 were found while the release was laid out.
        about half of full throughput and sign-off weights the access energies by
        independent enable probabilities, and the registers at 26.6 mW.
      - Run M1 (B1's split) and run S8 (release 2.0's).
-   * - W1
+   * - V6
      - minor
      - The plan's squarer lever: synthesis already builds ``x*x`` as a squarer
        (411 logic cells against 975 for a product), and squarers written by hand
        came out 44% larger.
      - The power lanes keep I^2 + Q^2 as written. Their gates are the lever there.
      - Run M1's operator table.
-   * - W2
+   * - V7
      - serious
      - Placement regions naming only a unit's flip-flops acted as fences against
        every other cell, so the units' gates were placed outside them, up to 1 mm
@@ -412,7 +412,7 @@ faults. W1 to W4 were found while the release was laid out.
      - Fences hold every cell of a unit, found by walking back from its
        flip-flops, and are removed before repair and legalization.
      - Runs P3 and P4.
-   * - W3
+   * - V8
      - minor
      - The walk gave the coefficient bank's read multiplexer to the register block,
        which it feeds, so 384 coefficient bits crossed the gap between the bank
@@ -420,7 +420,7 @@ faults. W1 to W4 were found while the release was laid out.
      - The walk does not start from the register block and the crossing, which
        only read other units' registers.
      - Runs P7 and P8.
-   * - W4
+   * - V9
      - minor
      - The peak table's fence covered the rows along the adjacency SRAM's pins, and
        the channel fences those along the banks' pins, so port-row flip-flops were
@@ -428,6 +428,176 @@ faults. W1 to W4 were found while the release was laid out.
      - Every fence keeps 40 um from an SRAM's pin edge, and the adjacency SRAM's
        port rows join the peak table's fence.
      - Runs P8 and P9, and the SRAM clock lead in the clock-tree check.
+
+Release 2.1, withdrawn
+----------------------
+
+A release 2.1 was planned to blank bins 63, 0 and 1 of every beam as a
+metal-only change on release 2.0's routed layout, with the spare cells and the
+ID's tie cells. Its plan was reviewed in the same way, against the whole plan,
+the released specification, interface and integration notes, the detector and
+ID RTL and the sign-off command's frozen table. The change could have been
+built: bin 1 is lane 0's middle peak at k = 2, bins 63 and 0 share lane 3's wrap
+slot at k = 15, the found count reads the group powers, the detector's seven
+spare clusters hold 84 spares, one ID bit changes, and the frozen table can
+express a metal-only change. W1 withdrew the plan, and nothing of it was built.
+W2 and W3 stand as rules for any later metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - With ``THRESHOLD`` 1000 and bins 0, 1 and 2 at 400, 9000 and 500, bin 1 is
+       a local maximum above the threshold, and the blanking drops it and counts
+       nothing. The requirements have the detector report each beam's strongest
+       local maxima above the threshold, and with no spare flip-flop or stored
+       reserved bit the blanking cannot be made optional.
+     - None as a metal-only change. The plan was withdrawn, and the spares stay in
+       place for a change that the requirements allow.
+     - None.
+   * - W2
+     - serious
+     - Tying lane 3's wrap peaks low makes ``wrap_power[3]`` and ``wrap_bin[3]``
+       constant. A reference synthesized from the patched RTL removes them, so
+       the register-by-register equivalence would not match the next state of
+       ``group_power[3]``.
+     - For any later metal-only change, the RTL patch is written at exactly the
+       netlist's cut point, and equivalence is run on the rewired netlist before
+       routing.
+     - None, since nothing was built.
+   * - W3
+     - serious
+     - A metal-only change starts from release 2.0's layout rebuilt from its
+       commit, and the frozen check compares with that rebuild, not with the
+       released GDS. A rebuild that differs in one route would pass every check
+       and give metal layers that do not match the reused masks.
+     - The release run records the SHA-256 digests of the final DEF and GDS, and
+       a later metal-only change must fail unless its rebuilt start matches them.
+     - Run S14's record gives the digests of release 3.0's final DEF and GDS. No
+       flow compares with them yet, since no metal-only change has been made.
+   * - W4
+     - minor
+     - Release 2.0 kept ``ID`` 0x57440002 because its register map did not
+       change, and release 2.1 would have changed it with the same map, so what
+       the ID identifies was not defined.
+     - The ID identifies the register map, and :doc:`interface`, ID, lists the
+       map behind each value.
+     - :doc:`interface`, ID, and the bench's ID reads (run ``registers``).
+   * - W5
+     - minor
+     - The plan named an assignment row for bin 0, which has no source and reads
+       no adjacency word. Only the words at distance 31 would no longer have
+       been read.
+     - None, moot with the plan withdrawn.
+     - None.
+   * - W6
+     - minor
+     - The blanking was not symmetric at a plateau. Bins 62 and 63 equal above
+       bin 61 give a peak at 62, while bins 1 and 2 equal above bin 3 give none,
+       because bin 2 does not rise.
+     - None, moot with the plan withdrawn.
+     - None.
+
+Release 3.0
+-----------
+
+The plan of release 3.0, the 150 MHz speed grade, was reviewed in the same way,
+against the whole plan, the released specification, interface and integration
+notes, run records, constraints, the butterfly, engine, detector and assignment
+RTL and the SRAM Liberty. These held: release 2.0's butterfly path, at +0.705 ns
+with 7.5 ns, misses by 0.705 - 0.833 = -0.128 ns with the same netlist at
+6.667 ns, the peak table's read ports keep +2.69 ns, the power scales to about
+39.9 mW, the SRAMs have no minimum period, a word written in FFT stage s is first
+read in stage s + 1 about 150 cycles later, hold does not depend on the period,
+and the reset lengths are counted in ``fabric_clk`` periods, which do not change.
+X1 to X6 are the review's faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - serious
+     - The plan scaled the port budgets with the period, the ADC input delay from
+       2.7 to 2.4 ns and the target stream and other ports from 3.75 to 3.333 ns.
+       Sign-off reads each budget alone, so a smaller external delay gives the
+       block more time, and the neighbours' delays do not shrink with this
+       block's clock. The budgets of ``irq`` and the fabric scan ports, whose
+       clock does not change, would simply have been relaxed.
+     - Every port budget keeps its figure in nanoseconds. Only the core period
+       and the bound on the crossings and the reset inputs change
+       (:doc:`spec`, Timing budgets).
+     - The sign-off command's timing and constraint checks at the grade's limits,
+       runs S13 and S14.
+   * - X2
+     - serious
+     - The detector's rank merge is a one-cycle loop. With the list at
+       {900, 800, 700}, group n brings 850 and group n + 1 brings 750. The right
+       list is {900, 850, 800}. With a register inside the loop, group n + 1
+       merges against the old list and gives {900, 800, 750}, so the 850 peak is
+       lost.
+     - The specification states the loop, and only the group's own comparisons
+       and zero flags may move to an earlier stage (:doc:`spec`, Peak
+       detection). The merge had +0.443 ns in run T2 and is unchanged.
+     - The locked bench, and the back-end unit test's case ``consecutive_groups``
+       at depths 3 to 6, in which a peak and a weaker one in back-to-back groups
+       (middle groups, and the last middle group with the wrap group) compete for
+       the last place of a full list. The fault ``rank_merge_stale_list``, a
+       merge against a list one group stale, which the sign-off command's fault
+       check plants, fails that case and the older cases ``mixed`` and ``fill``.
+   * - X3
+     - serious
+     - The plan's floorplan levers for the bay west of banks 0 and 2 did not
+       fit. The channel's height is the north strip's less two bank heights,
+       which the outline fixes, and a bank block moved west by more than about
+       80 um takes the gap off the notch's inner corner.
+     - The bay is used by spreading logic into it, and the choice is judged at
+       global route.
+     - Run T2 in release 2.0's outline: after repair, 12 edges of the global
+       routing grid over the router's adjusted capacity, every one with free
+       tracks, eight of them at the north mouth of the gap between the bank
+       columns and none in the bay. Run P10: placing for routability as well as
+       timing moved the FFT engine's west end into the bay and cut the congested
+       edges at global route from 13 to 3, with setup from +0.343 to
+       +0.511 ns.
+   * - X4
+     - minor
+     - The reset inputs kept the 7.5 ns bound while the crossings went to
+       6.667 ns.
+     - Both reset inputs are bounded at 6.667 ns with the crossings
+       (:doc:`spec`, Clocks and resets).
+     - The sign-off command's constraint check, runs S13 and S14.
+   * - X5
+     - minor
+     - The plan overstated the SRAM read margin as about 1.4 ns at 6.667 ns and
+       0.7 ns at 6.0 ns. With the measured leads of 0.53 to 0.68 ns, the derated
+       clock branches and the scan multiplexer it is about 1.1 and 0.4 ns.
+     - The plan and :doc:`spec`, SRAM timing, give the corrected figures, and
+       the grade stops at 150 MHz.
+     - Run T2: the SRAM read paths have +0.757 to +1.208 ns at global route.
+   * - X6
+     - minor
+     - The locked die area goal is release 1.0's outline, which at 52% allows at
+       most 5.6% more cell area than release 2.0's 656,118 um2 before scan. The
+       cell count alone does not hold that.
+     - Cell area is a goal from the trial on, beside the cell count. The routed
+       cell area may not exceed release 1.0's 841,303 um2.
+     - Run T2's synthesis, 668,162 um2 before scan (1.8% over release 2.0), and
+       the freeze's synthesis, 665,408 um2, which snaps to release 2.0's outline
+       inside release 1.0's (:doc:`spec`, Floorplan). The routed cell area
+       against the goal in runs S13 and S14.
 
 Mutants that survive the bench
 ------------------------------

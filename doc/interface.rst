@@ -5,12 +5,14 @@ This document gives everything that is seen at the ports and registers of
 ``wetland_demux``, with the outcome wherever two requests can meet on one address
 or resource. The function behind the ports is in :doc:`spec`.
 
-It covers releases 1.0, 1.1 and 2.0. Release 1.1 adds the lost-peak count
+It covers releases 1.0, 1.1, 2.0 and 3.0. Release 1.1 adds the lost-peak count
 (``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Release 2.0
 has release 1.1's ports, registers, ``ID`` (0x57440002) and latencies (Latency).
-Every other port, register, latency and target word is the same in all releases,
-cycle for cycle. Rows and paragraphs that
-hold for one release only say so.
+Release 3.0 has release 2.0's ports, registers, ``ID`` and latencies in
+``core_clk`` cycles, and only the core clock period changes, from 7.5 ns to
+6.667 ns. Every other port, register, latency and target word is the same in all
+releases, cycle for cycle. Rows and paragraphs that hold for some releases only
+say so.
 
 Ports
 -----
@@ -18,7 +20,7 @@ Ports
 =================  =====  =====  ============  ===========================================
 Port               Dir    Width  Clock         Description
 =================  =====  =====  ============  ===========================================
-``core_clk``       in     1                    datapath clock, 7.5 ns
+``core_clk``       in     1                    datapath clock, 6.667 ns (7.5 ns up to release 2.0)
 ``core_rst_n``     in     1      async         core reset, active low
 ``fabric_clk``     in     1                    control clock, 15.0 ns
 ``fabric_rst_n``   in     1      async         fabric reset, active low
@@ -100,7 +102,9 @@ depend on the frame's peaks (569 cycles in the bench's workload, 567 to 570 in i
 latency from a group's branch 7 output to beam 0 stays 6 cycles, so every port of
 release 2.0 changes in the same cycle as release 1.1's: the locked bench's twelve
 runs gave the same output trace, cycle for cycle, on both releases' RTL in
-functional mode.
+functional mode. Release 3.0's RTL is release 2.0's, so every latency in
+``core_clk`` cycles is release 2.0's, and only its length in nanoseconds follows
+the shorter period.
 
 AXI4-Lite transfers
 -------------------
@@ -131,8 +135,7 @@ Byte addresses, 32-bit registers. Reserved bits read zero and ignore writes.
 =============  ============  ==================  ===========  ===================================================
 Address        Name          Access              Reset        Bits
 =============  ============  ==================  ===========  ===================================================
-0x000          ID            RO                  see Bits     0x57440001 in release 1.0, 0x57440002 in
-                                                              release 1.1
+0x000          ID            RO                  see ID       [31:0] register map identifier (ID below)
 0x004          CTRL          RW                  0            [0] ENABLE
 0x008          STATUS        RO, W1C [2:0]       0            [0] OVERFLOW, [1] EARLY, [2] FRAME,
                              and [4]                          [3] ASSIGN_BUSY, [4] LOST (release 1.1)
@@ -166,27 +169,6 @@ and IRQ_ENABLE[4] are both set. It is synchronized into ``fabric_clk`` and
 registered, so it follows STATUS by one ``core_clk`` cycle and up to three
 ``fabric_clk`` cycles.
 
-Lost peaks
-~~~~~~~~~~
-
-Release 1.1 counts the peaks that the peak table cannot hold. The found peaks of a
-beam are the bins that pass the peak test (:doc:`spec`, Peak detection) over the
-beam's 64 bins, at most 32. When a beam has more found peaks than
-``PEAK_DEPTH`` (3), its lost peaks are the difference, otherwise 0.
-
-The lost-peak event of a beam is the cycle in which the detector writes the beam's
-last rank through W0. In that event a beam with lost peaks adds them to
-``PEAK_LOST`` and sets ``STATUS.LOST``. Both show the new value two ``core_clk``
-cycles after the event, one cycle later than the event's own register stage, as
-for the other counters. ``PEAK_LOST`` saturates at 0xFFFF. A write to it with any
-data (``WSTRB`` 4'b1111) clears it, and a write in the cycle in which a lost-peak
-event reaches the counter leaves the event's count.
-
-A beam that has been counted stays counted when ``ENABLE`` falls later in its
-frame. A beam whose W0 writes are cut, by ``ENABLE`` falling before its last rank
-is written or by a core reset, counts nothing. A core reset clears ``PEAK_LOST``
-and ``STATUS.LOST``.
-
 A write to ID or to another read-only register is ignored with OKAY. An address
 that is not a multiple of 4 is unmapped.
 
@@ -214,6 +196,42 @@ Bits     Field        Use
 =======  ===========  ==================================================
 
 Gains are unsigned with 15 fraction bits.
+
+Lost peaks
+~~~~~~~~~~
+
+Release 1.1 counts the peaks that the peak table cannot hold. The found peaks of a
+beam are the bins that pass the peak test (:doc:`spec`, Peak detection) over the
+beam's 64 bins, at most 32. When a beam has more found peaks than
+``PEAK_DEPTH`` (3), its lost peaks are the difference, otherwise 0.
+
+The lost-peak event of a beam is the cycle in which the detector writes the beam's
+last rank through W0. In that event a beam with lost peaks adds them to
+``PEAK_LOST`` and sets ``STATUS.LOST``. Both show the new value two ``core_clk``
+cycles after the event, one cycle later than the event's own register stage, as
+for the other counters. ``PEAK_LOST`` saturates at 0xFFFF. A write to it with any
+data (``WSTRB`` 4'b1111) clears it, and a write in the cycle in which a lost-peak
+event reaches the counter leaves the event's count.
+
+A beam that has been counted stays counted when ``ENABLE`` falls later in its
+frame. A beam whose W0 writes are cut, by ``ENABLE`` falling before its last rank
+is written or by a core reset, counts nothing. A core reset clears ``PEAK_LOST``
+and ``STATUS.LOST``.
+
+ID
+~~
+
+``ID`` identifies the register map, not the release or the speed grade. A
+release that keeps the map keeps the value, so software can read from ``ID``
+which registers exist but cannot tell such releases apart.
+
+==========  =======================================================  ==================
+ID          Register map                                             Releases
+==========  =======================================================  ==================
+0x57440001  release 1.0's map                                        1.0
+0x57440002  release 1.0's map with ``PEAK_LOST``, ``STATUS[4]`` and  1.1, 2.0 and 3.0
+            ``IRQ_ENABLE[4]`` (release 1.1's map)
+==========  =======================================================  ==================
 
 Requests that meet
 ------------------

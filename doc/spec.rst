@@ -4,9 +4,10 @@ Wetland-DEMUX specification
 Wetland-DEMUX separates the beat tones of eight lidar beams that share one
 photodiode channel, finds the strongest spectral peaks of each beam, removes the
 copies that leak between neighbouring channels and streams the surviving targets
-to the ranging DSP. It is one flat hard macro on IHP SG13G2, closed at 7.5 ns at
-the slow corner (1.08 V, 125 C), with about 48,000 standard cells and six SRAM
-macros. The receiver chip places four copies, one per photodiode channel.
+to the ranging DSP. It is one flat hard macro on IHP SG13G2, closed at 6.667 ns
+(150 MHz) at the slow corner (1.08 V, 125 C) in release 3.0, with about 44,400
+standard cells and six SRAM macros. The receiver chip places four copies, one per
+photodiode channel.
 
 This document is the plan of the block: its function, number formats, clocking,
 timing budgets and floorplan. The ports, registers and the outcome of every
@@ -32,6 +33,16 @@ clocking (Size), is laid out again in an outline set from its own synthesis
 (Floorplan), and carries spare cells for metal-only changes. Its RTL was frozen
 with the levers below, and every latency at the ports is release 1.1's
 (:doc:`interface`, Latency).
+
+Release 3.0 is the block's 150 MHz speed grade, for a receiver whose ADC delivers
+150 MS/s. Its function at the ports and registers is release 2.0's, bit for bit,
+with the same ``ID``, and it is closed at 6.667 ns at the slow corner. Every port
+keeps its budget in nanoseconds, and the crossings and the reset inputs are
+bounded at one core period (Timing budgets). Each budget of the grade is equal
+to or tighter than release 2.0's, so release 3.0 also meets every target at
+133.3 MHz. Its RTL is release 2.0's, unchanged, so every latency in cycles is
+release 2.0's (Size), and it is laid out again in an outline set from its own
+synthesis at 6.667 ns (Floorplan).
 
 Data flow
 ---------
@@ -161,6 +172,42 @@ a reset pin.
 
 Release 2.0's RTL was frozen with these levers at 43,614 cells (656,118 um2 of
 cells before scan), from which its outline is set (Floorplan).
+
+Release 3.0
+~~~~~~~~~~~
+
+For release 3.0 the RTL was to change only for a path that missed by more than
+synthesis and repair recover at 6.667 ns. Trial run T2 synthesized release 2.0's
+RTL at 6.667 ns to 44,510 cells (43,162 logic) and 668,162 um2 of cells before
+scan, against 43,614 cells and 656,118 um2 at 7.5 ns. It then placed and globally
+routed the netlist in release 2.0's outline, with scan, clock gates, 5% OCV and
+the clock uncertainty. After the clock trees and repair, the flow's timer gave
++0.361 ns of setup slack at the slow corner at global route, and hold was met at
+both corners. A report by unit on the same database, timed in a session of its
+own, gave these worst paths:
+
+======================================  ==============================
+Path at global route (run T2)           Setup slack
+======================================  ==============================
+target FIFO input from ``tgt_ready``    +0.358 ns
+FFT butterfly sum                       +0.359 ns
+channelizer FIR                         +0.373 ns
+channelizer DFT                         +0.385 ns
+detector rank merge                     +0.443 ns
+register block read data                +0.591 ns
+assignment unit                         +0.809 ns
+SRAM read paths, with measured leads    +0.757 to +1.208 ns
+peak-table read ports R0, R1, R2        +2.401, +1.945, +2.214 ns
+======================================  ==============================
+
+No path needed an RTL change, so release 3.0's RTL was frozen as release 2.0's,
+unchanged. The butterfly keeps its pipeline, and every latency in cycles is
+release 2.0's. The synthesis at the freeze, with the final constraints of the
+grade (``fabric_clk`` timed at 13.25 ns, Clocks and resets), gave 44,437 cells
+(43,000 logic) and 665,408 um2 of cells before scan, from which the outline is
+set (Floorplan). The release's goals are at most 45,000 synthesized cells and at
+most 841,303 um2 of cells after routing, which is release 1.0's routed cell area,
+so that the cells fit release 1.0's footprint (Floorplan).
 
 Frames and the chirp strobe
 ---------------------------
@@ -315,16 +362,20 @@ tables at fast slew) against about 0.35 ns of clock-to-output of the row
 flip-flops. The SRAM clock pins are therefore clocked about 0.6 ns before their
 port rows:
 
-==============================  ==========================================
+==============================  ============================================
 Path                            Margin with the SRAM clock 0.6 ns early
-==============================  ==========================================
-read, clock to DOUT to row      7.5 - 0.225 - 5.3 + 0.6 - setup, about 2.0 ns
+==============================  ============================================
+read, clock to DOUT to row      6.667 - 0.225 - 5.3 + 0.6 - setup, about 1.1 ns
 hold at ``A_DIN``               0.35 + 0.6 - 1.03, about -0.08 ns
 hold at ``A_ADDR``              0.35 + 0.6 - 0.37, about +0.58 ns
-==============================  ==========================================
+==============================  ============================================
 
-The remaining hold at the data pins is fixed with delay cells, at most one per
-pin. Clocking the SRAM later than its rows would double the hold miss.
+The read margin also pays for the derated clock branches and the capture row's
+scan multiplexer. It was about 2.0 ns at release 2.0's 7.5 ns and would be about
+0.4 ns at 6.0 ns, which is why the speed grade stops at 150 MHz. The hold rows
+do not depend on the period. The remaining hold at the data pins is fixed with
+delay cells, at most one per pin. Clocking the SRAM later than its rows would
+double the hold miss.
 
 Peak detection
 --------------
@@ -341,6 +392,17 @@ the neighbouring lane's last bin arrives, and tests every bin f of a beam:
 ``THRESHOLD`` is sampled once per frame, when the frame's first stage 3 result
 enters the detector, and held until the frame's last beam is finished. A write
 takes effect from the first frame whose first stage 3 result arrives after it.
+
+The detector takes a beam's bins in groups of four, one bin from each lane, and
+merges each group into the beam's rank list in one cycle. The rank list is a
+one-cycle loop, in which each group merges against the list that the previous
+group left. Groups come in runs of three consecutive cycles, as the engine
+delivers its stage 3 results, so a register inside the loop would merge a group
+against a list one group stale and lose the peaks of the group before it. With
+the list at {900, 800, 700}, a group that brings 850 followed by one that brings
+750 must leave {900, 850, 800}, and a merge against the stale list leaves
+{900, 800, 750}. Only the work that depends on the group alone, the six
+comparisons among its bins and their zero flags, may move to an earlier stage.
 
 After a beam's last bin the detector writes all ``PEAK_DEPTH`` entries of that
 beam through write port W0, the unused ranks as zero.
@@ -479,15 +541,21 @@ Clocks and resets
 ==============  ========  ==============================================
 Clock           Period    Domain
 ==============  ========  ==============================================
-``core_clk``    7.5 ns    datapath, SRAMs, registers, core side of the crossing
+``core_clk``    6.667 ns  datapath, SRAMs, registers, core side of the crossing
 ``fabric_clk``  15.0 ns   AXI4-Lite slave, fabric side of the crossing, ``irq``
 ==============  ========  ==============================================
 
-The two clocks are asynchronous. Every signal between them passes a
-``sync_2ff``, or is a payload held stable by the handshake while the other side
-samples it. Setup uncertainty is 225 ps on ``core_clk`` and 450 ps on
-``fabric_clk``, hold uncertainty 50 ps on both. Crossings are bounded by a
-maximum delay of one ``core_clk`` period (7.5 ns).
+Up to release 2.0 ``core_clk`` ran at 7.5 ns. In release 3.0 the functional
+constraints time ``fabric_clk`` at 13.25 ns, tighter than its 15 ns, because the
+testbench's workload clocks it at twice the core period and the power estimate
+must not run a clock faster than it is signed off. Every AXI budget keeps its
+figure in nanoseconds. The two clocks are asynchronous.
+Every signal between them passes a ``sync_2ff``, or is a payload held stable by
+the handshake while the other side samples it. Setup uncertainty is 225 ps on
+``core_clk`` and 450 ps on ``fabric_clk``, hold uncertainty 50 ps on both.
+Crossings are bounded by a maximum delay of one ``core_clk`` period (6.667 ns),
+with no hold check. The reset inputs get the same bound, because both resets are
+asserted asynchronously and released through their synchronizers.
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously and
 released through a ``reset_sync`` of two flip-flops in their own domain.
@@ -510,32 +578,37 @@ their minimum length after it.
 Timing budgets
 --------------
 
-At the slow corner a ``core_clk`` stage has 7.5 ns, less 0.225 ns of
+At the slow corner a ``core_clk`` stage has 6.667 ns, less 0.225 ns of
 uncertainty, about 0.3 ns for 5% derating and about 0.2 ns for the scan
-multiplexer of the capturing flip-flop, which leaves about 6.7 ns for clock to
-output, logic and setup. Every multiplier is pipelined: 10 x 12 in two stages,
-the 18 x 12 complex twiddle product in three, the 16 x 16 squares in two and the
-16 x 15 leakage products in two.
+multiplexer of the capturing flip-flop, which leaves about 5.9 ns for clock to
+output, logic and setup (about 6.7 ns at release 2.0's 7.5 ns). Every multiplier
+is pipelined: 10 x 12 in two stages, the 18 x 12 complex twiddle product in
+three, the 16 x 16 squares in two and the 16 x 15 leakage products in two.
 
-==========================  ================  ========================================
-Interface                   Budget            Reference
-==========================  ================  ========================================
-``adc_*`` inputs            2.7 ns input      ``core_clk``
-``tgt_*``                   3.75 ns each way  ``core_clk``
-``s_axi_*``, ``irq``        6.75 ns each way  ``fabric_clk``
-scan ports in shift mode    10 ns each way    40 ns scan clock
-==========================  ================  ========================================
+===============================  ================  ========================================
+Interface                        Budget            Reference
+===============================  ================  ========================================
+``adc_*`` inputs                 2.7 ns input      ``core_clk``
+``tgt_*``                        3.75 ns each way  ``core_clk``
+scan ports in functional mode    3.75 ns each way  ``core_clk`` (chains 0 to 6),
+                                                   ``fabric_clk`` (chain 7)
+``s_axi_*``, ``irq``             6.75 ns each way  ``fabric_clk``
+scan ports in shift mode         10 ns each way    40 ns scan clock
+===============================  ================  ========================================
 
-Every port is registered directly at the pin, so each budget leaves at least
-half of its period to the flip-flop.
+Every port budget keeps its figure in nanoseconds from release 2.0, because the
+delays outside the block do not shrink with its clock. Every port is registered
+directly at the pin, so at 6.667 ns the ADC inputs keep 6.667 - 2.7 - 0.225 =
+3.74 ns to their pin registers, and the target outputs keep 2.69 ns for clock to
+output.
 
 Floorplan
 ---------
 
 The outline is an L: a 1.6:1 box with its southwest quarter removed for the ADC's
 digital correction block. With a cell area A_c, the six macros' area
-A_m = 5 x 702.8 x 137.0 + 416.6 x 118.8 = 530,900 um2 and a utilization of 52%,
-the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
+A_m = 5 x 702.8 x 137.0 + 416.6 x 118.8, about 530,900 um2, and a utilization
+of 52%, the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
 
 .. code-block:: text
 
@@ -545,30 +618,34 @@ the L's area is (A_c + A_m) / 0.52 and the box is 4/3 of that:
 
 With the first estimate A_c = 630,000 um2 this gives an L of about 2.23 mm2 in a
 box of about 2,180 x 1,365 um. The outline is fixed at each RTL freeze from the
-frozen netlist. Release 1.0 took A_c = 692,564 um2, and release 2.0 takes its own
-cells before scan, A_c = 656,118 um2. With core margins of 7.68 um (x) and
-7.56 um (y) and the notch corner snapped to the row and site grid, the outlines
-are:
+frozen netlist. Release 1.0 took A_c = 692,564 um2, release 2.0 its own cells
+before scan, A_c = 656,118 um2, and release 3.0 its synthesis at 6.667 ns,
+A_c = 665,408 um2. The floorplan stage takes the macros' area from their
+library sizes, 530,822 um2. With core margins of 7.68 um (x) and 7.56 um (y) and
+the notch corner snapped to the row and site grid, the outlines are:
 
-=====================  ===========================  ===========================
-Figure                 Release 1.0 and 1.1          Release 2.0
-=====================  ===========================  ===========================
-box                    2,261.76 x 1,413.72 um       2,237.76 x 1,398.60 um
-die area               3,197,495 um2                3,129,731 um2
-notch                  1,130.88 x 706.86 um         1,118.88 x 699.30 um
-core area of the L     2,342,441 um2                2,292,213 um2
-utilization            52.2%                        51.8%
-=====================  ===========================  ===========================
+===================  ========================  ========================  ========================
+Figure               Release 1.0 and 1.1       Release 2.0               Release 3.0
+===================  ========================  ========================  ========================
+box                  2,261.76 x 1,413.72 um    2,237.76 x 1,398.60 um    2,237.76 x 1,398.60 um
+die area             3,197,495 um2             3,129,731 um2             3,129,731 um2
+notch                1,130.88 x 706.86 um      1,118.88 x 699.30 um      1,118.88 x 699.30 um
+core area of the L   2,342,441 um2             2,292,213 um2             2,292,213 um2
+utilization          52.2%                     51.8%                     52.2%
+===================  ========================  ========================  ========================
 
-The snap to whole rows and sites rounds the box down, which leaves release 2.0 at
-51.8%, within the half point that the floorplan check allows.
+The notch corner is snapped to the nearest whole row and site, which leaves
+release 2.0 at 51.8% and release 3.0 at 52.2%, within the half point that the
+floorplan check allows. Release 3.0's cells snap to release 2.0's box, which lies
+inside release 1.0's, so the block fits release 1.0's footprint, which the die
+area goal of the specification holds.
 
 The north strip must hold two rows of 136.97 um banks with their halos and a
-channel wide enough for the FFT engine and the port rows. Its core runs from
-706.86 to 1,391.04 um, 684.18 um. Banks 0 and 1 stand on the row at 1,251.18 um
-under the north edge and banks 2 and 3 on the strip's floor, so the channel
-between them is 407.35 um, and 367.35 um inside the two 20 um halos, above the
-350 um that the engine and the power lanes took in release 1.0.
+channel wide enough for the FFT engine and the port rows. In releases 2.0 and 3.0 its core
+runs from 706.86 to 1,391.04 um, 684.18 um. Banks 0 and 1 stand on the row at
+1,251.18 um under the north edge and banks 2 and 3 on the strip's floor, so the
+channel between them is 407.35 um, and 367.35 um inside the two 20 um halos,
+above the 350 um that the engine and the power lanes took in release 1.0.
 
 .. code-block:: text
 
@@ -614,6 +691,14 @@ go where they are needed. Each SRAM's capture flip-flops are then moved beside
 their pins, since nothing may sit between an SRAM output and its flip-flop and
 the output drives at most 64 fF.
 
+In release 3.0 the placement that follows the port buffers also spreads the
+cells of congested places. It moves the FFT engine's west end into the bay west
+of banks 0 and 2, which release 2.0 left to the AXI slave, and takes the
+crowding out of the channel: at global route 3 gcell edges were over the
+router's adjusted capacity instead of 13, and setup gained 0.17 ns (run P10).
+The banks stay where they are, since moving them west would take the gap off
+the notch's inner corner.
+
 No macro is turned by 90 degrees. Their supply pins are upright Metal4 stripes,
 which only horizontal Metal5 straps can cross, and a turned two-port bank
 (702.8 um) would not fit the east block's 692 um core height either. Macros keep
@@ -655,9 +740,9 @@ east                              ``tgt_valid``, ``tgt_ready``,             34
 ================================  ========================================  =====
 
 Every port keeps its edge and its place in the order along the edge from
-release 1.1, so release 2.0 changes only the offsets. The north pins are placed
-in release 1.1's order from the west end of the edge (the fabric side, west of
-bank 0) and around the core clock above the gap (the core side), and the
+release 1.1, so releases 2.0 and 3.0 change only the offsets. The north pins are
+placed in release 1.1's order from the west end of the edge (the fabric side,
+west of bank 0) and around the core clock above the gap (the core side), and the
 floorplan check holds that order. The order and offsets of every edge, with those
 of release 1.1, are given in :doc:`integration`, so that the correction block's
 owner can mirror the notch pins.
@@ -680,10 +765,20 @@ its own, so that it leads its port rows by about 0.6 ns: the SRAM inputs need
 about 1.0 ns of hold at the slow corner against about 0.35 ns of clock to
 output, the lead pays the rest from the setup of the SRAM inputs, and at most
 one delay cell stands on each input. The clock-tree check fails wherever an SRAM
-is not clocked before the first flip-flop of its port row. ``fabric_clk`` enters in the northwest and
-clocks only the AXI side. Clock gates are ``sg13g2_slgcp_1`` cells behind the
-``clock_gate`` wrapper, and their test enable (``scan_en``) holds them open in
-shift. The kit's fanout limit of 8 applies to the trees too.
+is not clocked before the first flip-flop of its port row.
+
+The ADC pin registers would otherwise sit at the far end of the tree, and the
+samples would have to be held at the macro pins for most of the tree's insertion
+delay (up to 1.40 ns at the slow corner in release 2.0). In release 3.0 a branch
+buffer on an upper tree net and leaf buffers that serve only these registers
+clock them about 0.35 ns at the slow corner ahead of the other registers. The
+lead comes out of the 3.74 ns that the ADC inputs have to their pin registers,
+and :doc:`integration` gives the hold at the pins.
+
+``fabric_clk`` enters in the northwest and clocks only the AXI side. Clock gates
+are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, and their test
+enable (``scan_en``) holds them open in shift. The kit's fanout limit of 8
+applies to the trees too.
 
 Every flip-flop is a scan flip-flop. Chains 0 to 6 hold the core domain and
 chain 7 the fabric domain, so no chain mixes clocks, and no chain ends on a
