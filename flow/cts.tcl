@@ -301,7 +301,7 @@ set center_y 0
 set leaves 0
 for {set first 0} {$first < [llength $adc_flops]} {incr first $max_fanout} {
   set row [lrange $adc_flops $first [expr {$first + $max_fanout - 1}]]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $adc_clock_buffer] adc_clock_leaf_$leaves]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $adc_clock_buffer] adc_clock_leaf_buffer_$leaves]
   set leaf_net [odb::dbNet_create $block adc_clock_leaf_$leaves]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $adc_branch
@@ -341,7 +341,7 @@ foreach net [lsort -unique $old_nets] {
 set probe [lindex $adc_pins 0]
 lassign [join_tree_net [$branch_buffer findITerm A] $center_x $center_y $probe $target "the ADC pin registers"] \
   joined arrival
-set_dont_touch [get_cells {adc_clock_buffer adc_clock_leaf_*}]
+set_dont_touch [get_cells {adc_clock_buffer adc_clock_leaf_buffer_*}]
 estimate_parasitics -placement
 set arrivals [lmap pin $adc_pins {clock_arrival $pin slow}]
 puts [format "cts: %d ADC pin registers hang on %s through %d leaf buffers, %.3f to %.3f ns against %.3f ns before, lead %.3f ns" \
