@@ -480,7 +480,7 @@ W2 and W3 stand as rules for any later metal-only change.
        and give metal layers that do not match the reused masks.
      - The release run records the SHA-256 digests of the final DEF and GDS, and
        a later metal-only change must fail unless its rebuilt start matches them.
-     - Run S14's record gives the digests of release 3.0's final DEF and GDS. No
+     - Run S15's record gives the digests of release 3.0's final DEF and GDS. No
        flow compares with them yet, since no metal-only change has been made.
    * - W4
      - minor
@@ -540,7 +540,7 @@ X1 to X6 are the review's faults.
        and the bound on the crossings and the reset inputs change
        (:doc:`spec`, Timing budgets).
      - The sign-off command's timing and constraint checks at the grade's limits,
-       runs S13 and S14.
+       runs S14 and S15.
    * - X2
      - serious
      - The detector's rank merge is a one-cycle loop. With the list at
@@ -578,7 +578,7 @@ X1 to X6 are the review's faults.
        6.667 ns.
      - Both reset inputs are bounded at 6.667 ns with the crossings
        (:doc:`spec`, Clocks and resets).
-     - The sign-off command's constraint check, runs S13 and S14.
+     - The sign-off command's constraint check, runs S14 and S15.
    * - X5
      - minor
      - The plan overstated the SRAM read margin as about 1.4 ns at 6.667 ns and
@@ -597,7 +597,7 @@ X1 to X6 are the review's faults.
      - Run T2's synthesis, 668,162 um2 before scan (1.8% over release 2.0), and
        the freeze's synthesis, 665,408 um2, which snaps to release 2.0's outline
        inside release 1.0's (:doc:`spec`, Floorplan). The routed cell area
-       against the goal in runs S13 and S14.
+       against the goal in runs S14 and S15.
 
 Mutants that survive the bench
 ------------------------------

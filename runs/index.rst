@@ -318,3 +318,58 @@ something is linked from its row.
      - 50,800
      - 811,026
      - :doc:`s12_faults_planted`
+   * - T2
+     - 6becf51
+     - release 2.0's RTL at 6.667 ns in release 2.0's outline: global route, then routed and signed off with fabric_clk at 15 ns: SIGNOFF FAIL (power)
+     - +0.361 (flow, global route), +0.220 (sign-off)
+     - 0
+     - +0.063 (flow, global route), +0.043 (sign-off)
+     - 12 gcell edges over adjusted capacity, all with free tracks
+     - 0 (deck and router)
+     - 44,510 synthesized
+     - 668,162 before scan, 826,053 routed
+     - :doc:`t2_trial_150mhz`
+   * - P10a
+     - 6749e0f and work tree
+     - release 3.0's flow at global route, outline from T2's synthesis, ADC clock branch
+     - +0.343 (flow)
+     - 0
+     - +0.056 (flow)
+     - 13 gcell edges over adjusted capacity, all with free tracks
+     - n/a
+     - 52,540
+     - 825,160
+     - :doc:`p10_floorplan_3_0`
+   * - P10b
+     - 6749e0f and work tree (committed as 42b8c03)
+     - as P10a, placed for routability as well as timing
+     - +0.511 (flow)
+     - 0
+     - +0.071 (flow)
+     - 3 gcell edges over adjusted capacity, all with free tracks
+     - n/a
+     - 52,480
+     - 832,412
+     - :doc:`p10_floorplan_3_0`
+   * - P11
+     - 4b1e41c and the outline of 17f0d87
+     - release 3.0's freeze synthesis in release 2.0's box: final layout
+     - +0.407 (flow, global route), +0.339 (flow, routed)
+     - 0
+     - +0.031 (flow, routed)
+     - 3 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 52,379
+     - 825,260
+     - :doc:`p10_floorplan_3_0`
+   * - S13
+     - 17f0d87
+     - release 3.0: clean checkout, whole sign-off: stopped at the netlist (ADC leaf buffer and net of one name)
+     - +0.339 (flow)
+     - 0
+     - +0.031 (flow)
+     - 0
+     - not run
+     - 52,379
+     - 825,260
+     - :doc:`s13_first_signoff_3_0`
