@@ -45,7 +45,10 @@ if empty:
     sys.exit(1)
 
 # Write GDSII whatever the file's name, so that make can rename a finished file into place
+# The library and structure headers get no date, so that a rebuild of the same DEF gives the same bytes
+# and a later change can check its start against the released layout's digest.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(gds_path, save)
 print(f"stream_gds: wrote {gds_path}")
