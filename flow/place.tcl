@@ -38,6 +38,29 @@ if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
 
+# Keep repair off the SRAM outputs
+# Nothing may sit between an SRAM output and its capture flip-flop, and the macro's output drives at most
+# 64 fF. At 6.667 ns the timing-driven placement's repair put inverter pairs on some of these nets, which
+# no buffer removal takes out, so the nets are closed to every repair of the flow from here on.
+proc sram_output_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [list $inst $iterm]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set sram_outputs [lmap item [sram_output_nets [ord::get_db_block]] {[lindex $item 1] getNet}]
+foreach net $sram_outputs {
+  $net setDoNotTouch 1
+}
+puts "place: [llength $sram_outputs] SRAM output nets closed to repair"
+
 # Find the macros and the outline
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -178,19 +201,6 @@ foreach region [$block getRegions] {
 # Nothing may sit between an SRAM output and its flip-flop, and the macro's output drives at most 64 fF.
 # Timing-driven placement may have buffered the way to a distant flip-flop, so those buffers go, and each
 # flip-flop is moved beside its pin, outside the halo, where legalization finds it a site.
-proc sram_output_nets {block} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend nets [list $inst $iterm]
-        }
-      }
-    }
-  }
-  return $nets
-}
 set capture_buffers {}
 foreach item [sram_output_nets $block] {
   set nets [list [[lindex $item 1] getNet]]
