@@ -130,9 +130,19 @@ $(FLOW_DIR)/8_grt_units.log: $(FLOW_DIR)/8_grt_units.sums
 	@mv $@.new $@
 	@grep -h "^timing_by_unit: " $@
 
-.PHONY: timing-by-unit
+# The same on the final layout, timed on the slow parasitics of the hand-off views
+$(FLOW_DIR)/10_final_units.log: $(FINAL_DIR)/10_final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef scripts/timing_by_unit.tcl \
+	$(SDC_FILES) $(ROUTE_SETTINGS)
+	@REPORT_STAGE=10_final REPORT_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef $(LAYOUT) scripts/timing_by_unit.tcl > $@.new 2>&1 \
+		|| { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^timing_by_unit: " $@
+
+.PHONY: timing-by-unit timing-by-unit-final
 
 timing-by-unit: $(FLOW_DIR)/8_grt_units.log
+
+timing-by-unit-final: $(FLOW_DIR)/10_final_units.log
 
 # Power of the final layout by group
 # The sign-off power check works at the typical corner, so the groups are read from the typical views.
@@ -153,10 +163,10 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 
 # Floorplan check on broken copies
 # Each copy of the placed layout carries one fault: spares missing, a unit without spares, a spare of another
-# kind, a spare driving a net or left untied, an ID tie missing, floating or away from its group, and two
-# north pins swapped. The check must fail on every one.
+# kind, a spare driving a net or left untied, an ID tie missing, floating or away from its group, two north
+# pins swapped, and a buffer before an SRAM's capture flip-flop. The check must fail on every one.
 FLOORPLAN_FAULTS := no_spares bare_unit wrong_kind driven_output loose_input id_missing id_floating id_moved \
-	id_group_far north_order
+	id_group_far north_order sram_output_buffered
 FLOORPLAN_BROKEN_DIR := build/checks/floorplan
 
 .PHONY: check-floorplan-broken

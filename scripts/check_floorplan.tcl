@@ -232,6 +232,33 @@ foreach blockage [$block getBlockages] {
 }
 report [expr {$soft >= 2}] "soft blockages over the gaps between the bank columns ($soft)"
 
+# Check the SRAM outputs
+# Every SRAM output drives flip-flop data pins alone, with no buffer, inverter or gate on the way.
+set outputs 0
+set captures 0
+set other_loads {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr outputs
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] findMTerm CLK] ne "NULL"} {
+        incr captures
+      } else {
+        lappend other_loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+}
+report [expr {$outputs > 0 && [llength $other_loads] == 0}] \
+  "$outputs SRAM outputs drive $captures flip-flop data pins and nothing else[expr {[llength $other_loads] ? \
+  ", first other load [lindex $other_loads 0] of [llength $other_loads]" : ""}]"
+
 # Sort the pins by edge
 proc pin_edge {bterm} {
   global width height half_width half_height

@@ -99,6 +99,30 @@ switch $fault {
       place_pin -pin_name $name -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] -location $center
     }
   }
+  sram_output_buffered {
+    # Put a buffer between an SRAM output and its capture flip-flop
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set output [output_of $inst]
+        if {[$output getNet] ne "NULL"} {
+          break
+        }
+      }
+    }
+    foreach capture [[$output getNet] getITerms] {
+      if {[$capture isInputSignal]} {
+        break
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] broken_capture_buffer]
+    set net [odb::dbNet_create $block broken_capture_net]
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm X] connect $net
+    $capture disconnect
+    $capture connect $net
+    $buffer setLocation {*}[[$capture getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
   default {
     error "break_def: unknown fault $fault"
   }
