@@ -480,7 +480,7 @@ W2 and W3 stand as rules for any later metal-only change.
        and give metal layers that do not match the reused masks.
      - The release run records the SHA-256 digests of the final DEF and GDS, and
        a later metal-only change must fail unless its rebuilt start matches them.
-     - Run S15's record gives the digests of release 3.0's final DEF and GDS. No
+     - Run S16's record gives the digests of release 3.0's final DEF and GDS. No
        flow compares with them yet, since no metal-only change has been made.
    * - W4
      - minor
@@ -517,7 +517,8 @@ with 7.5 ns, misses by 0.705 - 0.833 = -0.128 ns with the same netlist at
 39.9 mW, the SRAMs have no minimum period, a word written in FFT stage s is first
 read in stage s + 1 about 150 cycles later, hold does not depend on the period,
 and the reset lengths are counted in ``fabric_clk`` periods, which do not change.
-X1 to X6 are the review's faults.
+X1 to X6 are the review's faults. X7 and X8 were found while the release was
+laid out.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +541,7 @@ X1 to X6 are the review's faults.
        and the bound on the crossings and the reset inputs change
        (:doc:`spec`, Timing budgets).
      - The sign-off command's timing and constraint checks at the grade's limits,
-       runs S14 and S15.
+       runs S15 and S16.
    * - X2
      - serious
      - The detector's rank merge is a one-cycle loop. With the list at
@@ -578,7 +579,7 @@ X1 to X6 are the review's faults.
        6.667 ns.
      - Both reset inputs are bounded at 6.667 ns with the crossings
        (:doc:`spec`, Clocks and resets).
-     - The sign-off command's constraint check, runs S14 and S15.
+     - The sign-off command's constraint check, runs S15 and S16.
    * - X5
      - minor
      - The plan overstated the SRAM read margin as about 1.4 ns at 6.667 ns and
@@ -597,7 +598,28 @@ X1 to X6 are the review's faults.
      - Run T2's synthesis, 668,162 um2 before scan (1.8% over release 2.0), and
        the freeze's synthesis, 665,408 um2, which snaps to release 2.0's outline
        inside release 1.0's (:doc:`spec`, Floorplan). The routed cell area
-       against the goal in runs S14 and S15.
+       against the goal in runs S15 and S16.
+   * - X7
+     - serious
+     - At 6.667 ns the timing-driven placement's repair put inverter pairs on 61
+       SRAM outputs, which the removal of capture buffers did not take out, and
+       later repair made them buffers. Bank 1's read path fell to +0.398 ns, and
+       the specification allows nothing between an SRAM output and its capture
+       flip-flop. The sign-off command passed the layout (run S14).
+     - The SRAM output nets are closed to every repair from the first placement
+       on (:doc:`spec`, Floorplan).
+     - The floorplan check in CI, which fails where any load but a flip-flop's
+       data pin hangs on an SRAM output, and its broken copy
+       ``sram_output_buffered``. Run S15.
+   * - X8
+     - minor
+     - The locked testbench clocks ``fabric_clk`` at twice the core period, 13.26
+       to 13.42 ns at 6.667 ns, and the power check refuses a workload clock that
+       runs faster than its mode signs it off, which was 15 ns (run T2).
+     - The functional constraints time ``fabric_clk`` at 13.25 ns, which covers
+       its 15 ns, and every AXI budget keeps its figure (:doc:`spec`, Clocks and
+       resets).
+     - The sign-off command's power check, runs S15 and S16.
 
 Mutants that survive the bench
 ------------------------------

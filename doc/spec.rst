@@ -689,7 +689,9 @@ notch's inner corner and 40 um from an SRAM's pin edge, where the port rows
 stand. The fences are removed before repair and legalization, so later buffers
 go where they are needed. Each SRAM's capture flip-flops are then moved beside
 their pins, since nothing may sit between an SRAM output and its flip-flop and
-the output drives at most 64 fF.
+the output drives at most 64 fF. The SRAM output nets are closed to every repair
+from the first placement on, and the floorplan check fails where any other load
+hangs on them.
 
 In release 3.0 the placement that follows the port buffers also spreads the
 cells of congested places. It moves the FFT engine's west end into the bay west

@@ -373,3 +373,14 @@ something is linked from its row.
      - 52,379
      - 825,260
      - :doc:`s13_first_signoff_3_0`
+   * - S14
+     - 5032585
+     - release 3.0: clean checkout, whole sign-off, own checks: SIGNOFF PASS, but 61 SRAM outputs buffered before their capture flip-flops
+     - +0.209 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 52,379
+     - 825,260
+     - :doc:`s14_signoff_3_0`

@@ -85,7 +85,11 @@ adjacency SRAM      +1.208 ns   0.431 ns
 target FIFO         +1.099 ns   0.474 ns
 ==================  ==========  ==========
 
-The read paths keep about 1.1 ns, as the plan's corrected margin said. The
+The read paths keep about 1.1 ns, as the plan's corrected margin said. Run S14
+later showed that 46 of the trial's SRAM outputs already had an inverter pair
+before their capture flip-flops after placement, built by the timing-driven
+placement's repair, so bank 1's figure includes such a stage; release 3.0's
+flow keeps these nets free of repair. The
 peak table's read ports kept +2.401 ns (R0), +1.945 ns (R1) and +2.214 ns
 (R2). The detector's rank merge, a one-cycle loop from the group and list
 registers back into the list, kept +0.443 ns over its 66 endpoints, and the
