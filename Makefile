@@ -221,14 +221,14 @@ ci:
 # chains, unknown control outputs after reset, the clock trees, an empty TopMetal2, the peak table and the
 # hand-off views. Each own check is also run once on a broken input, where it must fail.
 OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-views clock-trees \
-	clock-trees-broken check-top-metal2 peak-table-final
+	clock-trees-broken check-sram-inputs check-sram-inputs-broken check-top-metal2 peak-table-final
 
 # Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
 # first.
 CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(TOP)_slow.spef
 CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 
-.PHONY: own-checks check-top-metal2 peak-table-final
+.PHONY: own-checks check-top-metal2 peak-table-final check-sram-inputs check-sram-inputs-broken
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -239,6 +239,22 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bench-cases
 
 own-checks:
 	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+# At most one delay cell ahead of each SRAM input, on the final layout and on a copy with two more
+check-sram-inputs: $(FINAL_DIR)/final.def
+	@CHECK_DEF=$< $(LAYOUT_VIEW) scripts/check_sram_inputs.tcl
+
+check-sram-inputs-broken: $(FINAL_DIR)/final.def
+	@mkdir -p $(FLOORPLAN_BROKEN_DIR)
+	@IN_DEF=$< OUT_DEF=$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.def FAULT=sram_input_two_delays $(LAYOUT_VIEW) \
+		tests/floorplan/break_def.tcl > $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.break.log 2>&1 \
+		|| { tail -5 $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.break.log; exit 1; }
+	@if CHECK_DEF=$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.def $(LAYOUT_VIEW) scripts/check_sram_inputs.tcl \
+		> $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log 2>&1; then \
+		echo "check-sram-inputs-broken: two more delay cells passed where they must fail"; exit 1; fi
+	@grep -q "more than one delay cell" $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log \
+		|| { tail -5 $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log; echo "check-sram-inputs-broken: no verdict"; exit 1; }
+	@echo "check-sram-inputs-broken: fails as it must: $$(grep -m 1 FAIL $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log)"
 
 check-top-metal2: $(FINAL_DIR)/final.gds
 	python3 scripts/check_top_metal2.py $<

@@ -123,6 +123,29 @@ switch $fault {
     $buffer setLocation {*}[[$capture getInst] getLocation]
     $buffer setPlacementStatus PLACED
   }
+  sram_input_two_delays {
+    # Put two more delay cells ahead of an SRAM input
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+        break
+      }
+    }
+    foreach index {0 1} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] broken_delay_$index]
+      set net [odb::dbNet_create $block broken_delay_net_$index]
+      [$delay findITerm A] connect [$input getNet]
+      [$delay findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+    }
+  }
   default {
     error "break_def: unknown fault $fault"
   }
