@@ -4,7 +4,11 @@
 # The back end runs on eight threads, pinned so that its results repeat.
 set threads 8
 set corners {slow fast}
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Cells kept out of repair
+# Hold repair takes the largest delay cell alone. Built from the two smaller ones, it strung two cells
+# ahead of some SRAM inputs (run S15), where the specification allows one.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # The kit's fanout limit holds on clock and scan enable nets too.
 set max_fanout 8
