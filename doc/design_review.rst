@@ -480,7 +480,7 @@ W2 and W3 stand as rules for any later metal-only change.
        and give metal layers that do not match the reused masks.
      - The release run records the SHA-256 digests of the final DEF and GDS, and
        a later metal-only change must fail unless its rebuilt start matches them.
-     - Run S16's record gives the digests of release 3.0's final DEF and GDS. No
+     - Run S17's record gives the digests of release 3.0's final DEF and GDS. No
        flow compares with them yet, since no metal-only change has been made.
    * - W4
      - minor
@@ -517,7 +517,7 @@ with 7.5 ns, misses by 0.705 - 0.833 = -0.128 ns with the same netlist at
 39.9 mW, the SRAMs have no minimum period, a word written in FFT stage s is first
 read in stage s + 1 about 150 cycles later, hold does not depend on the period,
 and the reset lengths are counted in ``fabric_clk`` periods, which do not change.
-X1 to X6 are the review's faults. X7 and X8 were found while the release was
+X1 to X6 are the review's faults. X7 to X9 were found while the release was
 laid out.
 
 .. list-table::
@@ -541,7 +541,7 @@ laid out.
        and the bound on the crossings and the reset inputs change
        (:doc:`spec`, Timing budgets).
      - The sign-off command's timing and constraint checks at the grade's limits,
-       runs S15 and S16.
+       runs S16 and S17.
    * - X2
      - serious
      - The detector's rank merge is a one-cycle loop. With the list at
@@ -579,7 +579,7 @@ laid out.
        6.667 ns.
      - Both reset inputs are bounded at 6.667 ns with the crossings
        (:doc:`spec`, Clocks and resets).
-     - The sign-off command's constraint check, runs S15 and S16.
+     - The sign-off command's constraint check, runs S16 and S17.
    * - X5
      - minor
      - The plan overstated the SRAM read margin as about 1.4 ns at 6.667 ns and
@@ -598,7 +598,7 @@ laid out.
      - Run T2's synthesis, 668,162 um2 before scan (1.8% over release 2.0), and
        the freeze's synthesis, 665,408 um2, which snaps to release 2.0's outline
        inside release 1.0's (:doc:`spec`, Floorplan). The routed cell area
-       against the goal in runs S15 and S16.
+       against the goal in runs S16 and S17.
    * - X7
      - serious
      - At 6.667 ns the timing-driven placement's repair put inverter pairs on 61
@@ -619,7 +619,19 @@ laid out.
      - The functional constraints time ``fabric_clk`` at 13.25 ns, which covers
        its 15 ns, and every AXI budget keeps its figure (:doc:`spec`, Clocks and
        resets).
-     - The sign-off command's power check, runs S15 and S16.
+     - The sign-off command's power check, runs S16 and S17.
+   * - X9
+     - minor
+     - Hold repair built its delays from the two smaller delay cells and strung
+       two ahead of four inputs of the target FIFO's SRAM (run S15), where the
+       specification allows one because the SRAM clock leads its port rows.
+       Release 2.0's layout has five such inputs on the adjacency SRAM (run S12),
+       which no check had counted.
+     - Hold repair uses the largest delay cell alone, which needs one at every
+       SRAM input and 94 delay cells in the block instead of 164.
+     - The own check ``make check-sram-inputs`` on the final layout, which also
+       fails on a copy with two more delay cells ahead of one input. Runs S16
+       and S17.
 
 Mutants that survive the bench
 ------------------------------

@@ -384,3 +384,14 @@ something is linked from its row.
      - 52,379
      - 825,260
      - :doc:`s14_signoff_3_0`
+   * - S15
+     - 0fd4536
+     - release 3.0: clean checkout, whole sign-off, own checks: SIGNOFF PASS, but four SRAM inputs behind two delay cells
+     - +0.102 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 52,588
+     - 824,227
+     - :doc:`s15_signoff_3_0`
