@@ -8,12 +8,15 @@ set stage $::env(REPORT_STAGE)
 read_db $results/$stage.odb
 
 # Time the stage as the flow does
-# Stages from the clock tree on have propagated clocks; the global route stage is timed on its routes.
+# Stages from the clock tree on have propagated clocks; the global route stage is timed on its routes,
+# and a final layout on the extracted parasitics of its slow corner.
 set ::clock_tree_built [expr {$stage ni {6_place}}]
 read_timing
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-if {$stage eq "8_grt"} {
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef -corner slow $::env(REPORT_SPEF)
+} elseif {$stage eq "8_grt"} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
