@@ -4,24 +4,29 @@ Integration notes
 Wetland-DEMUX is delivered as a hard macro with an L-shaped outline. The receiver
 chip places four copies, one per photodiode channel, each with the ADC's digital
 correction block in its notch. This guide gives what you need to place, connect,
-time, fill and test the macro. It describes release 2.0, whose figures come from
-its final layout of run S9 (``runs/s9_release_2_0.rst``). Releases 1.0 and 1.1 are
-described by this guide at their own commits.
+time, fill and test the macro. It describes release 3.0, the block's 150 MHz
+speed grade, whose figures come from its final layout of run S16
+(``runs/s16_signoff_3_0.rst``). Releases 1.0, 1.1 and 2.0 are described by this
+guide at their own commits.
 
-Release 2.0 is laid out afresh, so compared with release 1.1 the chip sees:
+Release 3.0 has release 2.0's function and is laid out afresh for a core clock of
+6.667 ns, so compared with release 2.0 the chip sees:
 
-- a smaller outline (2,237.76 x 1,398.60 um against 2,261.76 x 1,413.72 um), with
-  the notch's inner corner at (1,118.88, 699.30) um;
-- every port on the same edge and in the same order along it, at new offsets on
-  the north edge and unchanged offsets from the inner corner on the notch edges
-  and from the south end on the east edge (Pins);
-- new timing models, clock insertion delays and ADC hold figures (Clocks);
-- scan chains of new lengths (Test);
-- 432 spare cells and a group of ID tie cells for later metal-only changes
-  (Spare cells).
+- ``core_clk`` at 6.667 ns (150 MHz) instead of 7.5 ns, with every port budget at
+  its old figure in nanoseconds, and ``fabric_clk`` timed at 13.25 ns, which
+  covers its 15 ns (Clocks);
+- the same outline and every pin at the same offset, since release 3.0's cells
+  set the same box at 52% (Outline, Pins);
+- new timing models and clock insertion delays, and a shorter hold that the ADC
+  pins need, because the ADC pin registers now have a clock branch of their own
+  (Clocks);
+- a power of 40.4 mW on the workload instead of 35.5 mW (Supplies);
+- 444 spare cells in 37 clusters at new places instead of 432 in 36 (Spare
+  cells);
+- scan chains of release 2.0's lengths, stitched afresh (Test).
 
-The register map, the ``ID`` (0x57440002), the supplies and the constraints do
-not change.
+The register map, the ``ID`` (0x57440002), the supplies and the shift mode do not
+change.
 
 Views
 -----
@@ -47,6 +52,10 @@ File                              Contents                                     B
 ``edge_pins.csv``                 order and offsets of the pins on every edge  final DEF
 ================================  ===========================================  ==========================
 
+The GDS carries no dates in its headers, so a rebuild from the release commit
+gives the same bytes, and the release run's record gives the SHA-256 of the
+final DEF and GDS to check a rebuild against.
+
 Each timing model is written in a session of its own with one corner loaded, so
 the fast model carries the fast corner's clock-to-output delays. The models are
 written without driving cells on the inputs, so your own drivers are timed once.
@@ -58,8 +67,8 @@ The delivered SDCs stand alone. They read in a plain timer session with only the
 netlist, the cell and SRAM Liberty files and the SPEF, and they hold no ``source``
 command, no procedure and no path of the build machine. Every port budget counts
 from a register clock pin near the mean arrival of its clock
-(``u_assign_unit.candidate_power[14]$_DFF_PP0_/CLK`` for ``core_clk``,
-``u_cdc_handshake.held_wdata[10]$_DFFE_PP_/CLK`` for ``fabric_clk``), named by
+(``u_peak_detect.frame_threshold[13]$_DFFE_PP0P_/CLK`` for ``core_clk``,
+``u_axi_lite_slave.s_axi_rdata[25]$_DFFE_PP0P_/CLK`` for ``fabric_clk``), named by
 ``-reference_pin``. The design's own constraints in ``constraints/`` remain the
 source for sign-off and the flow.
 
@@ -79,7 +88,7 @@ the notch pins stay reachable from the correction block by abutment. The LEF
 also carries an overlap polygon of the L.
 
 =====================  ==========================  ==========================
-Figure                 Release 2.0                 Release 1.1
+Figure                 Releases 2.0 and 3.0        Release 1.1
 =====================  ==========================  ==========================
 box                    2,237.76 x 1,398.60 um      2,261.76 x 1,413.72 um
 notch (southwest)      1,118.88 x 699.30 um        1,130.88 x 706.86 um
@@ -87,11 +96,16 @@ inner corner           (1,118.88, 699.30) um       (1,130.88, 706.86) um
 L area                 2.347 mm2                   2.398 mm2
 =====================  ==========================  ==========================
 
+Release 3.0's synthesis at 6.667 ns gives 665,408 um2 of cells before scan,
+which at 52% initial utilization snaps to release 2.0's box, so the outline and
+the die area do not change.
+
 Pins
 ----
 
 Every port keeps release 1.1's edge and its place in the order along that edge.
-``edge_pins.csv`` gives every pin with its edge, its offset along the edge, its
+Release 3.0's ``edge_pins.csv`` is byte for byte release 2.0's, so every offset
+below holds for both releases. ``edge_pins.csv`` gives every pin with its edge, its offset along the edge, its
 position and its layer: on the notch edges the offset counts from the inner
 corner, on the north edge from the west end and on the east edge from the south
 end.
@@ -126,44 +140,52 @@ each 12 um west of its place in release 1.1.
 Clocks
 ------
 
+``core_clk`` runs at 6.667 ns (150 MHz), with 225 ps of setup and 50 ps of
+hold uncertainty, and ``fabric_clk`` is timed at 13.25 ns in functional mode.
+``fabric_clk`` may run at its specified 15 ns or at any period down to 13.25 ns,
+since the testbench's workload clocks it at twice the core period. Every port
+budget keeps its figure in nanoseconds: 2.7 ns of input delay on the ADC pins,
+3.75 ns each way on the target stream and the other functional ports, and
+6.75 ns each way on AXI4-Lite and ``irq``. The crossings and the reset inputs are
+bounded at 6.667 ns. Each of these budgets is equal to or tighter than release
+2.0's, so the macro also serves a chip that runs ``core_clk`` at 7.5 ns.
+
 Both clock trees are inside the macro. The insertion delay from the clock pin to
 the register clock pins of the final layout, from ``make clock-trees`` on the
 hand-off parasitics, is the same in both modes, because shift changes only the
 period:
 
-==============  ======  ==========  ==========  ==========
-Clock           Corner  Minimum     Mean        Maximum
-==============  ======  ==========  ==========  ==========
-``core_clk``    slow    0.981 ns    1.764 ns    1.841 ns
-``core_clk``    fast    0.417 ns    0.755 ns    0.792 ns
-``fabric_clk``  slow    0.636 ns    0.643 ns    0.649 ns
-``fabric_clk``  fast    0.294 ns    0.302 ns    0.308 ns
-==============  ======  ==========  ==========  ==========
+==============  ======  ==========  ==========  ==========  ====================
+Clock           Corner  Minimum     Mean        Maximum     Release 2.0's mean
+==============  ======  ==========  ==========  ==========  ====================
+``core_clk``    slow    0.980 ns    1.651 ns    1.756 ns    1.764 ns
+``core_clk``    fast    0.423 ns    0.712 ns    0.767 ns    0.755 ns
+``fabric_clk``  slow    0.615 ns    0.624 ns    0.632 ns    0.643 ns
+``fabric_clk``  fast    0.275 ns    0.283 ns    0.290 ns    0.302 ns
+==============  ======  ==========  ==========  ==========  ====================
 
-Release 1.1's ``core_clk`` mean was 1.505 ns (slow) and 0.654 ns (fast), so
-release 2.0's tree is about 0.26 ns longer at the slow corner, and its
-``fabric_clk`` tree about 0.08 ns shorter.
+The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.567 to
+0.646 ns (slow) and 0.208 to 0.264 ns (fast) ahead of the first flip-flop of
+their port rows on purpose. The 21 ADC pin registers hang on a branch of their
+own, about 0.40 ns ahead of the mean at the slow corner. The timing models
+already contain these delays, so balance your tree to the models' arcs, not to
+the clock pin.
 
-The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.53 to
-0.68 ns (slow) and 0.21 to 0.30 ns (fast) ahead of the first flip-flop of their
-port rows on purpose. The timing models already contain these delays, so balance
-your tree to the models' arcs, not to the clock pin.
-
-Because the ADC pin registers sit at the end of the tree, the ADC inputs must be
-held after the ``core_clk`` edge at the macro pin. The functional models give,
-at 0.1 ns transitions on the clock and the data:
+Because the ADC pin registers are clocked through the macro's tree, the ADC
+inputs must be held after the ``core_clk`` edge at the macro pin. The functional
+models give, at 0.1 ns transitions on the clock and the data:
 
 ==============  ==========================  ==========================  ==========================
-Corner          Setup before the edge       Hold after the edge         Release 1.1's hold
+Corner          Setup before the edge       Hold after the edge         Release 2.0's hold
 ==============  ==========================  ==========================  ==========================
-slow            -1.103 to -0.462 ns         0.820 to 1.400 ns           0.967 to 1.065 ns
-fast            -0.509 to -0.216 ns         0.356 to 0.630 ns           0.419 to 0.460 ns
+slow            -0.720 to -0.508 ns         0.783 to 0.968 ns           0.820 to 1.400 ns
+fast            -0.348 to -0.283 ns         0.395 to 0.449 ns           0.356 to 0.630 ns
 ==============  ==========================  ==========================  ==========================
 
 A negative setup means that the data may change up to that long after the edge
-and still be captured. The samples must stay stable for 1.40 ns (slow) and
-0.63 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin, longer
-than release 1.1's 1.07 and 0.46 ns. When one chip tree clocks both the
+and still be captured. The samples must stay stable for 0.97 ns (slow) and
+0.45 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin, where
+release 2.0 needed 1.40 and 0.63 ns. When one chip tree clocks both the
 correction block and the macro, the correction block's clock-to-output delay and
 wiring, plus any lead of its clock over the macro's, must cover that time, or
 delay cells must be added on the samples. ``make check-handoff`` prints these
@@ -180,42 +202,45 @@ nothing on TopMetal2, so your TopMetal2 straps may cross the L anywhere. Keep
 side by side for over 50 um.
 
 The block's share of the static drop is 3% of the supply on each rail. Sign-off
-measured 0.090% on VDD (1.08 mV) and 0.070% on VSS with an ideal feed at the
-block's own TopMetal1 pins and the workload's power of 35.5 mW. Your grid's drop down to those pins adds to it
+measured 0.103% on VDD (1.24 mV) and 0.103% on VSS with an ideal feed at the
+block's own TopMetal1 pins and the workload's power of 40.4 mW at 6.667 ns
+(release 2.0: 0.090% and 0.070% at 35.5 mW). Your grid's drop down to those pins adds to it
 and must stay within the chip's own share.
 
 Spare cells
 -----------
 
-The macro carries 432 spare cells for metal-only changes, 1.0% of its logic
-cells, in 36 clusters of twelve: two each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+The macro carries 444 spare cells for metal-only changes, 1.0% of its logic
+cells, in 37 clusters of twelve: two each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``.
 Every input is tied low through one of the cluster's three ``sg13g2_tielo``
 cells, and every output is open. A cluster's cells are named
 ``spare_<unit>_<cluster>_<kind>_<copy>`` and its ties
 ``spare_<unit>_<cluster>_tie_<n>``. The clusters stand over the flip-flops of the
-unit they serve, in proportion to the unit's cells. There are no spare
-flip-flops. The centres below are in um from the die's lower left corner.
+unit they serve, in proportion to the unit's cells, and release 3.0 gives the
+target FIFO a cluster of its own. There are no spare flip-flops. The centres
+below are in um from the die's lower left corner, as placed.
 
 =====================  ========  ==============================================================
 Unit                   Clusters  Centres
 =====================  ========  ==============================================================
-``u_fft_engine``       13        (376, 904), (464, 1138), (545, 948), (711, 1135), (660, 1041),
-                                 (749, 939), (861, 1157), (883, 947), (1010, 1126),
-                                 (1185, 1128), (1359, 1008), (1465, 1035), (1700, 1111)
-``u_peak_detect``      7         (2168, 920), (2000, 936), (1770, 1092), (1983, 1100),
-                                 (2005, 1255), (2167, 1146), (2157, 1287)
-``u_chan_polyphase``   5         (1401, 86), (1201, 76), (1221, 225), (1424, 322), (1219, 380)
-``u_peak_table``       3         (1831, 612), (2004, 782), (2116, 617)
-``u_chan_dft8``        3         (1465, 494), (1579, 297), (1699, 417)
-``u_assign_unit``      2         (1655, 585), (2162, 741)
-``u_coef_bank``        1         (1276, 557)
-``u_csr``              1         (1151, 936)
-``u_fft_banks``        1         (963, 1089)
+``u_fft_engine``       13        (322, 1054), (469, 918), (472, 1166), (553, 1047), (629, 1161),
+                                 (665, 951), (764, 1115), (819, 963), (901, 1126),
+                                 (1051, 1131), (1220, 1121), (1562, 989), (1672, 1173)
+``u_peak_detect``      7         (2130, 897), (1922, 926), (1969, 1121), (2169, 1117),
+                                 (1780, 1125), (2160, 1245), (2022, 1327)
+``u_chan_polyphase``   5         (1386, 97), (1234, 72), (1204, 224), (1472, 309), (1238, 364)
+``u_peak_table``       3         (1824, 608), (1992, 718), (2131, 630)
+``u_chan_dft8``        3         (1422, 490), (1634, 289), (1683, 446)
+``u_assign_unit``      2         (1664, 586), (2124, 779)
+``u_coef_bank``        1         (1266, 556)
+``u_csr``              1         (1130, 930)
+``u_fft_banks``        1         (936, 1022)
+``u_target_fifo``      1         (1997, 215)
 =====================  ========  ==============================================================
 
 The ``ID`` register reads 32 tie cells (``u_csr.u_id.g_bit[N]``, 8 tie-high and
-24 tie-low), which stand as one group of about 15 x 15 um at (1,044, 943) um,
+24 tie-low), which stand as one group of about 15 x 15 um at (1,047, 948) um,
 beside the register block's read data. A metal-only change can set a new ID by
 moving a bit's wire to a neighbouring tie of the other level.
 
@@ -235,21 +260,22 @@ The block has full scan in eight chains, stitched by placement. Chain i runs fro
 ``scan_in[i]`` to ``scan_out[i]``, both on the north edge.
 
 ========  ==============  ===========  ===========  ============================
-Chain     Clock           Release 2.0  Release 1.1  Ports
+Chain     Clock           Release 3.0  Release 2.0  Ports
 ========  ==============  ===========  ===========  ============================
-0         ``core_clk``    846          848          ``scan_in[0]``, ``scan_out[0]``
-1         ``core_clk``    846          848          ``scan_in[1]``, ``scan_out[1]``
-2         ``core_clk``    847          848          ``scan_in[2]``, ``scan_out[2]``
-3         ``core_clk``    846          856          ``scan_in[3]``, ``scan_out[3]``
-4         ``core_clk``    847          865          ``scan_in[4]``, ``scan_out[4]``
-5         ``core_clk``    846          863          ``scan_in[5]``, ``scan_out[5]``
-6         ``core_clk``    847          852          ``scan_in[6]``, ``scan_out[6]``
+0         ``core_clk``    846          846          ``scan_in[0]``, ``scan_out[0]``
+1         ``core_clk``    846          846          ``scan_in[1]``, ``scan_out[1]``
+2         ``core_clk``    847          847          ``scan_in[2]``, ``scan_out[2]``
+3         ``core_clk``    846          846          ``scan_in[3]``, ``scan_out[3]``
+4         ``core_clk``    847          847          ``scan_in[4]``, ``scan_out[4]``
+5         ``core_clk``    846          846          ``scan_in[5]``, ``scan_out[5]``
+6         ``core_clk``    847          847          ``scan_in[6]``, ``scan_out[6]``
 7         ``fabric_clk``  100          100          ``scan_in[7]``, ``scan_out[7]``
 ========  ==============  ===========  ===========  ============================
 
-Release 2.0 has 6,025 flip-flops, 55 fewer than release 1.1, and its chains are
-stitched afresh by placement, so every chain's order and length is new. Test
-patterns for release 2.0 must use its lengths.
+Release 3.0 has release 2.0's 6,025 flip-flops and the same chain lengths, but
+its chains are stitched afresh by placement, so the order of the flip-flops in
+every chain is new. Test patterns for release 3.0 must be generated from its own
+netlist.
 
 For shift, hold ``scan_en`` and ``test_mode`` high and both resets released, and
 run both clocks at up to 25 MHz. ``test_mode`` opens every clock gate and passes

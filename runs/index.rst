@@ -395,3 +395,14 @@ something is linked from its row.
      - 52,588
      - 824,227
      - :doc:`s15_signoff_3_0`
+   * - S16
+     - 351f16d
+     - release 3.0: clean checkout, whole sign-off, own checks, hand-off views: SIGNOFF PASS
+     - +0.236 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 52,593
+     - 825,004
+     - :doc:`s16_signoff_3_0`
