@@ -9,20 +9,20 @@ route by the flow of commit 6749e0f with the work tree's changes, and reported b
 ``make timing-by-unit``. The flow scripts of P10b were committed afterwards as
 42b8c03.
 
-==========================================  =============  =============
-Figure at global route                      P10a           P10b
-==========================================  =============  =============
-second global placement                     timing         timing and
-                                                           routability
-gcell edges over adjusted capacity          13 (14 tracks) 3 (3 tracks)
-setup WNS, func, slow corner (flow)         +0.343 ns      +0.511 ns
-hold WNS, func, fast corner (flow)          +0.056 ns      +0.071 ns
-cells                                       52,540         52,480
-cell area                                   825,160 um2    832,412 um2
-hold delay cells                            209            345
-ADC pin registers' lead over the target     0.374 ns       0.428 ns
+==========================================  ===============  ===============
+Figure at global route                      P10a             P10b
+==========================================  ===============  ===============
+second global placement                     timing           timing and
+                                                             routability
+gcell edges over adjusted capacity          13 (14 tracks)   3 (3 tracks)
+setup WNS, func, slow corner (flow)         +0.343 ns        +0.511 ns
+hold WNS, func, fast corner (flow)          +0.056 ns        +0.071 ns
+cells                                       52,540           52,480
+cell area                                   825,160 um2      832,412 um2
+hold delay cells                            209              345
+ADC pin registers' lead over the target     0.374 ns         0.428 ns
 stream's registers, slow corner
-==========================================  =============  =============
+==========================================  ===============  ===============
 
 P10a
 ----
@@ -78,5 +78,8 @@ P10b's flow on that netlist and outline (run P11) gave at global route:
 With no overflow and setup met with 0.4 ns, it was routed in detail: no router,
 antenna or wiring fault, setup +0.339 ns at the slow corner and hold +0.031 ns
 at the fast corner by the flow's timer, 52,379 cells and 825,260 um2.
+
+Like run S14's, which rebuilt it, P11's layout had buffers between 61 SRAM
+outputs and their capture flip-flops, which were found only later (run S14).
 
 What was not checked: none of these runs went through sign-off.
