@@ -406,3 +406,14 @@ something is linked from its row.
      - 52,593
      - 825,004
      - :doc:`s16_signoff_3_0`
+   * - S17
+     - ff4c94d (release 3.0)
+     - release 3.0: clean checkout, whole sign-off with the release bars, own checks, hand-off views: SIGNOFF PASS
+     - +0.236 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 52,593
+     - 825,004
+     - :doc:`s17_release_3_0`
