@@ -29,13 +29,13 @@ and the peak-table report.
 A later metal-only change must start from a rebuild of this commit whose final
 DEF and GDS have these digests:
 
-==================================  ================================================================
-File                                SHA-256
-==================================  ================================================================
-``build/flow/final.def``            b1f33e3089a824198c0d6f3633219983e8f4389be1b532a57662f9b10d8c24a0
-``build/flow/final.gds``            c3e690e8e587ae74f94ac439fdb242022a8b6e5f5fd97d57000273b25a6cf10a
-``build/handoff/wetland_demux.gds`` c3e690e8e587ae74f94ac439fdb242022a8b6e5f5fd97d57000273b25a6cf10a
-==================================  ================================================================
+===================================  ================================================================
+File                                 SHA-256
+===================================  ================================================================
+``build/flow/final.def``             b1f33e3089a824198c0d6f3633219983e8f4389be1b532a57662f9b10d8c24a0
+``build/flow/final.gds``             c3e690e8e587ae74f94ac439fdb242022a8b6e5f5fd97d57000273b25a6cf10a
+``build/handoff/wetland_demux.gds``  c3e690e8e587ae74f94ac439fdb242022a8b6e5f5fd97d57000273b25a6cf10a
+===================================  ================================================================
 
 ``bash .ci/run`` from a fresh clone of the same commit with an empty home folder,
 run beside S17, passed its 7 steps in 709 s: the unit tests (121 s), the bench,
