@@ -271,8 +271,8 @@ estimate_parasitics -placement
 # Lead the ADC pin registers
 # They sit at the far end of the tree, so the correction block would have to hold the samples for most of
 # the tree's insertion delay after the edge at the macro pin. Their own branch from an upper tree net
-# clocks them adc_clock_lead ahead of the other registers, which the port skew limit allows, and the
-# path into the channelizer has the logic to carry the shorter hold.
+# clocks them adc_clock_lead ahead of the other registers, which the port skew limit allows. Hold repair
+# covers the shorter hold of the registers behind them.
 set adc_flops {}
 foreach end [get_fanout -from [get_ports adc_*] -endpoints_only -flat] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]

@@ -198,31 +198,8 @@ foreach region [$block getRegions] {
 }
 
 # Stand each SRAM's capture flip-flops at their pins
-# Nothing may sit between an SRAM output and its flip-flop, and the macro's output drives at most 64 fF.
-# Timing-driven placement may have buffered the way to a distant flip-flop, so those buffers go, and each
-# flip-flop is moved beside its pin, outside the halo, where legalization finds it a site.
-set capture_buffers {}
-foreach item [sram_output_nets $block] {
-  set nets [list [[lindex $item 1] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] \
-        && [get_property [lindex [get_lib_cells */[[$cell getMaster] getName]] 0] is_buffer]} {
-        lappend capture_buffers [$cell getName]
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-}
-if {[llength $capture_buffers] > 0} {
-  remove_buffers {*}$capture_buffers
-}
+# Each flip-flop is moved beside its pin, outside the halo, where legalization finds it a site. Its net was
+# closed to repair before the placement, so no buffer stands on the way.
 set moved 0
 foreach item [sram_output_nets $block] {
   lassign $item inst iterm
@@ -238,7 +215,7 @@ foreach item [sram_output_nets $block] {
     }
   }
 }
-puts "place: $moved SRAM capture flip-flops moved to their pins, [llength $capture_buffers] buffers before them removed"
+puts "place: $moved SRAM capture flip-flops moved to their pins"
 
 # Add the spare cells
 source [file join [file dirname [info script]] spares.tcl]
