@@ -249,12 +249,9 @@ check-sram-inputs-broken: $(FINAL_DIR)/final.def
 	@IN_DEF=$< OUT_DEF=$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.def FAULT=sram_input_two_delays $(LAYOUT_VIEW) \
 		tests/floorplan/break_def.tcl > $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.break.log 2>&1 \
 		|| { tail -5 $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.break.log; exit 1; }
-	@if CHECK_DEF=$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.def $(LAYOUT_VIEW) scripts/check_sram_inputs.tcl \
-		> $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log 2>&1; then \
-		echo "check-sram-inputs-broken: two more delay cells passed where they must fail"; exit 1; fi
-	@grep -q "more than one delay cell" $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log \
-		|| { tail -5 $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log; echo "check-sram-inputs-broken: no verdict"; exit 1; }
-	@echo "check-sram-inputs-broken: fails as it must: $$(grep -m 1 FAIL $(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log)"
+	@$(call expect_failure,check-sram-inputs-broken,$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.log,\
+		more than one delay cell,CHECK_DEF=$(FLOORPLAN_BROKEN_DIR)/sram_input_two_delays.def $(LAYOUT_VIEW) \
+		scripts/check_sram_inputs.tcl)
 
 check-top-metal2: $(FINAL_DIR)/final.gds
 	python3 scripts/check_top_metal2.py $<
