@@ -417,3 +417,14 @@ something is linked from its row.
      - 52,593
      - 825,004
      - :doc:`s17_release_3_0`
+   * - M2
+     - 204f61f (release 2.0), with 027854c's slack report
+     - SRAM read paths and the back end's loops of S12's final layout, on its slow hand-off parasitics
+     - +0.643 (slack report)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`m2_sram_read_2_0`
