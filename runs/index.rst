@@ -428,3 +428,14 @@ something is linked from its row.
      - n/a
      - n/a
      - :doc:`m2_sram_read_2_0`
+   * - S18
+     - 027854c
+     - clean checkout after release 3.0, whole sign-off, own checks, hand-off views: SIGNOFF PASS, layout S17's byte for byte
+     - +0.236 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 52,593
+     - 825,004
+     - :doc:`s18_after_release_3_0`
