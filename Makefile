@@ -2,13 +2,25 @@
 
 include tools/tools.mk
 
-FLOW_DIR := build/flow
+# Levels
+# Both levels are laid out from one synthesized netlist. The L keeps the folders of the releases before
+# the derivative, and every other level builds under a folder of its name. LEVEL picks the level of a
+# flow, check or view target.
+LEVELS := wetland_demux wetland_demux_rect
+LEVEL ?= wetland_demux
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+export LEVEL
+LEVEL_DIR := $(if $(filter wetland_demux,$(LEVEL)),build,build/$(LEVEL))
+
+FLOW_DIR := $(LEVEL_DIR)/flow
 FINAL_DIR ?= $(FLOW_DIR)
 
 # ID register of the release that the own checks expect after reset
 DESIGN_ID ?= 57440002
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
@@ -42,7 +54,7 @@ $(FLOW_DIR)/%.sums: FORCE
 FORCE:
 
 # Stage inputs
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/levels/$(LEVEL).tcl
 $(FLOW_DIR)/1_floorplan.sums: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/2_scan.sums: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/3_macros.sums: $(FLOW_DIR)/2_scan.odb flow/macro_place.tcl $(FLOW_SETTINGS)
@@ -131,9 +143,9 @@ $(FLOW_DIR)/8_grt_units.log: $(FLOW_DIR)/8_grt_units.sums
 	@grep -h "^timing_by_unit: " $@
 
 # The same on the final layout, timed on the slow parasitics of the hand-off views
-$(FLOW_DIR)/10_final_units.log: $(FINAL_DIR)/10_final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef scripts/timing_by_unit.tcl \
+$(FLOW_DIR)/10_final_units.log: $(FINAL_DIR)/10_final.odb $(HANDOFF_DIR)/$(LEVEL)_slow.spef scripts/timing_by_unit.tcl \
 	$(SDC_FILES) $(ROUTE_SETTINGS)
-	@REPORT_STAGE=10_final REPORT_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef $(LAYOUT) scripts/timing_by_unit.tcl > $@.new 2>&1 \
+	@REPORT_STAGE=10_final REPORT_SPEF=$(HANDOFF_DIR)/$(LEVEL)_slow.spef $(LAYOUT) scripts/timing_by_unit.tcl > $@.new 2>&1 \
 		|| { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -h "^timing_by_unit: " $@
@@ -146,7 +158,7 @@ timing-by-unit-final: $(FLOW_DIR)/10_final_units.log
 
 # Power of the final layout by group
 # The sign-off power check works at the typical corner, so the groups are read from the typical views.
-POWER_RUN ?= build/signoff/$(TOP)
+POWER_RUN ?= build/signoff/$(LEVEL)
 TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 
@@ -167,7 +179,7 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 # pins swapped, and a buffer before an SRAM's capture flip-flop. The check must fail on every one.
 FLOORPLAN_FAULTS := no_spares bare_unit wrong_kind driven_output loose_input id_missing id_floating id_moved \
 	id_group_far north_order sram_output_buffered
-FLOORPLAN_BROKEN_DIR := build/checks/floorplan
+FLOORPLAN_BROKEN_DIR := $(LEVEL_DIR)/checks/floorplan
 
 .PHONY: check-floorplan-broken
 
@@ -225,7 +237,7 @@ OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-vi
 
 # Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
 # first.
-CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(TOP)_slow.spef
+CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(LEVEL)_slow.spef
 CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 
 .PHONY: own-checks check-top-metal2 peak-table-final check-sram-inputs check-sram-inputs-broken

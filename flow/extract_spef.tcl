@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 set corner $::env(HANDOFF_CORNER)
-set spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+set spef $::env(HANDOFF_DIR)/${level}_$corner.spef
 
 # Read the final layout
 foreach lib $libs($corner) {

@@ -1,13 +1,13 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK_DIR ?= build/handoff_work
+HANDOFF_DIR ?= $(LEVEL_DIR)/handoff
+HANDOFF_WORK_DIR ?= $(LEVEL_DIR)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
-HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
-HANDOFF_CONSTRAINTS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LEVEL)_$(mode)_%.lib))
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LEVEL)_%.spef)
+HANDOFF_CONSTRAINTS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(LEVEL)_%.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef .v) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
 	$(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/edge_pins.csv
 MODEL_SDC_DIR := $(HANDOFF_WORK_DIR)/model_sdc
 MODEL_SDC := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
@@ -34,11 +34,11 @@ $(HANDOFF_WORK_DIR)/%.sums: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Layout and netlist
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK_DIR)/final.sums
+$(HANDOFF_DIR)/$(LEVEL).gds: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
 	@cp $(FINAL_DIR)/final.gds $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_WORK_DIR)/final.sums
+$(HANDOFF_DIR)/$(LEVEL).v: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
 	@cp $(FINAL_DIR)/final.v $@
 
@@ -46,9 +46,9 @@ $(HANDOFF_DIR)/edge_pins.csv: $(HANDOFF_WORK_DIR)/final.sums scripts/edge_pins.p
 	@mkdir -p $(@D)
 	@python3 scripts/edge_pins.py $(FINAL_DIR)/final.def $@
 
-$(HANDOFF_WORK_DIR)/lef.sums: $(HANDOFF_WORK_DIR)/final.sums flow/write_lef.tcl flow/settings.tcl
+$(HANDOFF_WORK_DIR)/lef.sums: $(HANDOFF_WORK_DIR)/final.sums flow/write_lef.tcl $(FLOW_SETTINGS)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK_DIR)/lef.sums
+$(HANDOFF_DIR)/$(LEVEL).lef: $(HANDOFF_WORK_DIR)/lef.sums
 	@mkdir -p $(@D)
 	@echo "handoff: abstract from the final database"
 	@HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_lef.tcl > $(HANDOFF_WORK_DIR)/lef.log 2>&1 \
@@ -65,9 +65,9 @@ $(MODEL_SDC): $(MODEL_SDC_DIR)/%: constraints/%
 
 # Parasitics, one session a corner
 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK_DIR)/spef_%.sums): $(HANDOFF_WORK_DIR)/final.sums flow/extract_spef.tcl \
-	flow/settings.tcl
+	$(FLOW_SETTINGS)
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK_DIR)/spef_%.sums
+$(HANDOFF_DIR)/$(LEVEL)_%.spef: $(HANDOFF_WORK_DIR)/spef_%.sums
 	@mkdir -p $(@D)
 	@echo "handoff: $* corner parasitics"
 	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/extract_spef.tcl > $(HANDOFF_WORK_DIR)/spef_$*.log 2>&1 \
@@ -76,13 +76,13 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK_DIR)/spef_%.sums
 
 # Timing views, one session a mode and corner
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK_DIR)/$(mode)_%.sums)): \
-	$(HANDOFF_WORK_DIR)/final.sums flow/handoff.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES)
+	$(HANDOFF_WORK_DIR)/final.sums flow/handoff.tcl $(FLOW_SETTINGS) flow/checks.tcl $(SDC_FILES)
 
 define model_rule
-$(HANDOFF_DIR)/$(TOP)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums $(HANDOFF_DIR)/$(TOP)_%.spef | $(MODEL_SDC)
+$(HANDOFF_DIR)/$(LEVEL)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums $(HANDOFF_DIR)/$(LEVEL)_%.spef | $(MODEL_SDC)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) mode timing view at the $$* corner"
-	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(TOP)_$(1).sdc \
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(LEVEL)_$(1).sdc \
 		$$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK_DIR)/$(1)_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK_DIR)/$(1)_$$*.log; exit 1; }
 	@grep -h "^handoff: .*\.lib\|^worst slack" $(HANDOFF_WORK_DIR)/$(1)_$$*.log
@@ -94,9 +94,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call model_rule,$(mode))))
 # The design's constraints are read on the final layout with both corners loaded and written out again,
 # with every port budget's reference pin resolved, so the files need no helper script.
 $(HANDOFF_MODES:%=$(HANDOFF_WORK_DIR)/sdc_%.sums): $(HANDOFF_WORK_DIR)/final.sums flow/write_sdc.tcl \
-	flow/settings.tcl flow/checks.tcl $(SDC_FILES)
+	$(FLOW_SETTINGS) flow/checks.tcl $(SDC_FILES)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK_DIR)/sdc_%.sums $(HANDOFF_SPEFS)
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(HANDOFF_WORK_DIR)/sdc_%.sums $(HANDOFF_SPEFS)
 	@mkdir -p $(@D)
 	@echo "handoff: $* mode constraints"
 	@HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$*.log 2>&1 \

@@ -6,7 +6,7 @@ set_thread_count $threads
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
-set view $handoff/${design}_${mode}_$corner
+set view $handoff/${level}_${mode}_$corner
 
 # Read one corner
 # With two corners loaded, the fast view would get the slow corner's clock-to-output.
@@ -14,7 +14,7 @@ foreach lib $libs($corner) {
   read_liberty $lib
 }
 read_db $results/10_final.odb
-read_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+read_spef $::env(HANDOFF_DIR)/${level}_$corner.spef
 
 # Constrain the mode
 set ::clock_tree_built 1
@@ -23,7 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Write the model
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $view.lib
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $design $view.lib
 
 # Name the operating conditions
 set channel [open $view.lib]

@@ -32,14 +32,12 @@ proc place {inst x y orientation} {
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set notch_x [expr {$die_width / 2.0}]
-set notch_y [expr {$die_height / 2.0}]
 set core_left $core_margin_x
 set core_right [expr {$die_width - $core_margin_x}]
 set core_bottom $core_margin_y
 set core_top [expr {$die_height - $core_margin_y}]
-set strip_bottom [expr {$notch_y + $core_margin_y}]
-set gap_center [expr {$notch_x + $core_margin_x}]
+set strip_bottom [expr $strip_bottom_expr]
+set gap_center [expr {$die_width / 2.0 + $core_margin_x}]
 
 # Find the macros
 # The separator between hierarchy levels depends on how the netlist was flattened.
@@ -51,8 +49,9 @@ set adjacency [find_macro "u_adjacency_ram${sep}u_sram${sep}u_macro\$"]
 set fifo [find_macro "u_target_fifo${sep}u_sram${sep}u_macro\$"]
 
 # Place the FFT banks around the channel
-# Banks 0 and 1 sit against the north edge with their pins down, banks 2 and 3 on the notch's level with
-# their pins up, and the gap between the columns lies over the notch's inner corner.
+# Banks 0 and 1 sit against the north edge with their pins down, banks 2 and 3 on the strip's floor with
+# their pins up, and the gap between the columns lies over the middle of the box, which is the notch's
+# inner corner on the L.
 set bank_width [ord::dbu_to_microns [[$bank(0) getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$bank(0) getMaster] getHeight]]
 set west_x [snap [expr {$gap_center - $bank_gap / 2.0 - $bank_width}] $site_width]
@@ -63,19 +62,14 @@ place $bank(1) $east_x $north_y R0
 place $bank(2) $west_x $strip_bottom MX
 place $bank(3) $east_x $strip_bottom MX
 
-# Place the adjacency SRAM in the east block's northeast corner
-# It sits under the column east of banks 1 and 3, far enough below bank 3 that the assignment unit and
-# the peak table fit between its pins and the peak detector at the channel's east mouth.
+# Place the adjacency SRAM and the target FIFO where the level puts them
 set adjacency_width [ord::dbu_to_microns [[$adjacency getMaster] getWidth]]
 set adjacency_height [ord::dbu_to_microns [[$adjacency getMaster] getHeight]]
-set adjacency_x [snap [expr {$core_right - $adjacency_width}] $site_width]
-set adjacency_y [snap [expr {$strip_bottom - $adjacency_clearance - $adjacency_height}] $row_height]
-place $adjacency $adjacency_x $adjacency_y MX
-
-# Place the target FIFO in the southeast corner
 set fifo_width [ord::dbu_to_microns [[$fifo getMaster] getWidth]]
-set fifo_x [snap [expr {$core_right - $fifo_width}] $site_width]
-place $fifo $fifo_x $core_bottom MX
+set fifo_height [ord::dbu_to_microns [[$fifo getMaster] getHeight]]
+foreach {name orientation x y} $south_macros {
+  place [set $name] [snap [expr $x] $site_width] [snap [expr $y] $row_height] $orientation
+}
 
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -34,8 +34,6 @@ proc ports_like {pattern} {
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set notch_x [expr {$die_width / 2.0}]
-set notch_y [expr {$die_height / 2.0}]
 set macro_xs {}
 set fifo_top 0
 foreach inst [$block getInsts] {
@@ -50,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set macro_xs [lsort -real $macro_xs]
 set bank_west [lindex $macro_xs 0]
-set gap_center [expr {$notch_x + $core_margin_x}]
+set gap_center [expr {$die_width / 2.0 + $core_margin_x}]
 set gap_west 0
 set gap_east $die_width
 foreach x $macro_xs {
@@ -62,18 +60,33 @@ foreach x $macro_xs {
   }
 }
 
-# Fix the ADC pins on the notch's inner edges
-# The correction block mirrors this order, so it is fixed here rather than left to the placer: adc_i from
-# bit 9 down, then adc_q from bit 9 down, running south from the inner corner.
-set y [snap [expr {$notch_y - $notch_pin_offset}] $track_pitch_y]
-foreach name [concat [bus_bits adc_i 10] [bus_bits adc_q 10]] {
-  place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size [list $pin_length $pin_width] \
-    -location [list [expr {$notch_x + $pin_length / 2.0}] $y]
-  set y [expr {$y - $pin_pitch}]
+# Fix the ADC pins
+# The correction block mirrors this order, so it is fixed here rather than left to the placer.
+set adc_names [concat [bus_bits adc_i 10] [bus_bits adc_q 10]]
+if {$adc_pin_edge eq "notch"} {
+  # Run adc_i from bit 9 down, then adc_q from bit 9 down, south from the inner corner
+  set notch_x [expr {$die_width / 2.0}]
+  set notch_y [expr {$die_height / 2.0}]
+  set y [snap [expr {$notch_y - $adc_pin_offset}] $track_pitch_y]
+  foreach name $adc_names {
+    place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size [list $pin_length $pin_width] \
+      -location [list [expr {$notch_x + $pin_length / 2.0}] $y]
+    set y [expr {$y - $pin_pitch}]
+  }
+  set x [snap [expr {$notch_x - $adc_pin_offset}] $track_pitch_x]
+  place_pin -pin_name adc_chirp -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
+    -location [list $x [expr {$notch_y + $pin_length / 2.0}]]
+} else {
+  # Run adc_i from bit 9 down, adc_q from bit 9 down and adc_chirp east along the south edge, as one row
+  # centred on adc_row_center
+  lappend adc_names adc_chirp
+  set x [snap [expr {[expr $adc_row_center] - ([llength $adc_names] - 1) * $pin_pitch / 2.0}] $track_pitch_x]
+  foreach name $adc_names {
+    place_pin -pin_name $name -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
+      -location [list $x [expr {$pin_length / 2.0}]]
+    set x [expr {$x + $pin_pitch}]
+  }
 }
-set x [snap [expr {$notch_x - $notch_pin_offset}] $track_pitch_x]
-place_pin -pin_name adc_chirp -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
-  -location [list $x [expr {$notch_y + $pin_length / 2.0}]]
 
 # Fix the target pins on the east edge by the FIFO's read port
 set y [snap [expr {$fifo_top + $east_pin_offset}] $track_pitch_y]

@@ -66,7 +66,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set strip_bottom [expr {$die_height / 2.0 + $core_margin_y}]
+set strip_bottom [expr $strip_bottom_expr]
 set east_left [expr {$die_width / 2.0 + $core_margin_x}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -126,31 +126,19 @@ proc unit_of_cells {block readers} {
 }
 
 # Fence the units along the data flow for global placement
-# The channelizer fills the east block by the notch, the peak detector the column east of bank 1 and the
-# channel's east end, the peak table, the assignment unit and the adjacency SRAM's port rows the band
-# between the detector and the adjacency SRAM's pins, and the register block and the crossing share the
-# channel above the gap. Each fence leaves the rows along an SRAM's pin edge free for its port rows. The
-# fences hold only while the cells find their places, and are taken away before repair and
+# The level's file gives the boxes. Each fence leaves the rows along an SRAM's pin edge free for its port
+# rows. The fences hold only while the cells find their places, and are taken away before repair and
 # legalization, which would push new buffers out of them.
-set table_left [expr {$adjacency_left - $peak_table_reach}]
 set gap_center [expr {($bank2_right + $bank3_left) / 2.0}]
 set channel_bottom [expr {$bank3_top + $macro_halo + $port_row_depth}]
 set channel_top [expr {$bank1_bottom - $macro_halo - $port_row_depth}]
-set fences [list \
-  channelizer {u_chan_polyphase u_chan_dft8 u_coef_bank u_adc_input} [list \
-    [list [expr {$east_left + $fence_clearance}] $core_margin_y [expr {$table_left - $macro_halo}] \
-      [expr {$strip_bottom - $macro_halo - $fence_clearance}]] \
-    [list [expr {$table_left - $macro_halo}] [expr {$fifo_top + $macro_halo + $port_row_depth}] \
-      [expr {$adjacency_left - $macro_halo}] [expr {$adjacency_top + $macro_halo}]]] \
-  detector {u_peak_detect} [list \
-    [list [expr {$bank1_right + $macro_halo}] $detector_bottom [expr {$die_width - $core_margin_x}] \
-      [expr {$die_height - $core_margin_y}]] \
-    [list [expr {$bank1_right - $detector_reach}] $channel_bottom [expr {$bank1_right + $macro_halo}] $channel_top]] \
-  peak_table {u_peak_table u_assign_unit u_adjacency_ram} [list \
-    [list $table_left [expr {$adjacency_top + $macro_halo}] [expr {$die_width - $core_margin_x}] $detector_bottom]] \
-  registers {u_csr u_cdc_handshake} [list \
-    [list [expr {$gap_center - $register_fence_width / 2.0}] $channel_bottom \
-      [expr {$gap_center + $register_fence_width / 2.0}] [expr {$channel_bottom + $register_fence_height}]]]]
+foreach {name value} $fence_edges {
+  set $name [expr $value]
+}
+set fences [lmap {name units boxes} $fences {
+  list $name $units [lmap box $boxes {lmap value $box {expr $value}}]
+}]
+set fences [concat {*}$fences]
 set unit_of [unit_of_cells $block {u_csr u_cdc_handshake}]
 foreach {name units boxes} $fences {
   set region [odb::dbRegion_create $block $name]

@@ -1,6 +1,6 @@
 # Back-end stages
 
-ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl flow/checks.tcl
+ROUTE_SETTINGS := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/settings_route.tcl flow/checks.tcl
 KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(KIT_REF)/sg13g2_sram

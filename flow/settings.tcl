@@ -1,7 +1,10 @@
 # Flow settings
 
 # Design and run
+# Every level is the same netlist, so the cell keeps the top's name, and the level picks the outline, pins
+# and unit regions from its own file in flow/levels.
 set design wetland_demux
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "wetland_demux"}]
 set results $::env(RESULTS_DIR)
 set netlist $::env(NETLIST)
 set threads 4
@@ -34,13 +37,11 @@ set rc_script $platform_dir/setRC.tcl
 # (665,408 um2), at the specification's initial utilization.
 set logic_area_um2 665408
 set utilization 0.52
-set aspect_ratio 1.6
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_margin_x 7.68
 set core_margin_y 7.56
-set notch_clearance 0.5
 
 # Tracks
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 get the site pitch across and the row
@@ -55,7 +56,6 @@ set max_routing_layer Metal5
 # Macros
 set macro_halo 20
 set bank_gap 140
-set adjacency_clearance 200
 
 # Pins
 set pin_layer_vertical Metal2
@@ -63,8 +63,6 @@ set pin_layer_horizontal Metal3
 set pin_length 1.0
 set pin_width 0.3
 set pin_pitch 2.52
-set notch_pin_offset 10
-set east_pin_offset 6
 set north_pin_spacing 2.4
 set north_pin_order flow/north_pins.txt
 set fabric_pin_start 9.12
@@ -94,14 +92,12 @@ set scan_band_height 15.12
 set place_density 0.60
 
 # Fences of global placement
-# The peak table's band reaches this far west of the adjacency SRAM, the detector's box this far into the
-# channel, and the register block's box stands on the channel's floor above the gap. Every fence keeps
-# fence_clearance from the notch's inner corner and port_row_depth from an SRAM's pin edge.
-set peak_table_reach 350
+# The detector's box reaches this far into the channel, and the register block's box stands on the
+# channel's floor above the gap. Every fence keeps port_row_depth from an SRAM's pin edge. The level's
+# file gives the boxes.
 set register_fence_width 300
 set register_fence_height 170
 set detector_reach 150
-set fence_clearance 30
 set port_row_depth 40
 set capture_reach 24
 set max_placed_utilization 0.65
@@ -164,3 +160,6 @@ set id_columns 8
 set id_anchor {u_csr.rsp_rdata*}
 set id_box 100
 set id_reach 100
+
+# Outline, macros, pins and unit regions of the level
+source [file join [file dirname [info script]] levels $level.tcl]

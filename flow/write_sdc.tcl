@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $threads
 set mode $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
-set sdc_file $handoff/${design}_$mode.sdc
+set sdc_file $handoff/${level}_$mode.sdc
 
 # Read both corners
 # The reference pins are chosen nearest the mean clock arrival at every corner loaded, so one file serves
@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 }
 read_db $results/10_final.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $handoff/${design}_$corner.spef
+  read_spef -corner $corner $handoff/${level}_$corner.spef
 }
 
 # Constrain the mode behind the built tree
