@@ -2,7 +2,7 @@
 
 FLOW_DIR ?= build/flow
 FINAL_DIR ?= $(FLOW_DIR)
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LEVEL_DIR)/checks
 
 # The kit's cell and SRAM models come from tools.mk, as do the RTL sources and the synthesized netlist.
 CHECK_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads 2 $(SIM_MODELS)
