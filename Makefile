@@ -27,7 +27,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 export RESULTS_DIR := $(FLOW_DIR)
 export NETLIST := $(FLOW_NETLIST)
 
-.PHONY: all floorplan place reports picture layout-picture check-floorplan peak-table ci signoff FORCE
+.PHONY: all floorplan place reports picture layout-picture check-floorplan peak-table ci signoff signoff-level FORCE
 
 all: place
 
@@ -176,16 +176,19 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 # Floorplan check on broken copies
 # Each copy of the placed layout carries one fault: spares missing, a unit without spares, a spare of another
 # kind, a spare driving a net or left untied, an ID tie missing, floating or away from its group, two north
-# pins swapped, and a buffer before an SRAM's capture flip-flop. The check must fail on every one.
+# pins swapped, the north pins shifted east, two target pins swapped, the adjacency SRAM moved, a gap between
+# the bank columns left open, and a buffer before an SRAM's capture flip-flop. The rectangle adds a row to
+# its box, swaps two ADC pins in the south row and moves the strobe off it. The check must fail on every one.
 FLOORPLAN_FAULTS := no_spares bare_unit wrong_kind driven_output loose_input id_missing id_floating id_moved \
-	id_group_far north_order sram_output_buffered
+	id_group_far north_order north_shifted target_order adjacency_moved gap_unblocked sram_output_buffered
+FLOORPLAN_FAULTS_wetland_demux_rect := outline_row_added adc_row_order adc_off_edge
 FLOORPLAN_BROKEN_DIR := $(LEVEL_DIR)/checks/floorplan
 
 .PHONY: check-floorplan-broken
 
 check-floorplan-broken: $(FLOW_DIR)/6_place.def
 	@mkdir -p $(FLOORPLAN_BROKEN_DIR)
-	@for fault in $(FLOORPLAN_FAULTS); do \
+	@for fault in $(FLOORPLAN_FAULTS) $(FLOORPLAN_FAULTS_$(LEVEL)); do \
 		IN_DEF=$< OUT_DEF=$(FLOORPLAN_BROKEN_DIR)/$$fault.def FAULT=$$fault $(LAYOUT_VIEW) tests/floorplan/break_def.tcl \
 			> $(FLOORPLAN_BROKEN_DIR)/$$fault.break.log 2>&1 || { tail -5 $(FLOORPLAN_BROKEN_DIR)/$$fault.break.log; exit 1; }; \
 		if CHECK_DEF=$(FLOORPLAN_BROKEN_DIR)/$$fault.def $(LAYOUT_VIEW) scripts/check_floorplan.tcl \
@@ -200,10 +203,15 @@ check-floorplan-broken: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken
+CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken \
+	rect-place rect-ci-equivalence rect-ci-early rect-check-floorplan rect-check-floorplan-broken
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
 .PHONY: ci-steps ci-function ci-equivalence ci-early unit
+
+# Run a target on the derivative, as rect-TARGET
+rect-%:
+	@$(MAKE) --no-print-directory $* LEVEL=wetland_demux_rect
 
 # Unit tests of the twiddle table's fields, the butterfly, the FFT, the channelizer, the back end and the
 # control path, each against its golden data
@@ -245,7 +253,16 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bench-cases
+# Sign off every level from the one synthesis, the L first, and fail at the end if any level failed
+signoff:
+	@failed=""; for level in $(LEVELS); do \
+		echo "signoff: level $$level"; \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
+	echo "signoff: every level passed the sign-off command and its own checks"
+
+signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bench-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 

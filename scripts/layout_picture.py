@@ -114,9 +114,7 @@ def read_def(path):
                         connections = None
     if not units or not die or not components or not nets:
         fail(f"{path} has no units, die area, components or nets")
-    if not notch:
-        fail(f"{path} has no placement blockage at the origin for the notch")
-    return units, die, notch[2:], components, nets
+    return units, die, notch[2:] if notch else None, components, nets
 
 
 def assign_units(components, nets, outputs):
@@ -266,13 +264,16 @@ def main():
         layers[name] = layout.layer(number, 0)
         top.shapes(layers[name]).insert(regions[name].merged())
 
-    # Draw the L
+    # Draw the outline, an L where the layout blocks a notch at the origin
     left, bottom, right, upper = die
-    notch_x, notch_y = notch
     outline_layer = layout.layer(20, 0)
-    top.shapes(outline_layer).insert(db.Polygon([
-        db.Point(notch_x, bottom), db.Point(right, bottom), db.Point(right, upper), db.Point(left, upper),
-        db.Point(left, notch_y), db.Point(notch_x, notch_y)]))
+    if notch:
+        notch_x, notch_y = notch
+        top.shapes(outline_layer).insert(db.Polygon([
+            db.Point(notch_x, bottom), db.Point(right, bottom), db.Point(right, upper), db.Point(left, upper),
+            db.Point(left, notch_y), db.Point(notch_x, notch_y)]))
+    else:
+        top.shapes(outline_layer).insert(db.Box(left, bottom, right, upper))
 
     # Draw the macros with their names
     macro_layer = layout.layer(21, 0)
@@ -291,18 +292,30 @@ def main():
     if macros:
         fail(f"macro {macros[0][0]} has no label")
 
-    # Draw the legend in the notch
+    # Draw the legend in the notch, or in columns below a rectangle
     # Close up the rows when a longer legend would reach the note at the bottom.
-    x = left * dbu + LEGEND_INSET_UM
-    y = notch_y * dbu - LEGEND_INSET_UM - TEXT_UM / 2
-    room = y - (bottom * dbu + LEGEND_INSET_UM + NOTE_TEXT_UM + TEXT_UM)
-    step = min(LEGEND_STEP_UM, room / (len(legend) - 1))
-    for name, _ in legend:
-        swatch = db.DBox(x, y - TEXT_UM / 2, x + 1.6 * TEXT_UM, y + TEXT_UM / 2)
-        top.shapes(layers[name]).insert(swatch.to_itype(dbu))
-        add_text(texts, name, x + 2.2 * TEXT_UM, y, TEXT_UM)
-        y -= step
-    add_text(texts, "notch for the ADC correction block", x, bottom * dbu + LEGEND_INSET_UM, NOTE_TEXT_UM)
+    frame_bottom = bottom * dbu - MARGIN_UM
+    if notch:
+        x = left * dbu + LEGEND_INSET_UM
+        y = notch_y * dbu - LEGEND_INSET_UM - TEXT_UM / 2
+        room = y - (bottom * dbu + LEGEND_INSET_UM + NOTE_TEXT_UM + TEXT_UM)
+        step = min(LEGEND_STEP_UM, room / (len(legend) - 1))
+        for name, _ in legend:
+            swatch = db.DBox(x, y - TEXT_UM / 2, x + 1.6 * TEXT_UM, y + TEXT_UM / 2)
+            top.shapes(layers[name]).insert(swatch.to_itype(dbu))
+            add_text(texts, name, x + 2.2 * TEXT_UM, y, TEXT_UM)
+            y -= step
+        add_text(texts, "notch for the ADC correction block", x, bottom * dbu + LEGEND_INSET_UM, NOTE_TEXT_UM)
+    else:
+        rows = (len(legend) + 1) // 2
+        column_width = (right - left) * dbu / 2
+        for index, (name, _) in enumerate(legend):
+            x = left * dbu + (index // rows) * column_width
+            y = bottom * dbu - LEGEND_INSET_UM - TEXT_UM / 2 - (index % rows) * LEGEND_STEP_UM
+            swatch = db.DBox(x, y - TEXT_UM / 2, x + 1.6 * TEXT_UM, y + TEXT_UM / 2)
+            top.shapes(layers[name]).insert(swatch.to_itype(dbu))
+            add_text(texts, name, x + 2.2 * TEXT_UM, y, TEXT_UM)
+        frame_bottom = bottom * dbu - LEGEND_INSET_UM - (rows - 1) * LEGEND_STEP_UM - 1.5 * TEXT_UM
 
     # Set up the view
     # Layers listed later are drawn on top.
@@ -327,7 +340,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
 
     # Save the picture
-    frame = db.DBox(left * dbu, bottom * dbu, right * dbu, upper * dbu).enlarged(MARGIN_UM, MARGIN_UM)
+    frame = db.DBox(left * dbu - MARGIN_UM, frame_bottom, right * dbu + MARGIN_UM, upper * dbu + MARGIN_UM)
     height_pixels = round(WIDTH_PIXELS * frame.height() / frame.width())
     view.save_image_with_options(args.png, WIDTH_PIXELS, height_pixels, 0, 3, 0, frame, False)
     print(f"layout_picture: generated {args.png} ({WIDTH_PIXELS} x {height_pixels} pixels) from {args.def_file}")
