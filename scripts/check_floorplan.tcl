@@ -34,59 +34,26 @@ read_def $def
 set block [ord::get_db_block]
 puts "check_floorplan: reading $def"
 
-# Check the outline
+# Read the outline
 set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
 set half_width [expr {$width / 2.0}]
 set half_height [expr {$height / 2.0}]
-report [expr {[$die xMin] == 0 && [$die yMin] == 0}] [format "die is a %.2f x %.2f um box" $width $height]
-report [near [expr {$width / $height}] $aspect_ratio 0.01] [format "box is %.3f:1" [expr {$width / $height}]]
-
-# Check the notch is blocked on every layer
-set channel [open $def]
-set def_text [read $channel]
-close $channel
-set notch_right [expr {$half_width - $notch_clearance}]
-set notch_top [expr {$half_height - $notch_clearance}]
-set blocked {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [near [um [$box xMax]] $notch_right 0.001] \
-    && [near [um [$box yMax]] $notch_top 0.001]} {
-    lappend blocked [[$box getTechLayer] getName]
-  }
-}
-set open_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
-    lappend open_layers [$layer getName]
-  }
-}
-report [expr {[llength $open_layers] == 0}] "southwest quarter is obstructed on every routing layer [join $open_layers {, }]"
-set hard 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] <= 0 && [$box yMin] <= 0 && [um [$box xMax]] >= $notch_right \
-    && [um [$box yMax]] >= $notch_top} {
-    set hard 1
-  }
-}
-report $hard "southwest quarter has a placement blockage"
 set core_left $core_margin_x
 set core_right [expr {$width - $core_margin_x}]
 set core_bottom $core_margin_y
 set core_top [expr {$height - $core_margin_y}]
-set strip_bottom [expr {$half_height + $core_margin_y}]
+set die_height $height
+set strip_bottom [expr $strip_bottom_expr]
 
 proc in_notch {box} {
-  global half_width half_height
-  return [expr {[um [$box xMin]] < $half_width && [um [$box yMin]] < $half_height \
+  global half_width half_height outline
+  return [expr {$outline eq "L" && [um [$box xMin]] < $half_width && [um [$box yMin]] < $half_height \
     && [um [$box xMax]] > 0 && [um [$box yMax]] > 0}]
 }
 
-# Sum the areas over the L
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $half_width * $half_height}]
+# Sum the cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -104,32 +71,91 @@ foreach inst [$block getInsts] {
     incr notch_cells
   }
 }
+
+# Check the outline
+report [expr {[$die xMin] == 0 && [$die yMin] == 0}] [format "die is a %.2f x %.2f um box" $width $height]
+switch $outline {
+  L {
+    report [near [expr {$width / $height}] $aspect_ratio 0.01] [format "box is %.3f:1" [expr {$width / $height}]]
+    set shape "the L"
+    set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $half_width * $half_height}]
+  }
+  rectangle {
+    # Take the rows from the sizing area over the core width, as the floorplan does
+    set core_width [expr {$core_right - $core_left}]
+    set rows [expr {round(($logic_area_um2 + $macro_area) / $utilization / $core_width / $row_height)}]
+    set core_rows [expr {($core_top - $core_bottom) / $row_height}]
+    report [near $width $box_width 0.001] [format "box is %.2f um wide, the setting's %.2f um" $width $box_width]
+    report [expr {abs($core_rows - $rows) < 0.001}] [format "box is %.2f um high with %.2f rows of core, %d due" \
+      $height $core_rows $rows]
+    set shape "the box"
+    set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+  }
+  default {
+    report 0 "outline kind $outline is L or rectangle"
+    error "check_floorplan: unknown outline $outline"
+  }
+}
+
+# Check the notch is blocked on every layer
+if {$outline eq "L"} {
+  set notch_right [expr {$half_width - $notch_clearance}]
+  set notch_top [expr {$half_height - $notch_clearance}]
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [near [um [$box xMax]] $notch_right 0.001] \
+      && [near [um [$box yMax]] $notch_top 0.001]} {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+  }
+  set open_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+      lappend open_layers [$layer getName]
+    }
+  }
+  report [expr {[llength $open_layers] == 0}] "southwest quarter is obstructed on every routing layer [join $open_layers {, }]"
+  set hard 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= 0 && [$box yMin] <= 0 && [um [$box xMax]] >= $notch_right \
+      && [um [$box yMax]] >= $notch_top} {
+      set hard 1
+    }
+  }
+  report $hard "southwest quarter has a placement blockage"
+}
+
+# Check the utilization
 set sized [expr {($logic_area_um2 + $macro_area) / $core_area}]
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 report [near $sized $utilization 0.005] [format "outline gives %.1f%% for the sizing cell area of %.0f um2" \
   [expr {100 * $sized}] $logic_area_um2]
-report [expr {$placed <= $max_placed_utilization}] [format "placed utilization over the L is %.1f%% (cells %.0f um2)" \
-  [expr {100 * $placed}] $cell_area]
+report [expr {$placed <= $max_placed_utilization}] [format "placed utilization over %s is %.1f%% (cells %.0f um2)" \
+  $shape [expr {100 * $placed}] $cell_area]
 
 # Check the notch is empty
-set notch_rows 0
-foreach row [$block getRows] {
-  if {[in_notch [$row getBBox]]} {
-    incr notch_rows
+if {$outline eq "L"} {
+  set notch_rows 0
+  foreach row [$block getRows] {
+    if {[in_notch [$row getBBox]]} {
+      incr notch_rows
+    }
   }
-}
-set notch_wires 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[in_notch $wire]} {
-        incr notch_wires
+  set notch_wires 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[in_notch $wire]} {
+          incr notch_wires
+        }
       }
     }
   }
+  report [expr {$notch_cells + $notch_rows + $notch_wires == 0}] \
+    "notch holds no cell, row or supply wire ($notch_cells, $notch_rows, $notch_wires)"
 }
-report [expr {$notch_cells + $notch_rows + $notch_wires == 0}] \
-  "notch holds no cell, row or supply wire ($notch_cells, $notch_rows, $notch_wires)"
 
 # Find the macros by hierarchy
 proc macro {pattern} {
@@ -174,21 +200,28 @@ lassign [edges $bank(1)] b1_left b1_bottom b1_right b1_top
 lassign [edges $bank(2)] b2_left b2_bottom b2_right b2_top
 lassign [edges $bank(3)] b3_left b3_bottom b3_right b3_top
 report [expr {$core_top - $b0_top < $row_height && $core_top - $b1_top < $row_height}] "banks 0 and 1 against the north edge"
-report [expr {[near $b2_bottom $strip_bottom 0.01] && [near $b3_bottom $strip_bottom 0.01]}] "banks 2 and 3 on the notch's level"
+report [expr {[near $b2_bottom $strip_bottom 0.01] && [near $b3_bottom $strip_bottom 0.01]}] \
+  [expr {$outline eq "L" ? "banks 2 and 3 on the notch's level" : "banks 2 and 3 on the strip's floor"}]
 report [expr {$b0_left == $b2_left && $b1_left == $b3_left}] "bank columns aligned"
 set gap [expr {$b1_left - $b0_right}]
 report [near $gap $bank_gap 1.0] [format "gap between the columns is %.2f um" $gap]
-report [near [expr {($b0_right + $b1_left) / 2.0}] $half_width $bank_gap] "gap lies over the notch's inner corner"
+report [near [expr {($b0_right + $b1_left) / 2.0}] $half_width $bank_gap] \
+  [expr {$outline eq "L" ? "gap lies over the notch's inner corner" : "gap lies over the middle of the box"}]
 set channel_height [expr {$b0_bottom - $b2_top - 2 * $macro_halo}]
 report [expr {$channel_height >= 350}] [format "channel between the bank rows is %.0f um inside the halos" $channel_height]
 
-# Check the east block
+# Check the macros south of the strip
 lassign [edges $adjacency] a_left a_bottom a_right a_top
 lassign [edges $fifo] f_left f_bottom f_right f_top
-report [expr {$core_right - $a_right < $site_width && $a_top < $strip_bottom && $a_left < $b3_right}] \
-  "adjacency SRAM in the east block's northeast corner"
-report [expr {$b3_bottom - $a_top >= $adjacency_clearance - $row_height}] \
-  [format "adjacency SRAM is %.1f um below bank 3" [expr {$b3_bottom - $a_top}]]
+if {$outline eq "L"} {
+  report [expr {$core_right - $a_right < $site_width && $a_top < $strip_bottom && $a_left < $b3_right}] \
+    "adjacency SRAM in the east block's northeast corner"
+  report [expr {$b3_bottom - $a_top >= $adjacency_clearance - $row_height}] \
+    [format "adjacency SRAM is %.1f um below bank 3" [expr {$b3_bottom - $a_top}]]
+} else {
+  report [expr {[near $a_bottom $core_bottom 0.001] && $a_right <= $f_left && $a_top < $strip_bottom}] \
+    [format "adjacency SRAM on the south edge west of the FIFO, %.1f um below the strip" [expr {$strip_bottom - $a_top}]]
+}
 report [expr {$core_right - $f_right < $site_width && $f_bottom == $core_bottom}] "target FIFO in the southeast corner"
 
 # Check the halos
@@ -224,13 +257,19 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {$inside == 0}] "no cell inside a macro's halo ($inside)"
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
+set covered_gaps 0
+foreach {row_bottom row_top} [list $b0_bottom $b0_top $b2_bottom $b2_top] {
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    lassign [edges $blockage] left bottom right top
+    if {[$blockage isSoft] && $left <= $b0_right + 0.01 && $right >= $b1_left - 0.01 \
+      && $bottom <= $row_bottom + 0.01 && $top >= $row_top - 0.01} {
+      set covered 1
+    }
   }
+  incr covered_gaps $covered
 }
-report [expr {$soft >= 2}] "soft blockages over the gaps between the bank columns ($soft)"
+report [expr {$covered_gaps == 2}] "soft blockages over the gaps between the bank columns ($covered_gaps)"
 
 # Check the SRAM outputs
 # Every SRAM output drives flip-flop data pins alone, with no buffer, inverter or gate on the way.
@@ -261,16 +300,20 @@ report [expr {$outputs > 0 && [llength $other_loads] == 0}] \
 
 # Sort the pins by edge
 proc pin_edge {bterm} {
-  global width height half_width half_height
+  global width height half_width half_height outline
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   if {[um [$box yMax]] == $height} {
     return north
   } elseif {[um [$box xMax]] == $width} {
     return east
-  } elseif {[um [$box xMin]] == $half_width && [um [$box yMax]] <= $half_height} {
+  } elseif {$outline eq "L" && [um [$box xMin]] == $half_width && [um [$box yMax]] <= $half_height} {
     return notch_west
-  } elseif {[um [$box yMin]] == $half_height && [um [$box xMax]] <= $half_width} {
+  } elseif {$outline eq "L" && [um [$box yMin]] == $half_height && [um [$box xMax]] <= $half_width} {
     return notch_south
+  } elseif {[um [$box yMin]] == 0} {
+    return south
+  } elseif {[um [$box xMin]] == 0} {
+    return west
   }
   return elsewhere
 }
@@ -281,7 +324,14 @@ proc pin_box {name} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
 # Check the pin sides
+if {$adc_pin_edge ni {notch south}} {
+  report 0 "ADC pin edge $adc_pin_edge is notch or south"
+}
 set misplaced {}
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -295,10 +345,12 @@ foreach bterm [$block getBTerms] {
   }
   set edge [pin_edge $bterm]
   lassign [pin_box $name] left bottom right top
-  if {[string match adc_\[iq\]* $name]} {
+  if {[string match adc_\[iq\]* $name] && $adc_pin_edge eq "notch"} {
     set good [expr {$edge eq "notch_west" && $half_height - $bottom <= 100}]
-  } elseif {$name eq "adc_chirp"} {
+  } elseif {$name eq "adc_chirp" && $adc_pin_edge eq "notch"} {
     set good [expr {$edge eq "notch_south" && $half_width - $left <= 100}]
+  } elseif {[string match adc_* $name]} {
+    set good [expr {$edge eq $adc_pin_edge}]
   } elseif {[string match tgt_* $name]} {
     set good [expr {$edge eq "east" && $bottom >= $f_top && $top <= $f_top + 150}]
   } elseif {$name eq "core_clk"} {
@@ -322,14 +374,46 @@ foreach bus {adc_i adc_q} {
     lappend order "$bus\[$bit\]"
   }
 }
-set descending 1
-set previous $half_height
+if {$adc_pin_edge eq "notch"} {
+  set descending 1
+  set previous $half_height
+  foreach name $order {
+    set y [lindex [pin_box $name] 1]
+    set descending [expr {$descending && $y < $previous}]
+    set previous $y
+  }
+  report $descending "ADC pins run south from the corner as adc_i\[9:0\], adc_q\[9:0\]"
+} else {
+  # Take the row as unbroken only where each pin stands one pin pitch east of the one before
+  lappend order adc_chirp
+  set row {}
+  foreach name $order {
+    lassign [pin_box $name] left bottom right top
+    lappend row [expr {($left + $right) / 2.0}]
+  }
+  set breaks {}
+  foreach name [lrange $order 1 end] x [lrange $row 1 end] previous [lrange $row 0 end-1] {
+    if {![near [expr {$x - $previous}] $pin_pitch 0.001]} {
+      lappend breaks $name
+    }
+  }
+  report [expr {[llength $breaks] == 0}] [format "ADC pins run east in one row at %.2f um as adc_i\[9:0\], adc_q\[9:0\],\
+    adc_chirp from %.2f to %.2f um %s" $pin_pitch [lindex $row 0] [lindex $row end] [join [lrange $breaks 0 2] {, }]]
+}
+
+# Check the target pin order
+set order [list tgt_valid tgt_ready]
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend order "tgt_data\[$bit\]"
+}
+set ascending 1
+set previous -inf
 foreach name $order {
   set y [lindex [pin_box $name] 1]
-  set descending [expr {$descending && $y < $previous}]
+  set ascending [expr {$ascending && $y > $previous}]
   set previous $y
 }
-report $descending "ADC pins run south from the corner as adc_i\[9:0\], adc_q\[9:0\]"
+report $ascending "target pins run north as tgt_valid, tgt_ready, tgt_data\[0:31\]"
 
 # Check the north pin order
 # Release 1.1's order along the north edge is kept, west to east.
@@ -349,6 +433,43 @@ foreach bterm [$block getBTerms] {
 }
 set order [lmap pin [lsort -real -index 1 $north_pins] {lindex $pin 0}]
 report [expr {$order eq $expected}] "north pins stand in release 1.1's order ([llength $order] pins)"
+
+# Check the north pin offsets
+# The offsets follow from the settings alone, as the pin script derives them: the fabric side from
+# fabric_pin_start, the core side around core_clk over the middle of the box. A box as wide as the L's
+# therefore keeps the L's offsets.
+set clock_index [lsearch -exact $expected core_clk]
+set first_core [lsearch -exact $expected core_rst_n]
+set clock_x [snap [expr {$width / 2.0 + $core_margin_x}] $track_pitch_x]
+set moved {}
+for {set index 0} {$index < [llength $expected]} {incr index} {
+  if {$index < $first_core} {
+    set x [snap [expr {$fabric_pin_start + $index * $north_pin_spacing}] $track_pitch_x]
+  } elseif {$index < $clock_index} {
+    set x [snap [expr {$clock_x - $core_clock_clearance - ($clock_index - 1 - $index) * $north_pin_spacing}] \
+      $track_pitch_x]
+  } elseif {$index > $clock_index} {
+    set x [snap [expr {$clock_x + $core_clock_clearance_east + ($index - $clock_index - 1) * $north_pin_spacing}] \
+      $track_pitch_x]
+  } else {
+    set x $clock_x
+  }
+  set name [lindex $expected $index]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    lappend moved "$name missing"
+    continue
+  }
+  lassign [pin_box $name] left bottom right top
+  if {![near [expr {($left + $right) / 2.0}] $x 0.001]} {
+    lappend moved [format "%s at %.2f for %.2f" $name [expr {($left + $right) / 2.0}] $x]
+  }
+}
+report [expr {$first_core > 0 && $clock_index > $first_core && [llength $moved] == 0}] \
+  [format "north pins at the L's offsets, fabric side %.2f to %.2f um, core_clk %.2f um (%d off) %s" \
+    [snap $fabric_pin_start $track_pitch_x] \
+    [snap [expr {$fabric_pin_start + ($first_core - 1) * $north_pin_spacing}] $track_pitch_x] \
+    $clock_x [llength $moved] [join [lrange $moved 0 2] {, }]]
 
 # Walk a net forward through buffers and inverter pairs
 # Repair builds fanout trees from either, so a load is taken only where the inverters along its way
@@ -512,6 +633,9 @@ foreach net [$block getNets] {
 }
 set layers [lsort -unique $layers]
 report [expr {"TopMetal2" ni $layers}] "grid stays off TopMetal2 ([join $layers {, }])"
+set channel [open $def]
+set def_text [read $channel]
+close $channel
 set signal_layers_used {}
 set nets_start [string first "\nNETS " $def_text]
 set nets_end [string first "\nEND NETS" $def_text]
