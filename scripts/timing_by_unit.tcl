@@ -128,3 +128,25 @@ foreach {label pattern} {
     [get_property $path slack] [llength $pins] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
 }
+
+# Paths between the units that the floorplan places apart
+# The channelizer's output crosses to the engine's staging buffer, and the peak table sits between the
+# detector's W0 and the assignment unit's read and write ports.
+foreach {label from to} {
+  "channelizer to engine" {u_chan_dft8.*} {u_fft_*}
+  "detector to table" {u_peak_detect.*} {u_peak_table.*}
+  "table to assignment" {u_peak_table.*} {u_assign_unit.*}
+  "assignment to table" {u_assign_unit.*} {u_peak_table.*}
+} {
+  set starts [get_pins -quiet -hierarchical $from/CLK]
+  set ends [get_pins -quiet -hierarchical $to/D]
+  if {[llength $starts] == 0 || [llength $ends] == 0} {
+    error "timing_by_unit: no flip-flop matches $from or $to"
+  }
+  set path [lindex [find_timing_paths -path_delay max -from $starts -to $ends -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "timing_by_unit: no path from $from to $to"
+  }
+  puts [format "timing_by_unit: %-22s %7.3f ns, %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
