@@ -439,3 +439,69 @@ something is linked from its row.
      - 52,593
      - 825,004
      - :doc:`s18_after_release_3_0`
+   * - B2
+     - f8ce867
+     - the L rebuilt through the per-level settings, final layout: release 3.0's DEF and GDS byte for byte
+     - +0.357 (flow)
+     - 0
+     - +0.039 (flow)
+     - 0
+     - 0 (router)
+     - 52,593
+     - 825,004
+     - :doc:`b2_l_through_level_settings`
+   * - T3a
+     - f8ce867 with the derivative's first settings
+     - derivative, global route, then final layout
+     - +0.333 (flow)
+     - 0
+     - +0.067 (flow)
+     - 39 edges over adjusted capacity, none over real capacity
+     - 0 (router)
+     - 52,796
+     - 825,559
+     - :doc:`t3_trial_derivative`
+   * - T3b
+     - f8ce867 with the settings of the record
+     - derivative, global route, own fences for the assignment unit and the peak table
+     - +0.369 (flow)
+     - 0
+     - +0.065 (flow)
+     - 1,188 edges over adjusted capacity, in the gap
+     - n/a
+     - 52,594
+     - 828,321
+     - :doc:`t3_trial_derivative`
+   * - T3c
+     - f8ce867 with the settings of the record
+     - derivative, global route, coefficient bank under the gap
+     - +0.078 (flow)
+     - 0
+     - +0.061 (flow)
+     - 1,525 edges over adjusted capacity, in the gap
+     - n/a
+     - 52,748
+     - 829,529
+     - :doc:`t3_trial_derivative`
+   * - T3d
+     - f8ce867 with the settings of the record
+     - derivative, global route, coefficient bank under the bay
+     - +0.278 (flow)
+     - 0
+     - +0.065 (flow)
+     - 147 edges over adjusted capacity
+     - n/a
+     - 53,242
+     - 831,950
+     - :doc:`t3_trial_derivative`
+   * - T3e
+     - a2db0cc
+     - derivative, global route, then final layout
+     - +0.482 (flow, global route), +0.363 (flow, final)
+     - 0
+     - +0.069 (flow, global route)
+     - 23 edges over adjusted capacity, none over real capacity
+     - 0 (router)
+     - 53,251
+     - 829,063
+     - :doc:`t3_trial_derivative`
