@@ -246,7 +246,7 @@ OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-vi
 # Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
 # first.
 CLOCK_SPEF_SLOW = $(HANDOFF_DIR)/$(LEVEL)_slow.spef
-CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(TOP)_fast.spef
+CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 
 .PHONY: own-checks check-top-metal2 peak-table-final check-sram-inputs check-sram-inputs-broken
 

@@ -12,6 +12,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef .v) $(HANDOFF_MOD
 MODEL_SDC_DIR := $(HANDOFF_WORK_DIR)/model_sdc
 MODEL_SDC := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
 FINAL_FILES := $(addprefix $(FINAL_DIR)/,10_final.odb final.v final.def final.gds)
+HANDOFF_SETTINGS := $(HANDOFF_WORK_DIR)/settings.txt
 
 # Cell views of the checks, the same as the flow and sign-off read, macros last
 HANDOFF_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -28,6 +29,21 @@ $(HANDOFF_WORK_DIR)/final.sums: $(FINAL_FILES) FORCE
 	@sha1sum $(FINAL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: final layout changed"; fi
 
+# Extract the outline and pin settings
+# The pin order and the check read the level's own figures, one name and value a line, so that a view of
+# another level fails the check.
+HANDOFF_SETTING_NAMES := design level outline aspect_ratio notch_clearance box_width core_margin_x core_margin_y \
+	row_height site_width track_pitch_x track_pitch_y pin_pitch pin_layer_vertical pin_layer_horizontal \
+	adc_pin_edge adc_pin_offset north_pin_order north_pin_spacing fabric_pin_start
+
+$(HANDOFF_SETTINGS): $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@echo 'source flow/settings.tcl; foreach name {$(HANDOFF_SETTING_NAMES)} \
+		{if {[info exists $$name]} {puts "$$name [set $$name]"}}' | tclsh /dev/stdin > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "handoff: $(LEVEL) is $$(sed -n 's/^outline //p' $@)," \
+		"its ADC pins on the $$(sed -n 's/^adc_pin_edge //p' $@) edge"
+
 $(HANDOFF_WORK_DIR)/%.sums: FORCE
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.new
@@ -42,9 +58,9 @@ $(HANDOFF_DIR)/$(LEVEL).v: $(HANDOFF_WORK_DIR)/final.sums
 	@mkdir -p $(@D)
 	@cp $(FINAL_DIR)/final.v $@
 
-$(HANDOFF_DIR)/edge_pins.csv: $(HANDOFF_WORK_DIR)/final.sums scripts/edge_pins.py
+$(HANDOFF_DIR)/edge_pins.csv: $(HANDOFF_WORK_DIR)/final.sums scripts/edge_pins.py $(HANDOFF_SETTINGS)
 	@mkdir -p $(@D)
-	@python3 scripts/edge_pins.py $(FINAL_DIR)/final.def $@
+	@python3 scripts/edge_pins.py --settings $(HANDOFF_SETTINGS) $(FINAL_DIR)/final.def $@
 
 $(HANDOFF_WORK_DIR)/lef.sums: $(HANDOFF_WORK_DIR)/final.sums flow/write_lef.tcl $(FLOW_SETTINGS)
 
@@ -82,7 +98,7 @@ define model_rule
 $(HANDOFF_DIR)/$(LEVEL)_$(1)_%.lib: $(HANDOFF_WORK_DIR)/$(1)_%.sums $(HANDOFF_DIR)/$(LEVEL)_%.spef | $(MODEL_SDC)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) mode timing view at the $$* corner"
-	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(LEVEL)_$(1).sdc \
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(filter %_$(1).sdc,$(MODEL_SDC)) \
 		$$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK_DIR)/$(1)_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK_DIR)/$(1)_$$*.log; exit 1; }
 	@grep -h "^handoff: .*\.lib\|^worst slack" $(HANDOFF_WORK_DIR)/$(1)_$$*.log
@@ -114,12 +130,31 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # Check the views, then see the check fail on broken copies
 # The delivered constraints are read in a plain timer session on the cell views of each corner.
-CHECK_HANDOFF_ARGS = --timer "$(TIMER)" --scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) \
-	$(HANDOFF_FAST_LIBS:%=--liberty fast=%)
+CHECK_HANDOFF_ARGS = --settings $(HANDOFF_SETTINGS) --layer-map $(PLATFORM_DIR)/sg13g2.map --timer "$(TIMER)" \
+	--scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) $(HANDOFF_FAST_LIBS:%=--liberty fast=%)
+
+# The other level's views of its outline
+# A copy of this level's views with the other level's abstract, layout or pin order must fail. The other
+# level's views are built when they are missing, and older ones serve as well, since every view of that
+# outline must fail.
+OTHER_LEVEL := $(filter-out $(LEVEL),$(LEVELS))
+OTHER_LEVEL_DIR := $(if $(filter wetland_demux,$(OTHER_LEVEL)),build,build/$(OTHER_LEVEL))
+OTHER_HANDOFF_DIR ?= $(OTHER_LEVEL_DIR)/handoff
+OTHER_VIEWS := $(addprefix $(OTHER_HANDOFF_DIR)/,$(OTHER_LEVEL).lef $(OTHER_LEVEL).gds edge_pins.csv)
+ifeq ($(abspath $(OTHER_HANDOFF_DIR)),$(abspath $(HANDOFF_DIR)))
+$(error OTHER_HANDOFF_DIR is $(HANDOFF_DIR), the folder of this level's own views)
+endif
+
+# Name this level as the other one of the inner run, which would otherwise inherit OTHER_HANDOFF_DIR from
+# the command line and call itself again for the pin order, whose file name the levels share.
+$(OTHER_VIEWS):
+	$(MAKE) --no-print-directory LEVEL=$(OTHER_LEVEL) FLOW_DIR=$(OTHER_LEVEL_DIR)/flow FINAL_DIR=$(OTHER_LEVEL_DIR)/flow \
+		RESULTS_DIR=$(OTHER_LEVEL_DIR)/flow HANDOFF_DIR=$(OTHER_HANDOFF_DIR) \
+		HANDOFF_WORK_DIR=$(OTHER_LEVEL_DIR)/handoff_work OTHER_HANDOFF_DIR=$(HANDOFF_DIR) $@
 
 # Check the views of the level that FINAL_DIR names
 check-handoff: check-handoff-views
 
-check-handoff-views: handoff-views
+check-handoff-views: handoff-views $(HANDOFF_SETTINGS) $(OTHER_VIEWS)
 	@python3 scripts/check_handoff.py $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
-	@python3 scripts/check_handoff.py --broken $(CHECK_HANDOFF_ARGS) $(HANDOFF_DIR)
+	@python3 scripts/check_handoff.py --broken $(CHECK_HANDOFF_ARGS) $(addprefix --other ,$(OTHER_VIEWS)) $(HANDOFF_DIR)

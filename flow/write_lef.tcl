@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
-set lef_file $::env(HANDOFF_DIR)/$design.lef
+set lef_file $::env(HANDOFF_DIR)/$level.lef
 read_db $results/10_final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -96,39 +96,54 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Block the notch on every layer
+# Collect the database's obstructions
+# On the L they are the notch's, on every layer.
 set obstructions [dict create]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set notch [lindex [dict get $obstructions TopMetal2] 0]
-lassign $notch notch_x0 notch_y0 notch_right notch_top
-puts [format "write_lef: notch %.2f x %.2f um on %d layers" [ord::dbu_to_microns $notch_right] \
-  [ord::dbu_to_microns $notch_top] [dict size $obstructions]]
 
-# Block the rest of the L around the pins
-# TopMetal2 is left to the chip. The strip between the notch obstruction and the inner edges stays open
-# in front of the notch pins, as it is in the database.
-set clearance [ord::microns_to_dbu $notch_clearance]
-set inner_x [expr {$notch_right + $clearance}]
-set inner_y [expr {$notch_top + $clearance}]
-set east_block [list $inner_x [$die yMin] [$die xMax] $inner_y]
-set north_strip [list [$die xMin] $inner_y [$die xMax] [$die yMax]]
+# Find the parts of the outline
+if {$outline eq "L"} {
+  set notch [lindex [dict get $obstructions TopMetal2] 0]
+  lassign $notch notch_x0 notch_y0 notch_right notch_top
+  puts [format "write_lef: notch %.2f x %.2f um on %d layers" [ord::dbu_to_microns $notch_right] \
+    [ord::dbu_to_microns $notch_top] [dict size $obstructions]]
+
+  # Stop at the inner edges
+  # The strip between the notch obstruction and the inner edges stays open in front of the notch pins, as
+  # it is in the database.
+  set clearance [ord::microns_to_dbu $notch_clearance]
+  set inner_x [expr {$notch_right + $clearance}]
+  set inner_y [expr {$notch_top + $clearance}]
+  set east_block [list $inner_x [$die yMin] [$die xMax] $inner_y]
+  set north_strip [list [$die xMin] $inner_y [$die xMax] [$die yMax]]
+  set parts [list $east_block $north_strip]
+
+  # Outline the L
+  # The overlap layer gives placers the L itself, so that another block can sit in the notch.
+  set overlap [list $inner_x [$die yMin] [$die xMax] [$die yMin] [$die xMax] [$die yMax] [$die xMin] [$die yMax] \
+    [$die xMin] $inner_y $inner_x $inner_y]
+  set overlap_shape POLYGON
+} else {
+  puts [format "write_lef: rectangle %.2f x %.2f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  set parts [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  set overlap [lindex $parts 0]
+  set overlap_shape RECT
+}
+
+# Block the outline around the pins
+# TopMetal2 is left to the chip.
 foreach name [concat $signal_layers TopMetal1] {
   set holes [expr {[dict exists $keepouts $name] ? [dict get $keepouts $name] : {}}]
-  foreach part [list $east_block $north_strip] {
+  foreach part $parts {
     foreach rectangle [free_rectangles $part $holes] {
       dict lappend obstructions $name $rectangle
     }
   }
   puts "write_lef: $name blocked by [llength [dict get $obstructions $name]] rectangles around [llength $holes] pin shapes"
 }
-
-# Outline the L
-# The overlap layer gives placers the L itself, so that another block can sit in the notch.
-set outline [list $inner_x [$die yMin] [$die xMax] [$die yMin] [$die xMax] [$die yMax] [$die xMin] [$die yMax] \
-  [$die xMin] $inner_y $inner_x $inner_y]
 
 # Replace the obstructions
 set channel [open $lef_file.raw]
@@ -151,7 +166,7 @@ foreach layer [$tech getLayers] {
   }
 }
 lappend lines "    LAYER OVERLAP ;" \
-  "      POLYGON [join [lmap value $outline {format %.3f [ord::dbu_to_microns $value]}]] ;" \
+  "      $overlap_shape [join [lmap value $overlap {format %.3f [ord::dbu_to_microns $value]}]] ;" \
   "  END" "END $design" "END LIBRARY" ""
 set channel [open $lef_file w]
 puts -nonewline $channel [join $lines \n]

@@ -2,15 +2,17 @@
 # Hand-off check
 
 import argparse
+import csv
+import math
 import os
 import re
 import shlex
 import shutil
+import struct
 import subprocess
 import sys
 import tempfile
 
-TOP = "wetland_demux"
 CORNERS = {
     "slow": {"conditions": "slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0, "capacitance": 1.12},
     "fast": {"conditions": "fast_1p32V_m40C", "voltage": 1.32, "temperature": -40.0, "capacitance": 0.88},
@@ -26,15 +28,20 @@ MODES = {
 SCAN_CLOCKS = {chain: "fabric_clk" if chain == 7 else "core_clk" for chain in range(8)}
 RESETS = ["core_rst_n", "fabric_rst_n"]
 
-VIEWS = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v",
-         *(f"{TOP}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS),
-         *(f"{TOP}_{corner}.spef" for corner in CORNERS), *(f"{TOP}_{mode}.sdc" for mode in MODES), "edge_pins.csv"]
-CHECK_SDC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_sdc.tcl")
+REPOSITORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CHECK_SDC = os.path.join(REPOSITORY, "flow", "check_sdc.tcl")
 TIMER_LIMIT_S = 900
 
 
 class Failure(Exception):
     pass
+
+
+def views(level):
+    return [f"{level}.gds", f"{level}.lef", f"{level}.v",
+            *(f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS),
+            *(f"{level}_{corner}.spef" for corner in CORNERS), *(f"{level}_{mode}.sdc" for mode in MODES),
+            "edge_pins.csv"]
 
 
 def read(folder, name):
@@ -51,10 +58,10 @@ def bits(name, width):
 
 
 # Netlist ports
-def netlist_ports(text):
-    module = re.search(rf"^module {TOP}\b(.*?)^endmodule", text, re.M | re.S)
+def netlist_ports(text, cell):
+    module = re.search(rf"^module {cell}\b(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        raise Failure(f"netlist: no module {TOP}")
+        raise Failure(f"netlist: no module {cell}")
     ports = {}
     pattern = r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);"
     for direction, high, low, names in re.findall(pattern, module.group(1), re.M):
@@ -65,10 +72,10 @@ def netlist_ports(text):
 
 
 # LEF pins
-def lef_pins(text):
-    macro = re.search(rf"^MACRO {TOP}\b(.*?)^END {TOP}\b", text, re.M | re.S)
+def lef_pins(text, cell):
+    macro = re.search(rf"^MACRO {cell}\b(.*?)^END {cell}\b", text, re.M | re.S)
     if not macro:
-        raise Failure(f"lef: no macro {TOP}")
+        raise Failure(f"lef: no macro {cell}")
     pins = {}
     layers = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s", macro.group(1), re.M | re.S):
@@ -169,15 +176,15 @@ def constraint_at(templates, timing, slew):
     return max(found)
 
 
-def check_liberty(text, mode, corner, ports):
+def check_liberty(text, mode, corner, ports, cell, level):
     facts = CORNERS[corner]
     what = f"{mode} {corner} liberty"
     library = children(liberty_groups(text), "library")
     if len(library) != 1:
         raise Failure(f"{what}: {len(library)} library groups")
     library = library[0]
-    if library[1] != f"{TOP}_{mode}_{corner}":
-        raise Failure(f"{what}: library {library[1]}, not {TOP}_{mode}_{corner}")
+    if library[1] != f"{level}_{mode}_{corner}":
+        raise Failure(f"{what}: library {library[1]}, not {level}_{mode}_{corner}")
 
     # Operating conditions
     conditions = children(library, "operating_conditions")
@@ -193,9 +200,9 @@ def check_liberty(text, mode, corner, ports):
         raise Failure(f"{what}: default operating conditions are not {facts['conditions']}")
 
     # Pins
-    cells = [cell for cell in children(library, "cell") if cell[1] == TOP]
+    cells = [group for group in children(library, "cell") if group[1] == cell]
     if len(cells) != 1:
-        raise Failure(f"{what}: no cell {TOP}")
+        raise Failure(f"{what}: no cell {cell}")
     cell = cells[0]
     pins = {}
     for group in children(cell, "pin") + [pin for bus in children(cell, "bus") for pin in children(bus, "pin")]:
@@ -281,27 +288,440 @@ def compare(what, found, ports):
                       f"({len(wrong)} such)")
 
 
-def check_spef(folder, corner):
-    with open(os.path.join(folder, f"{TOP}_{corner}.spef")) as handle:
+def check_spef(folder, corner, cell, level):
+    with open(os.path.join(folder, f"{level}_{corner}.spef")) as handle:
         head = [handle.readline() for _ in range(20)]
     design = [line for line in head if line.startswith("*DESIGN ")]
     unit = [line for line in head if line.startswith("*C_UNIT ")]
-    if not design or TOP not in design[0]:
-        raise Failure(f"{corner} spef: not of {TOP}")
+    if not design or cell not in design[0]:
+        raise Failure(f"{corner} spef: not of {cell}")
     scale = CORNERS[corner]["capacitance"]
     if not unit or abs(float(unit[0].split()[1]) - scale) > 1e-6:
         raise Failure(f"{corner} spef: capacitance unit {unit[0].strip() if unit else 'missing'}, "
                       f"expected x {scale}")
 
 
+# Level settings
+# The Makefile extracts them from the level's own settings file, one name and value a line.
+OUTLINE_SETTINGS = {
+    "L": ["aspect_ratio", "notch_clearance", "adc_pin_offset"],
+    "rectangle": ["box_width"],
+}
+COMMON_SETTINGS = ["design", "level", "outline", "core_margin_x", "core_margin_y", "row_height", "site_width",
+                   "track_pitch_x", "track_pitch_y", "pin_pitch", "pin_layer_vertical", "pin_layer_horizontal",
+                   "adc_pin_edge", "north_pin_order", "north_pin_spacing", "fabric_pin_start"]
+ADC_EDGES = {"L": "notch", "rectangle": "south"}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            name, _, value = line.strip().partition(" ")
+            if name:
+                settings[name] = value
+    outline = settings.get("outline")
+    if outline not in OUTLINE_SETTINGS:
+        raise Failure(f"settings: {path} gives no outline of {' or '.join(OUTLINE_SETTINGS)}")
+    missing = [name for name in COMMON_SETTINGS + OUTLINE_SETTINGS[outline] if not settings.get(name)]
+    if missing:
+        raise Failure(f"settings: {path} lacks {', '.join(missing)}")
+    if settings["adc_pin_edge"] != ADC_EDGES[outline]:
+        raise Failure(f"settings: the {outline} takes its ADC pins on the {ADC_EDGES[outline]} edge, not "
+                      f"{settings['adc_pin_edge']}")
+    for name in COMMON_SETTINGS + OUTLINE_SETTINGS[outline]:
+        try:
+            settings[name] = float(settings[name])
+        except ValueError:
+            pass
+    return settings
+
+
+# Pin order of each edge
+# The ADC and target orders are the interface's; the north order is the level's own file.
+ADC_PINS = [f"{bus}[{bit}]" for bus in ("adc_i", "adc_q") for bit in range(9, -1, -1)]
+TARGET_PINS = ["tgt_valid", "tgt_ready"] + [f"tgt_data[{bit}]" for bit in range(32)]
+EDGES = {"L": ["west-facing", "south-facing", "north", "east"], "rectangle": ["south", "north", "east"]}
+OFFSET_FROM = {"south": "southwest corner", "north": "northwest corner", "east": "southeast corner"}
+TOLERANCE = 0.005
+
+
+def north_order(settings):
+    path = settings["north_pin_order"]
+    if not os.path.isabs(path):
+        path = os.path.join(REPOSITORY, path)
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    if not names:
+        raise Failure(f"settings: {path} lists no north pins")
+    return names
+
+
+def expected_edges(settings):
+    """Each edge's pins in order along the edge, west to east, south to north, or outwards from the inner
+    corner."""
+    edges = {"north": north_order(settings), "east": TARGET_PINS}
+    if settings["outline"] == "L":
+        edges["west-facing"] = ADC_PINS
+        edges["south-facing"] = ["adc_chirp"]
+    else:
+        edges["south"] = ADC_PINS + ["adc_chirp"]
+    return edges
+
+
+# LEF outline, obstructions and pin shapes
+def lef_geometry(text, cell):
+    macro = re.search(rf"^MACRO {cell}\b(.*?)^END {cell}\b", text, re.M | re.S).group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", macro, re.M)
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", macro, re.M)
+    if origin and (float(origin.group(1)) != 0 or float(origin.group(2)) != 0):
+        raise Failure(f"lef outline: origin at ({origin.group(1)}, {origin.group(2)})")
+    shapes = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s", macro, re.M | re.S):
+        shapes[name] = [(layer, tuple(float(value) for value in rect.split()))
+                        for layer, rects in re.findall(r"LAYER (\S+) ;\s*\n((?:\s*RECT [^;]*;\s*\n)+)", body)
+                        for rect in re.findall(r"RECT\s+([^;]*);", rects)]
+    obstructions = {}
+    overlap = None
+    obs = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", macro, re.M | re.S)
+    for layer, body in re.findall(r"LAYER (\S+) ;\s*\n((?:\s*(?:RECT|POLYGON) [^;]*;\s*\n)*)", obs.group(1)):
+        for kind, values in re.findall(r"(RECT|POLYGON)\s+([^;]*);", body):
+            values = [float(value) for value in values.split()]
+            if layer == "OVERLAP":
+                if overlap is not None:
+                    raise Failure("lef outline: more than one overlap shape")
+                overlap = values if kind == "POLYGON" else [values[0], values[1], values[2], values[1], values[2],
+                                                             values[3], values[0], values[3]]
+            elif kind == "RECT":
+                obstructions.setdefault(layer, []).append(tuple(values))
+            else:
+                raise Failure(f"lef outline: a polygon obstruction on {layer}")
+    return (float(size.group(1)), float(size.group(2))), shapes, obstructions, overlap
+
+
+def corners(points):
+    return sorted(zip(points[0::2], points[1::2]))
+
+
+def same(a, b):
+    return abs(a - b) <= TOLERANCE
+
+
+def check_outline(settings, width, height, obstructions, overlap):
+    outline = settings["outline"]
+    if outline == "L":
+        # The box and the notch
+        # Half the box is a whole number of rows and sites, and the width follows the aspect ratio to a site.
+        half_rows = height / 2 / settings["row_height"]
+        half_sites = width / 2 / settings["site_width"]
+        if abs(half_rows - round(half_rows)) > 1e-6 or abs(half_sites - round(half_sites)) > 1e-6:
+            raise Failure(f"lef outline: the {width:.2f} x {height:.2f} um box does not halve onto rows and sites")
+        if abs(width - settings["aspect_ratio"] * height) > settings["site_width"] + TOLERANCE:
+            raise Failure(f"lef outline: the {width:.2f} x {height:.2f} um box is not the L's "
+                          f"{settings['aspect_ratio']:g}:1")
+        wanted = [width / 2, 0, width, 0, width, height, 0, height, 0, height / 2, width / 2, height / 2]
+        if overlap is None or len(overlap) != len(wanted) or not all(
+                same(a[0], b[0]) and same(a[1], b[1]) for a, b in zip(corners(overlap), corners(wanted))):
+            raise Failure(f"lef outline: the overlap has {len(overlap or []) // 2} corners, not the L's 6 with the "
+                          f"inner corner at ({width / 2:.2f}, {height / 2:.2f}) um")
+        notch = (0, 0, width / 2 - settings["notch_clearance"], height / 2 - settings["notch_clearance"])
+        unblocked = [layer for layer, rects in obstructions.items()
+                     if not any(all(same(a, b) for a, b in zip(rect, notch)) for rect in rects)]
+        if "TopMetal2" not in obstructions or unblocked:
+            raise Failure(f"lef outline: the notch is not blocked on {', '.join(unblocked) or 'TopMetal2'}")
+        print(f"check_handoff: lef outline is the L, {width:.2f} x {height:.2f} um at {settings['aspect_ratio']:g}:1, "
+              f"notch blocked on {len(obstructions)} layers")
+    else:
+        # The box
+        # The width is the settings' own, and the height a whole number of rows inside the core margins.
+        rows = (height - 2 * settings["core_margin_y"]) / settings["row_height"]
+        if not same(width, settings["box_width"]):
+            raise Failure(f"lef outline: the box is {width:.2f} um wide, not the rectangle's "
+                          f"{settings['box_width']:.2f} um")
+        if abs(rows - round(rows)) > 1e-6:
+            raise Failure(f"lef outline: the box is {height:.2f} um high, not a whole number of rows")
+        wanted = [0, 0, width, 0, width, height, 0, height]
+        if overlap is None or len(overlap) != len(wanted) or not all(
+                same(a[0], b[0]) and same(a[1], b[1]) for a, b in zip(corners(overlap), corners(wanted))):
+            raise Failure(f"lef outline: the overlap has {len(overlap or []) // 2} corners, not the 4 of the "
+                          f"{width:.2f} x {height:.2f} um box")
+        if "TopMetal2" in obstructions:
+            raise Failure(f"lef outline: TopMetal2 is blocked from ({obstructions['TopMetal2'][0][0]:.2f}, "
+                          f"{obstructions['TopMetal2'][0][1]:.2f}) um, the rectangle has no notch")
+        print(f"check_handoff: lef outline is the rectangle, {width:.2f} x {height:.2f} um, {round(rows)} rows")
+
+
+def pin_edge(outline, width, height, box):
+    x0, y0, x1, y1 = box
+    if same(y1, height):
+        return "north"
+    if same(x1, width):
+        return "east"
+    if same(y0, 0):
+        return "south"
+    if same(x0, 0):
+        return "west"
+    if outline == "L" and same(x0, width / 2) and y1 <= height / 2 + TOLERANCE:
+        return "west-facing"
+    if outline == "L" and same(y0, height / 2) and x1 <= width / 2 + TOLERANCE:
+        return "south-facing"
+    return None
+
+
+def pin_boxes(shapes):
+    """The bounding box and the layer of every signal pin's shapes."""
+    boxes = {}
+    for name, rects in shapes.items():
+        if name in SUPPLIES:
+            continue
+        layers = {layer for layer, _ in rects}
+        if len(layers) != 1:
+            raise Failure(f"lef pins: {name} has shapes on {', '.join(sorted(layers)) or 'no layer'}")
+        boxes[name] = (layers.pop(), (min(rect[0] for _, rect in rects), min(rect[1] for _, rect in rects),
+                                      max(rect[2] for _, rect in rects), max(rect[3] for _, rect in rects)))
+    return boxes
+
+
+def check_pin_edges(settings, width, height, boxes):
+    outline = settings["outline"]
+
+    # Sort the pins along their edges
+    found = {}
+    for name, (layer, box) in boxes.items():
+        edge = pin_edge(outline, width, height, box)
+        if edge is None:
+            raise Failure(f"lef pins: {name} at ({box[0]:.2f}, {box[1]:.2f}) um is on no edge of the {outline}")
+        found.setdefault(edge, []).append(name)
+    along = {"north": lambda box: box[0], "south": lambda box: box[0], "east": lambda box: box[1],
+             "west": lambda box: box[1], "west-facing": lambda box: -box[1], "south-facing": lambda box: -box[0]}
+    for edge, names in found.items():
+        names.sort(key=lambda name: along[edge](boxes[name][1]))
+
+    # Hold each edge to the level's pins and order
+    wanted = expected_edges(settings)
+    for edge in sorted(set(found) | set(wanted)):
+        have = found.get(edge, [])
+        if set(have) != set(wanted.get(edge, [])):
+            stray = sorted(set(have) - set(wanted.get(edge, [])))
+            absent = sorted(set(wanted.get(edge, [])) - set(have))
+            raise Failure(f"lef pins: the {edge} edge of the {outline} "
+                          + (f"holds {stray[0]} ({len(stray)} such), which the settings put elsewhere" if stray
+                             else f"lacks {absent[0]} ({len(absent)} such)"))
+        if have != wanted[edge]:
+            index = next(index for index, (a, b) in enumerate(zip(have, wanted[edge])) if a != b)
+            raise Failure(f"lef pins: {have[index]} stands where the {edge} edge's order puts {wanted[edge][index]}")
+
+    # Layers, pitches and first offsets
+    vertical = {"north", "south", "south-facing"}
+    for edge, names in found.items():
+        layer = settings["pin_layer_vertical"] if edge in vertical else settings["pin_layer_horizontal"]
+        wrong = [name for name in names if boxes[name][0] != layer]
+        if wrong:
+            raise Failure(f"lef pins: {wrong[0]} on the {edge} edge is on {boxes[wrong[0]][0]}, not {layer}")
+    centre = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, (_, box) in boxes.items()}
+    adc_edge = "west-facing" if outline == "L" else "south"
+    for edge, axis in ((adc_edge, 1 if outline == "L" else 0), ("east", 1)):
+        steps = {round(abs(centre[b][axis] - centre[a][axis]), 3) for a, b in zip(found[edge], found[edge][1:])}
+        if steps != {round(settings["pin_pitch"], 3)}:
+            raise Failure(f"lef pins: the {edge} edge's pins stand {', '.join(map(str, sorted(steps)))} um apart, not "
+                          f"{settings['pin_pitch']:g} um")
+
+    # North offsets
+    # The fabric side runs from the west end up to the core reset, and the core clock stands over the gap's
+    # centre, both snapped to the track grid.
+    north = found["north"]
+    first = centre[north[0]][0]
+    start = settings["fabric_pin_start"]
+    if not start - TOLERANCE <= first < start + settings["track_pitch_x"]:
+        raise Failure(f"lef pins: the north edge starts at {first:.2f} um, not at {start:g} um from the west end")
+    fabric = north[:north.index("core_rst_n")]
+    steps = {round(centre[b][0] - centre[a][0], 3) for a, b in zip(fabric, fabric[1:])}
+    if steps != {round(settings["north_pin_spacing"], 3)}:
+        raise Failure(f"lef pins: the fabric side's north pins stand {', '.join(map(str, sorted(steps)))} um apart, "
+                      f"not {settings['north_pin_spacing']:g} um")
+    track = settings["track_pitch_x"]
+    clock_x = math.floor((width / 2 + settings["core_margin_x"]) / track + 1e-6) * track
+    if not same(centre["core_clk"][0], clock_x):
+        raise Failure(f"lef pins: core_clk stands at {centre['core_clk'][0]:.2f} um, not over the gap's centre at "
+                      f"{clock_x:.2f} um")
+    if outline == "L":
+        offsets = {"west-facing": height / 2 - centre[found["west-facing"][0]][1],
+                   "south-facing": width / 2 - centre[found["south-facing"][0]][0]}
+        for edge, offset in offsets.items():
+            pitch = settings["track_pitch_y" if edge == "west-facing" else "track_pitch_x"]
+            if not settings["adc_pin_offset"] - TOLERANCE <= offset < settings["adc_pin_offset"] + pitch:
+                raise Failure(f"lef pins: the {edge} edge starts {offset:.2f} um from the inner corner, not "
+                              f"{settings['adc_pin_offset']:g} um")
+    print(f"check_handoff: lef pins on the {outline}'s edges in the settings' order, "
+          + ", ".join(f"{len(found[edge])} {edge}" for edge in EDGES[outline]))
+    return found
+
+
+# Edge pin order
+def check_edge_table(folder, settings, width, height, boxes, found):
+    outline = settings["outline"]
+    with open(os.path.join(folder, "edge_pins.csv"), newline="") as handle:
+        rows = list(csv.reader(handle))
+    if len(rows) < 2 or any(len(row) < 6 for row in rows):
+        raise Failure("pin order: no header and rows of at least six fields")
+
+    # Hold the pins and their edges to the abstract
+    listed = [row[0] for row in rows[1:]]
+    wanted = [name for edge in EDGES[outline] for name in found[edge]]
+    if sorted(listed) != sorted(wanted):
+        stray = sorted(set(listed) - set(wanted)) or sorted(set(wanted) - set(listed)) or ["a pin twice"]
+        raise Failure(f"pin order: {len(listed)} rows against {len(wanted)} pins of the abstract, first odd {stray[0]}")
+    edge_of = {name: edge for edge in EDGES[outline] for name in found[edge]}
+    for name, edge in (row[:2] for row in rows[1:]):
+        if edge != edge_of[name]:
+            raise Failure(f"pin order: {name} is listed on the {edge} edge, the abstract has it on the "
+                          f"{edge_of[name]} edge of the {outline}")
+    if listed != wanted:
+        index = next(index for index, (a, b) in enumerate(zip(listed, wanted)) if a != b)
+        raise Failure(f"pin order: row {index + 2} lists {listed[index]} where the abstract has {wanted[index]}")
+    header = ["pin", "edge", "offset", "x", "y", "layer"] + (["offset_from"] if outline != "L" else [])
+    if rows[0] != header:
+        raise Failure(f"pin order: the header is {','.join(rows[0])}, the {outline}'s table has {','.join(header)}")
+
+    # Hold each row to its abstract pin and to its edge's reference
+    reference = {"west-facing": lambda x, y: height / 2 - y, "south-facing": lambda x, y: width / 2 - x,
+                 "north": lambda x, y: x, "east": lambda x, y: y, "south": lambda x, y: x}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(header):
+            raise Failure(f"pin order: row {number} has {len(row)} fields")
+        name, edge, offset, x, y, layer = row[:6]
+        layer_wanted, (x0, y0, x1, y1) = boxes[name]
+        try:
+            offset, x, y = float(offset), float(x), float(y)
+        except ValueError:
+            raise Failure(f"pin order: row {number} has an offset or position that is not a number")
+        on_pin = x0 - TOLERANCE <= x <= x1 + TOLERANCE and y0 - TOLERANCE <= y <= y1 + TOLERANCE
+        if layer != layer_wanted or not on_pin:
+            raise Failure(f"pin order: {name} at ({x:.3f}, {y:.3f}) um on {layer} is off its abstract pin")
+        if not same(offset, reference[edge](x, y)):
+            raise Failure(f"pin order: {name}'s offset {offset:.3f} um does not count from its edge's reference")
+        if outline != "L" and row[6] != OFFSET_FROM[edge]:
+            raise Failure(f"pin order: {name} counts from '{row[6]}', not from the {OFFSET_FROM[edge]}")
+    print(f"check_handoff: pin order lists all {len(listed)} pins of the abstract by edge, "
+          + ("offsets from the inner corner on the notch edges" if outline == "L"
+             else ", ".join(f"{edge} from the {OFFSET_FROM[edge]}" for edge in EDGES[outline])))
+
+
+# Layout outline and pin labels
+GDS_RECORDS = {"BGNSTR": 0x05, "STRNAME": 0x06, "ENDSTR": 0x07, "BOUNDARY": 0x08, "TEXT": 0x0C, "LAYER": 0x0D,
+               "DATATYPE": 0x0E, "XY": 0x10, "ENDEL": 0x11, "TEXTTYPE": 0x16, "STRING": 0x19, "UNITS": 0x03}
+
+
+def read_layer_map(path):
+    """The kit's GDS layer of the die area and of the pin labels of each routing layer."""
+    labels = {}
+    die = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "NAME" and fields[1].endswith("/PIN"):
+                labels[(int(fields[2]), int(fields[3]))] = fields[1][:-4]
+            elif len(fields) == 4 and fields[0] == "DIEAREA":
+                die = (int(fields[2]), int(fields[3]))
+    if not labels or die is None:
+        raise Failure(f"gds: {path} maps no die area or pin labels")
+    return die, labels
+
+
+def real8(data):
+    value = int.from_bytes(data, "big")
+    mantissa = (value & ((1 << 56) - 1)) / float(1 << 56)
+    result = mantissa * 16.0 ** (((value >> 56) & 0x7F) - 64)
+    return -result if value >> 63 else result
+
+
+def gds_top(path, cell):
+    """The boundaries and texts of the top cell, in microns, by GDS layer and type."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    position = 0
+    scale = None
+    inside = False
+    element = None
+    boundaries = []
+    texts = []
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HB", data, position)
+        if length < 4:
+            break
+        body = data[position + 4:position + length] if inside or kind in (0x03, 0x06) else b""
+        position += length
+        if kind == GDS_RECORDS["UNITS"]:
+            scale = real8(body[8:16]) * 1e6
+        elif kind == GDS_RECORDS["STRNAME"]:
+            inside = body.rstrip(b"\0").decode() == cell
+        elif kind == GDS_RECORDS["ENDSTR"]:
+            inside = False
+        elif not inside:
+            continue
+        elif kind in (GDS_RECORDS["BOUNDARY"], GDS_RECORDS["TEXT"]):
+            element = {"kind": kind}
+        elif element is None:
+            continue
+        elif kind == GDS_RECORDS["LAYER"]:
+            element["layer"] = struct.unpack(">h", body)[0]
+        elif kind in (GDS_RECORDS["DATATYPE"], GDS_RECORDS["TEXTTYPE"]):
+            element["type"] = struct.unpack(">h", body)[0]
+        elif kind == GDS_RECORDS["XY"]:
+            element["xy"] = struct.unpack(f">{len(body) // 4}i", body)
+        elif kind == GDS_RECORDS["STRING"]:
+            element["string"] = body.rstrip(b"\0").decode()
+        elif kind == GDS_RECORDS["ENDEL"]:
+            xy = [value * scale for value in element.get("xy", ())]
+            key = (element.get("layer"), element.get("type"))
+            if element["kind"] == GDS_RECORDS["BOUNDARY"]:
+                boundaries.append((key, xy))
+            else:
+                texts.append((key, element.get("string"), xy[:2]))
+            element = None
+    if scale is None:
+        raise Failure(f"gds: {os.path.basename(path)} has no units")
+    return boundaries, texts
+
+
+def check_layout(folder, settings, width, height, shapes, layer_map):
+    die_layer, label_layers = layer_map
+    boundaries, texts = gds_top(os.path.join(folder, f"{settings['level']}.gds"), settings["design"])
+    dies = [xy for key, xy in boundaries if key == die_layer]
+    if len(dies) != 1:
+        raise Failure(f"gds: {len(dies)} die areas in the top cell {settings['design']}")
+    xs, ys = dies[0][0::2], dies[0][1::2]
+    if not (same(min(xs), 0) and same(min(ys), 0) and same(max(xs), width) and same(max(ys), height)):
+        raise Failure(f"gds: the die is {max(xs) - min(xs):.2f} x {max(ys) - min(ys):.2f} um, the abstract's "
+                      f"{width:.2f} x {height:.2f} um")
+
+    # Find every pin's label on its abstract shapes
+    labels = {}
+    for key, name, (x, y) in [text for text in texts if text[0] in label_layers]:
+        labels.setdefault(name, []).append((label_layers[key], x, y))
+    missing = sorted(set(shapes) - set(labels))
+    stray = sorted(set(labels) - set(shapes))
+    if missing or stray:
+        raise Failure(f"gds: " + (f"no label on {missing[0]} ({len(missing)} such)" if missing
+                                  else f"a label {stray[0]} that the abstract lacks ({len(stray)} such)"))
+    for name, found in labels.items():
+        for layer, x, y in found:
+            if not any(layer == shape_layer and rect[0] - TOLERANCE <= x <= rect[2] + TOLERANCE
+                       and rect[1] - TOLERANCE <= y <= rect[3] + TOLERANCE for shape_layer, rect in shapes[name]):
+                raise Failure(f"gds: the label {name} at ({x:.2f}, {y:.2f}) um on {layer} is off its abstract pin")
+    print(f"check_handoff: gds die {width:.2f} x {height:.2f} um and {sum(map(len, labels.values()))} pin labels "
+          f"on the abstract's pins")
+
+
 # Delivered constraints
-def run_timer(folder, mode, corner, timer, logs):
+def run_timer(folder, settings, mode, corner, timer, logs):
     """Read the mode's constraints in a plain timer session at one corner and return its report."""
     what = f"{mode} constraints at {corner}"
     log_path = os.path.join(logs, f"check_sdc_{mode}_{corner}.log")
-    env = dict(os.environ, CHECK_SDC=os.path.join(folder, f"{TOP}_{mode}.sdc"), CHECK_TOP=TOP,
-               CHECK_LIBERTY=" ".join(timer["libraries"][corner]), CHECK_NETLIST=os.path.join(folder, f"{TOP}.v"),
-               CHECK_SPEF=os.path.join(folder, f"{TOP}_{corner}.spef"))
+    level = settings["level"]
+    env = dict(os.environ, CHECK_SDC=os.path.join(folder, f"{level}_{mode}.sdc"), CHECK_TOP=settings["design"],
+               CHECK_LIBERTY=" ".join(timer["libraries"][corner]), CHECK_NETLIST=os.path.join(folder, f"{level}.v"),
+               CHECK_SPEF=os.path.join(folder, f"{level}_{corner}.spef"))
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(timer["command"] + [CHECK_SDC], env=env, stdout=log, stderr=subprocess.STDOUT,
@@ -349,11 +769,11 @@ def run_timer(folder, mode, corner, timer, logs):
     return slack
 
 
-def check_constraints(folder, mode, timer, logs):
-    slack = {corner: run_timer(folder, mode, corner, timer, logs) for corner in CORNERS}
+def check_constraints(folder, settings, mode, timer, logs):
+    slack = {corner: run_timer(folder, settings, mode, corner, timer, logs) for corner in CORNERS}
 
     # Port budgets resolved in the file
-    text = read(folder, f"{TOP}_{mode}.sdc")
+    text = read(folder, f"{settings['level']}_{mode}.sdc")
     for number, line in enumerate(text.splitlines(), 1):
         if re.search(r"(?:^|[\s{\"\[])/\w", line.split("#", 1)[0]):
             raise Failure(f"{mode} constraints: line {number} names a path of this machine: {line.strip()[:80]}")
@@ -369,25 +789,29 @@ def check_constraints(folder, mode, timer, logs):
               f"hold {figures['min']:.3f} ns")
 
 
-def check(folder, timer, logs):
+def check(folder, settings, timer, layer_map, logs):
+    cell, level = settings["design"], settings["level"]
+
     # Every view
-    for name in VIEWS:
+    names = views(level)
+    for name in names:
         path = os.path.join(folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise Failure(f"{name} is missing or empty")
-    with open(os.path.join(folder, f"{TOP}.gds"), "rb") as handle:
+    with open(os.path.join(folder, f"{level}.gds"), "rb") as handle:
         if handle.read(4) != b"\x00\x06\x00\x02":
-            raise Failure(f"{TOP}.gds does not begin with a GDS header")
-    print(f"check_handoff: {len(VIEWS)} views in {folder}")
+            raise Failure(f"{level}.gds does not begin with a GDS header")
+    print(f"check_handoff: {len(names)} views of {level} in {folder}")
 
     # Netlist ports
-    ports = netlist_ports(read(folder, f"{TOP}.v"))
+    ports = netlist_ports(read(folder, f"{level}.v"), cell)
     if not ports:
         raise Failure("netlist: the top module has no ports")
-    print(f"check_handoff: netlist top module has {len(ports)} port bits")
+    print(f"check_handoff: netlist top module {cell} has {len(ports)} port bits")
 
     # LEF pins
-    pins, layers = lef_pins(read(folder, f"{TOP}.lef"))
+    lef = read(folder, f"{level}.lef")
+    pins, layers = lef_pins(lef, cell)
     for supply, use in SUPPLIES.items():
         if pins.get(supply, ("", ""))[1] != use or layers.get(supply) != {"TopMetal1"}:
             raise Failure(f"lef: {supply} is not a {use} pin on TopMetal1 alone")
@@ -395,15 +819,23 @@ def check(folder, timer, logs):
     compare("lef", signals, ports)
     print(f"check_handoff: lef pins match the netlist, VDD and VSS on TopMetal1")
 
+    # Outline and pin edges of the level
+    (width, height), shapes, obstructions, overlap = lef_geometry(lef, cell)
+    check_outline(settings, width, height, obstructions, overlap)
+    boxes = pin_boxes(shapes)
+    found = check_pin_edges(settings, width, height, boxes)
+    check_edge_table(folder, settings, width, height, boxes, found)
+    check_layout(folder, settings, width, height, shapes, layer_map)
+
     # Parasitics
     for corner in CORNERS:
-        check_spef(folder, corner)
+        check_spef(folder, corner, cell, level)
     print("check_handoff: spef capacitance scaled x "
           + " and x ".join(str(facts["capacitance"]) for facts in CORNERS.values()))
 
     # Liberty views of each mode
     for mode in MODES:
-        delays = {corner: check_liberty(read(folder, f"{TOP}_{mode}_{corner}.lib"), mode, corner, ports)
+        delays = {corner: check_liberty(read(folder, f"{level}_{mode}_{corner}.lib"), mode, corner, ports, cell, level)
                   for corner in CORNERS}
         if delays["slow"].keys() != delays["fast"].keys():
             raise Failure(f"{mode} liberty: the views differ in their tgt_data arcs")
@@ -420,7 +852,7 @@ def check(folder, timer, logs):
 
     # Constraints of each mode
     for mode in MODES:
-        check_constraints(folder, mode, timer, logs)
+        check_constraints(folder, settings, mode, timer, logs)
 
 
 # Broken copies
@@ -448,66 +880,110 @@ def first_reference_to(text, pin):
     return re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", f"-reference_pin [get_pins {{{pin}}}]", text, count=1)
 
 
-BROKEN = [
-    ("a pin removed from the slow functional liberty", f"{TOP}_func_slow.lib",
-     lambda folder, text: drop_pin(text, "tgt_valid"), "func slow liberty"),
-    ("the slow view copied as the fast one", f"{TOP}_func_fast.lib",
-     lambda folder, text: read(folder, f"{TOP}_func_slow.lib").replace(f"{TOP}_func_slow", f"{TOP}_func_fast")
-     .replace("slow_1p08V_125C", "fast_1p32V_m40C").replace("voltage : 1.08;", "voltage : 1.32;")
-     .replace("temperature : 125.0;", "temperature : -40.0;"),
-     "fast view holds the slow corner"),
-    ("the fabric clock's arcs taken off the fast liberty", f"{TOP}_func_fast.lib",
-     lambda folder, text: text.replace('related_pin : "fabric_clk"', 'related_pin : "core_clk"'),
-     "no timing arc of fabric_clk"),
-    ("the slow liberty at the fast corner's conditions", f"{TOP}_func_slow.lib",
-     lambda folder, text: text.replace("slow_1p08V_125C", "fast_1p32V_m40C"), "operating conditions"),
-    ("the functional view delivered as the shift one", f"{TOP}_shift_slow.lib",
-     lambda folder, text: read(folder, f"{TOP}_func_slow.lib").replace(f"{TOP}_func_slow", f"{TOP}_shift_slow"),
-     "core_rst_n has timing arcs"),
-    ("the last chain's scan input timed on the core clock", f"{TOP}_shift_fast.lib",
-     lambda folder, text: edit_pin(text, "scan_in[7]", 'related_pin : "fabric_clk"', 'related_pin : "core_clk"'),
-     "scan_in[7] has no"),
-    ("the hold arcs of an ADC pin taken off the slow liberty", f"{TOP}_func_slow.lib",
-     lambda folder, text: edit_pin(text, "adc_chirp", "timing_type : hold_rising", "timing_type : non_seq_hold_rising"),
-     "on the 21 ADC pins"),
-    ("a LEF pin turned round", f"{TOP}.lef",
-     lambda folder, text: re.sub(r"(PIN tgt_ready\s*\n\s*DIRECTION )INPUT", r"\1OUTPUT", text),
-     "tgt_ready is output"),
-    ("the fast parasitics unscaled", f"{TOP}_fast.spef",
-     lambda folder, text: text.replace("*C_UNIT 0.88 PF", "*C_UNIT 1 PF", 1), "fast spef"),
-    ("functional constraints that source the sign-off helper", f"{TOP}_func.sdc",
-     lambda folder, text: "source /opt/signoff/sdc.tcl\n" + text, "sources /opt/signoff/sdc.tcl"),
-    ("shift constraints with a reference pin that the netlist lacks", f"{TOP}_shift.sdc",
-     lambda folder, text: first_reference_to(text, "u_missing_register/CLK"), "'u_missing_register/CLK' not found"),
-    ("the functional constraints delivered as the shift ones", f"{TOP}_shift.sdc",
-     lambda folder, text: read(folder, f"{TOP}_func.sdc"), "not 40 ns"),
-    ("the pin order missing", "edge_pins.csv", None, "edge_pins.csv is missing"),
-]
+def pin_to_north(text, name):
+    height = float(re.search(r"^\s*SIZE \S+ BY (\S+) ;", text, re.M).group(1))
+    start = text.index(f"PIN {name}\n")
+    end = text.index(f"END {name}\n", start)
+    moved = re.sub(r"LAYER \S+ ;(\s*)RECT\s+(\S+) [^;]*;",
+                   lambda match: f"LAYER Metal2 ;{match.group(1)}RECT {match.group(2)} {height - 1:.3f} "
+                                 f"{float(match.group(2)) + 0.3:.3f} {height:.3f} ;", text[start:end], count=1)
+    return text[:start] + moved + text[end:]
 
 
-def check_broken(folder, timer, scratch_root):
+def rename_label(data, old, new):
+    def record(name):
+        padding = len(name) % 2
+        return struct.pack(">HBB", 4 + len(name) + padding, GDS_RECORDS["STRING"], 6) + name.encode() + b"\0" * padding
+    return data.replace(record(old), record(new))
+
+
+def swap_rows(text, first, second):
+    lines = text.split("\n")
+    indices = [index for index, line in enumerate(lines) if line.split(",", 1)[0] in (first, second)]
+    if len(indices) == 2:
+        lines[indices[0]], lines[indices[1]] = lines[indices[1]], lines[indices[0]]
+    return "\n".join(lines)
+
+
+def broken_copies(level, other):
+    """Each broken copy as what it shows, the view it replaces, the change and the reason it must fail for. A
+    change is a function of the folder and the view's text, or the path of a file that stands in for the view."""
+    return [
+        ("a pin removed from the slow functional liberty", f"{level}_func_slow.lib",
+         lambda folder, text: drop_pin(text, "tgt_valid"), "func slow liberty"),
+        ("the slow view copied as the fast one", f"{level}_func_fast.lib",
+         lambda folder, text: read(folder, f"{level}_func_slow.lib").replace(f"{level}_func_slow", f"{level}_func_fast")
+         .replace("slow_1p08V_125C", "fast_1p32V_m40C").replace("voltage : 1.08;", "voltage : 1.32;")
+         .replace("temperature : 125.0;", "temperature : -40.0;"),
+         "fast view holds the slow corner"),
+        ("the fabric clock's arcs taken off the fast liberty", f"{level}_func_fast.lib",
+         lambda folder, text: text.replace('related_pin : "fabric_clk"', 'related_pin : "core_clk"'),
+         "no timing arc of fabric_clk"),
+        ("the slow liberty at the fast corner's conditions", f"{level}_func_slow.lib",
+         lambda folder, text: text.replace("slow_1p08V_125C", "fast_1p32V_m40C"), "operating conditions"),
+        ("the functional view delivered as the shift one", f"{level}_shift_slow.lib",
+         lambda folder, text: read(folder, f"{level}_func_slow.lib").replace(f"{level}_func_slow",
+                                                                              f"{level}_shift_slow"),
+         "core_rst_n has timing arcs"),
+        ("the last chain's scan input timed on the core clock", f"{level}_shift_fast.lib",
+         lambda folder, text: edit_pin(text, "scan_in[7]", 'related_pin : "fabric_clk"', 'related_pin : "core_clk"'),
+         "scan_in[7] has no"),
+        ("the hold arcs of an ADC pin taken off the slow liberty", f"{level}_func_slow.lib",
+         lambda folder, text: edit_pin(text, "adc_chirp", "timing_type : hold_rising",
+                                       "timing_type : non_seq_hold_rising"),
+         "on the 21 ADC pins"),
+        ("a LEF pin turned round", f"{level}.lef",
+         lambda folder, text: re.sub(r"(PIN tgt_ready\s*\n\s*DIRECTION )INPUT", r"\1OUTPUT", text),
+         "tgt_ready is output"),
+        ("the other level's abstract", f"{level}.lef", other[".lef"], "lef outline"),
+        ("an ADC pin moved onto the north edge of the abstract", f"{level}.lef",
+         lambda folder, text: pin_to_north(text, "adc_i[0]"), "the north edge"),
+        ("the other level's layout", f"{level}.gds", other[".gds"], "gds: the die is"),
+        ("a pin label renamed in the layout", f"{level}.gds",
+         lambda folder, data: rename_label(data, "adc_i[0]", "adc_x[0]"), "gds: no label on adc_i[0]"),
+        ("the fast parasitics unscaled", f"{level}_fast.spef",
+         lambda folder, text: text.replace("*C_UNIT 0.88 PF", "*C_UNIT 1 PF", 1), "fast spef"),
+        ("functional constraints that source the sign-off helper", f"{level}_func.sdc",
+         lambda folder, text: "source /opt/signoff/sdc.tcl\n" + text, "sources /opt/signoff/sdc.tcl"),
+        ("shift constraints with a reference pin that the netlist lacks", f"{level}_shift.sdc",
+         lambda folder, text: first_reference_to(text, "u_missing_register/CLK"), "'u_missing_register/CLK' not found"),
+        ("the functional constraints delivered as the shift ones", f"{level}_shift.sdc",
+         lambda folder, text: read(folder, f"{level}_func.sdc"), "not 40 ns"),
+        ("the pin order missing", "edge_pins.csv", None, "edge_pins.csv is missing"),
+        ("the other level's pin order", "edge_pins.csv", other[".csv"], "pin order"),
+        ("two ADC pins swapped in the pin order", "edge_pins.csv",
+         lambda folder, text: swap_rows(text, "adc_i[9]", "adc_i[8]"), "pin order: row"),
+    ]
+
+
+def check_broken(folder, settings, timer, layer_map, other, scratch_root):
+    copies = broken_copies(settings["level"], other)
     failed = 0
-    for what, name, change, reason in BROKEN:
+    for what, name, change, reason in copies:
         with tempfile.TemporaryDirectory(dir=scratch_root) as scratch:
-            for view in VIEWS:
+            for view in views(settings["level"]):
                 if view != name:
                     os.symlink(os.path.abspath(os.path.join(folder, view)), os.path.join(scratch, view))
-            if change:
-                if name.endswith(".spef"):
-                    with open(os.path.join(folder, name)) as source, open(os.path.join(scratch, name), "w") as copy:
-                        copy.write(change(folder, source.read(4096)))
-                        shutil.copyfileobj(source, copy)
-                else:
-                    text = read(folder, name)
-                    changed = change(folder, text)
-                    if changed == text:
-                        print(f"check_handoff: broken copy with {what} is unchanged")
-                        failed += 1
-                        continue
-                    with open(os.path.join(scratch, name), "w") as copy:
-                        copy.write(changed)
+            if isinstance(change, str):
+                os.symlink(os.path.abspath(change), os.path.join(scratch, name))
+            elif change and name.endswith(".spef"):
+                with open(os.path.join(folder, name)) as source, open(os.path.join(scratch, name), "w") as copy:
+                    copy.write(change(folder, source.read(4096)))
+                    shutil.copyfileobj(source, copy)
+            elif change:
+                binary = name.endswith(".gds")
+                with open(os.path.join(folder, name), "rb" if binary else "r", errors=None if binary else "replace") \
+                        as handle:
+                    text = handle.read()
+                changed = change(folder, text)
+                if changed == text:
+                    print(f"check_handoff: broken copy with {what} is unchanged")
+                    failed += 1
+                    continue
+                with open(os.path.join(scratch, name), "wb" if binary else "w") as copy:
+                    copy.write(changed)
             try:
-                check_quietly(scratch, timer, scratch)
+                check_quietly(scratch, settings, timer, layer_map, scratch)
             except (Failure, OSError, ValueError) as error:
                 if reason in str(error):
                     print(f"check_handoff: {what} fails as it must: {error}")
@@ -516,14 +992,14 @@ def check_broken(folder, timer, scratch_root):
             else:
                 print(f"check_handoff: {what} passes where it must fail")
             failed += 1
-    return failed
+    return len(copies), failed
 
 
-def check_quietly(folder, timer, logs):
+def check_quietly(folder, settings, timer, layer_map, logs):
     stdout = sys.stdout
     sys.stdout = open(os.devnull, "w")
     try:
-        check(folder, timer, logs)
+        check(folder, settings, timer, layer_map, logs)
     finally:
         sys.stdout.close()
         sys.stdout = stdout
@@ -532,7 +1008,11 @@ def check_quietly(folder, timer, logs):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the macro.")
     parser.add_argument("folder")
+    parser.add_argument("--settings", required=True, help="the level's settings, one name and value a line")
+    parser.add_argument("--layer-map", required=True, help="the kit's GDS layer map")
     parser.add_argument("--broken", action="store_true", help="check broken copies, each of which must fail")
+    parser.add_argument("--other", action="append", default=[], metavar="FILE",
+                        help="the other level's LEF, GDS and pin order, for the broken copies")
     parser.add_argument("--timer", required=True, help="command of a plain timer session, which runs a Tcl file")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="a cell or SRAM view of the kit for the timer, once a file")
@@ -549,12 +1029,30 @@ def main():
         parser.error(f"no --liberty views for the {' and '.join(empty)} corner")
     timer = {"command": shlex.split(args.timer), "libraries": libraries}
     os.makedirs(args.scratch, exist_ok=True)
+    try:
+        settings = read_settings(args.settings)
+        layer_map = read_layer_map(args.layer_map)
+    except (Failure, OSError) as error:
+        print(f"check_handoff: FAIL: {error}")
+        sys.exit(1)
+    print(f"check_handoff: {settings['level']} is the {settings['outline']} with its ADC pins on the "
+          f"{settings['adc_pin_edge']} edge, from {args.settings}")
+
+    # Broken copies
+    # The other level's views must exist, since a copy that cannot be made would pass unseen.
     if args.broken:
-        failed = check_broken(args.folder, timer, args.scratch)
-        print(f"{len(BROKEN) - failed} passed, {failed} failed")
+        other = {os.path.splitext(path)[1]: path for path in args.other}
+        absent = [suffix for suffix in (".lef", ".gds", ".csv") if not os.path.isfile(other.get(suffix, ""))]
+        if absent:
+            print(f"check_handoff: FAIL: no {', '.join(absent)} file of the other level among --other")
+            sys.exit(1)
+        print("check_handoff: the other level's views are "
+              + ", ".join(other[suffix] for suffix in (".lef", ".gds", ".csv")))
+        count, failed = check_broken(args.folder, settings, timer, layer_map, other, args.scratch)
+        print(f"{count - failed} passed, {failed} failed")
         sys.exit(1 if failed else 0)
     try:
-        check(args.folder, timer, args.scratch)
+        check(args.folder, settings, timer, layer_map, args.scratch)
     except (Failure, OSError, ValueError) as error:
         print(f"check_handoff: FAIL: {error}")
         sys.exit(1)
