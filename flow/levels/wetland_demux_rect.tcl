@@ -22,7 +22,8 @@ set south_macros {
 
 # ADC pins
 # adc_i from bit 9 down, adc_q from bit 9 down and adc_chirp run east in one row on the south edge,
-# centred under bank 2, between the polyphase filter and the DFT stage.
+# under bank 2, between the polyphase filter and the DFT stage. The row is centred between the bank
+# block's west edge and the adjacency SRAM's west edge, the nearest macro edge west of the gap's centre.
 set adc_pin_edge south
 set adc_row_center {($bank_west + $gap_west) / 2.0}
 
