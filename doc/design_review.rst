@@ -633,6 +633,110 @@ laid out.
        fails on a copy with two more delay cells ahead of one input. Runs S16
        and S17.
 
+Release 4.0
+-----------
+
+The plan of release 4.0, the rectangular derivative ``wetland_demux_rect``, was
+reviewed in the same way, against the requirements, release 3.0's specification,
+the flow scripts, the run records and the SRAM LEFs. The plan first proposed a
+1.6:1 rectangle at 52%, about 1,938 x 1,211 um. These held: the core area of
+2,300,442 um2 and the macro area of 530,822 um2, the pin counts and pitches on
+every edge, the unchanged port budgets, a static drop far under 3% on the new
+grid, CI at about 930 s with a second level, and a byte-identical L, since run
+S18 had already rebuilt the release layout byte for byte. Y1 to Y6 are the
+review's faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Y1
+     - serious
+     - The 1.6:1 rectangle had no room for the fabric pins and the AXI slave.
+       Its core is about 1,920 um wide and the bank block with its gap takes
+       1,546 um, which leaves 374 um against the L's 676 um (a 346 um bay west
+       of bank 0 and a 331 um detector column). The L's 117 fabric-side north
+       pins run from 9.12 to 287.52 um, west of bank 0, and the pin script
+       stops where they would pass bank 0's halo. Pins above bank 0 cannot reach
+       down through its Metal1 to Metal4 obstructions. Moving the bank block
+       east leaves about 64 um for the detector, and moving the fabric pins east
+       puts ``core_clk`` in a corner, with the ADC pin registers' early branch at
+       the far end of the tree. Without the bay the engine's channel is run
+       P10's case before spreading, with 13 congested edges instead of 3 and
+       about 0.17 ns less setup.
+     - The derivative keeps the L's box width and its whole north strip (banks,
+       bay, detector column and north pin offsets) over a full-width south band
+       of 351.54 um that replaces the east block. The box is 2,237.76 x
+       1,050.84 um (:doc:`spec`, Rectangular derivative).
+     - Runs T3a to T3e, placed and routed globally and judged against run P10
+       and release 3.0's L built by the same scripts
+       (``runs/t3_trial_derivative.rst``). The floorplan check holds the
+       derivative's north pins to the L's offsets and its bank block to the L's
+       arrangement (banks 0 and 1 against the north edge, banks 2 and 3 on the
+       strip's floor, a 140 um gap over the middle of the box).
+   * - Y2
+     - serious
+     - The south band's east end was short of room. In the 1.6:1 rectangle the
+       FIFO and the adjacency SRAM stacked at the east edge left a band of
+       94.5 um for the peak table and the assignment unit, about 141,000 um2
+       against the L's fence of 186,600 um2.
+     - With Y1's outline the band is 351.54 um high, and the two macros with
+       their halos and port rows take about 200 um of it wherever they stand.
+       The trial placed the band's macros and units, and the two macros stand
+       side by side on the south edge (:doc:`spec`, Rectangular derivative).
+     - Runs T3a to T3e at global route, with 23 edges over the adjusted
+       capacity and +0.482 ns in T3e. The peak table's footprint from
+       ``make peak-table``, 90% of its cells in 349 x 280 um, and its read
+       ports at +2.52 to +2.83 ns at placement and +2.15 to +2.53 ns at global
+       route.
+   * - Y3
+     - minor
+     - The power goal of at most release 3.0's 40.4 mW fails a derivative that
+       only matches the L's 40.417 mW, and about 24 mW of that (SRAMs and
+       registers) does not depend on wire length.
+     - The derivative's goal is the grade's budget of 49.0 mW, and the record
+       compares the two levels.
+     - The goal ``power_mw`` of at most 49.0 in the derivative's sign-off
+       configuration. Both levels' power in one ``make signoff``, run S20.
+   * - Y4
+     - serious
+     - Both levels' views name the cell ``wetland_demux``, since there is one
+       netlist and the locked testbench instantiates ``wetland_demux``. The
+       LEF, GDS, Liberty, SPEF and netlist of both outlines share the name, and
+       the hand-off check, which expected that name and those file names, would
+       have passed the derivative with the L's LEF.
+     - The cell name stays, and the level's name goes into the folder and file
+       names. The hand-off check takes each level's outline and pin edges from
+       its settings, so that a view of the other level fails.
+     - ``make check-handoff``, and its broken copy that gives the derivative the
+       L's LEF, which must fail.
+   * - Y5
+     - serious
+     - The plan had the correction block's owner mirror one pin list. The L's
+       samples sit on the notch's west-facing edge and its strobe on the
+       south-facing edge, each counted from the inner corner, and the derivative
+       has no inner corner.
+     - The derivative publishes its own south-edge row with the offset
+       reference of each edge (:doc:`spec`, Pins).
+     - The derivative's ``edge_pins.csv``, which states each edge's offset
+       reference. The floorplan check, which fails on its broken copies
+       ``adc_row_order`` and ``adc_off_edge``.
+   * - Y6
+     - minor
+     - The plan's outline figures were not snapped, and 1.6:1 had been applied
+       to the core, not the box.
+     - The plan quotes the snapped box, 2,237.76 x 1,050.84 um with 274 rows
+       and 51.97%.
+     - The floorplan stage's outline report, ``floorplan: box 2237.76 x 1050.84
+       um, 274 rows, core 2301784 um2 against 2300442 um2 asked, utilization
+       51.97%``. The floorplan check, which fails on its broken copy
+       ``outline_row_added``.
+
 Mutants that survive the bench
 ------------------------------
 

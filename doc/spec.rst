@@ -44,6 +44,18 @@ to or tighter than release 2.0's, so release 3.0 also meets every target at
 release 2.0's (Size), and it is laid out again in an outline set from its own
 synthesis at 6.667 ns (Floorplan).
 
+Release 4.0 adds a second level, ``wetland_demux_rect``, beside the L
+(``wetland_demux``). It serves the receiver's two-channel variant, in which the
+ADC correction blocks sit in a row below the DEMUX blocks and the L's notch
+would stay empty. The derivative is a rectangle as wide as the L's box (Floorplan,
+Rectangular derivative). Both levels are release 3.0's RTL and synthesized
+netlist, bit for bit, at the 150 MHz grade, so the function, the registers, the
+``ID`` and every budget are release 3.0's. The derivative meets every limit of
+the grade, and only its die area goal is its own. The L stays the main level,
+and its layout is release 3.0's byte for byte (run B2). The views of both levels
+name the cell ``wetland_demux``, and the level's name goes into the folder and
+file names of its views.
+
 Data flow
 ---------
 
@@ -708,6 +720,95 @@ a halo of at least 20 um, and soft blockages keep the placer out of the gap
 between the bank columns, where the wires between the east block and the channel
 pass.
 
+Rectangular derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the L's box width of 2,237.76 um and takes its height from
+the same rule. Its core must hold (A_c + A_m) / 0.52 = 2,300,442 um2, which over
+the core width of 2,222.40 um is 1,035.12 um. This is rounded to the nearest
+whole row, 274 rows of 3.78 um (1,035.72 um), and the core margins make the box
+1,050.84 um high.
+
+=================  ========================  ========================
+Figure             L, release 3.0            Derivative
+=================  ========================  ========================
+box                2,237.76 x 1,398.60 um    2,237.76 x 1,050.84 um
+die area           3,129,731 um2             2,351,528 um2
+core area          2,292,213 um2             2,301,784 um2
+utilization        52.2%                     51.97%
+north strip core   706.86 to 1,391.04 um     359.10 to 1,043.28 um
+=================  ========================  ========================
+
+The derivative's die area goal is 2,355,000 um2. It allows the row snap, but a
+275th row would give 2,359,985 um2.
+
+The north strip is the L's, 684.18 um of core with the banks, the channel, the
+gap, the bay and the detector column at the L's x positions, 347.76 um lower in
+the box. Under it the south band of 351.54 um spans the whole core width and
+takes the place of the L's east block. Its area is about the east block's, but
+the target FIFO (702.8 x 137.0 um) and the adjacency SRAM (416.6 x 118.8 um)
+with their halos and port rows take about 200 um of its height, so the two
+cannot be stacked. Neither fits the band turned.
+
+.. code-block:: text
+
+       north edge: clocks, resets, AXI, scan at the L's offsets
+      +------------------------------------------------------------------+
+      | AXI     | bank 0 (R0)        |   | bank 1 (R0)        | peak     |
+      |         |  FFT engine, port rows, registers, crossing | detector |
+      |         | bank 2 (MX)        | g | bank 3 (MX)        | peak     |
+      +---------+--------------------+ a +--------------------+ table    |
+      | coef.   |                      p                                 |
+      | bank    |           DFT ---->  ^  assignment unit <-> peak table |
+      +---------+                     +------------+ +-------------------+
+      |  channelizer: FIR             | adjacency  | | target FIFO (MX)  |-> tgt_*
+      |                               | RAM (MX)   | |                   |
+      +--------------------^^^--------+------------+-+-------------------+
+            south edge: adc_i, adc_q, adc_chirp under bank 2
+
+The band was arranged by trial placements to global route, judged against the
+L (runs T3a to T3e, ``runs/t3_trial_derivative.rst``):
+
+- The target FIFO keeps the L's southeast corner, so the targets leave on the
+  east edge by its read port. The adjacency SRAM stands west of it on the south
+  edge, two halos (40 um) away. Both are MX, with their pins facing north.
+- The channelizer fills the band west of the adjacency SRAM, from under the bay
+  to the gap. The polyphase filter lies west of the ADC row and the DFT stage
+  east of it under the gap, through which its output rises to the engine.
+- The coefficient bank takes the band's northwest corner, under the bay. Under
+  the gap, its read-back multiplexer was drawn up into the channel beside the
+  register block, and its 384 coefficient nets filled the gap (runs T3b to
+  T3d). The bay, 326 um wide, carries the read-back up to the
+  channel instead.
+- The assignment unit stands over the adjacency SRAM's pins and the west end of
+  the FIFO's port rows.
+- The peak table fills the column east of bank 3, under the detector, and the
+  band over the FIFO's east end, so that W0 comes down from the detector and the
+  read ports reach west to the assignment unit.
+- The ADC row stands on the south edge under bank 2, between the polyphase
+  filter and the DFT stage.
+
+The level's settings (``flow/levels/wetland_demux_rect.tcl``) give these fences,
+shown as the placement stage reports them, to the micron. The channelizer's
+fence also holds the ADC pin logic, and the assignment unit's the adjacency
+SRAM's port logic.
+
+============  ==============================================================
+Fence         Boxes, lower left to upper right (um)
+============  ==============================================================
+channelizer   (358, 8) to (1050, 339), (8, 8) to (358, 159)
+coefficients  (8, 159) to (358, 339)
+assignment    (1070, 146) to (1527, 339), (1527, 205) to (1850, 339)
+peak table    (1850, 205) to (2230, 339), (1919, 339) to (2230, 516)
+detector      (1919, 516) to (2230, 1043), (1749, 556) to (1919, 843)
+registers     (976, 556) to (1276, 726)
+============  ==============================================================
+
+The detector's and the register block's boxes are the L's, moved with the
+strip. The placement of run T3e is shown in ``runs/t3e_placement.png``. At
+global route it had 23 gcell edges over the router's adjusted capacity and
++0.482 ns of setup, against 7 edges and +0.398 ns for release 3.0's L.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -749,6 +850,28 @@ floorplan check holds that order. The order and offsets of every edge, with thos
 of release 1.1, are given in :doc:`integration`, so that the correction block's
 owner can mirror the notch pins.
 
+The derivative keeps the L's north and east pins and puts the samples and the
+strobe in one row on its south edge, under bank 2, so that the
+correction blocks below can reach them. It has no notch, so every offset counts
+from a corner of the box: from the west end along the south and north edges and
+from the south end along the east edge. Its ``edge_pins.csv`` states the
+reference of each edge.
+
+=====  ==============================================  =====  ===============================
+Edge   Ports, in order                                 Count  Place
+=====  ==============================================  =====  ===============================
+north  as the L                                        135    the L's offsets, Metal2
+south  ``adc_i[9:0]``, ``adc_q[9:0]``, ``adc_chirp``,  21     686.40 to 736.80 um, Metal2
+       west to east
+east   ``tgt_valid``, ``tgt_ready``,                   34     150.36 to 233.52 um, Metal3
+       ``tgt_data[0:31]``, south to north
+=====  ==============================================  =====  ===============================
+
+The south and east rows have a pitch of 2.52 um. The target pins start 6 um
+above the FIFO, as in the L, and the FIFO keeps the L's corner, so they stand at
+the L's heights. The floorplan check holds the
+south row's order, pitch and edge.
+
 Power grid
 ~~~~~~~~~~
 
@@ -757,6 +880,10 @@ supply pins, which the chip reaches from TopMetal2. Horizontal Metal5 straps
 cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and tie them
 to TopMetal1. Nothing is drawn on TopMetal2. Signals use Metal1 to Metal5. The
 static drop stays within 3% of the supply on each rail.
+
+The derivative has the same grid pattern on its rectangle: TopMetal1 straps as
+its supply pins, Metal5 straps over the SRAMs and nothing on TopMetal2.
+:doc:`integration` gives its figures.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
@@ -776,6 +903,10 @@ buffer on an upper tree net and leaf buffers that serve only these registers
 clock them about 0.35 ns at the slow corner ahead of the other registers. The
 lead comes out of the 3.74 ns that the ADC inputs have to their pin registers,
 and :doc:`integration` gives the hold at the pins.
+
+The derivative is clocked by the same scripts, with the same SRAM clock lead and
+the ADC pin registers' own branch. :doc:`integration` gives its insertion delays
+and the hold at its pins.
 
 ``fabric_clk`` enters in the northwest and clocks only the AXI side. Clock gates
 are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, and their test
