@@ -122,11 +122,13 @@ reports: $(FLOW_DIR)/6_place_func.log $(FLOW_DIR)/6_place_shift.log $(FLOW_DIR)/
 
 picture: $(FLOW_DIR)/6_place.png
 
-# The README's pictures of the final layout, its cells by unit and its routing, committed with this rule
-# as their generator
+# The pictures of the final layout, its cells by unit and its routing, committed with this rule
+# as their generator, doc/layout*.png for the L and doc/layout_rect*.png for the derivative
+PICTURE_NAME := $(if $(filter wetland_demux,$(LEVEL)),layout,layout_rect)
+
 layout-picture: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/layout_picture.tcl
-	@python3 scripts/layout_picture.py $(addprefix --lef ,$(GDS_LEFS)) $(FLOW_DIR)/final.def doc/layout.png
-	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout_routed.png $(LAYOUT_VIEW) scripts/layout_picture.tcl \
+	@python3 scripts/layout_picture.py $(addprefix --lef ,$(GDS_LEFS)) $(FLOW_DIR)/final.def doc/$(PICTURE_NAME).png
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/$(PICTURE_NAME)_routed.png $(LAYOUT_VIEW) scripts/layout_picture.tcl \
 		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 	@grep -h "^layout_picture: " $(FLOW_DIR)/final_picture.log
 
