@@ -28,6 +28,13 @@ Release 3.0 has release 2.0's function and is laid out afresh for a core clock o
 The register map, the ``ID`` (0x57440002), the supplies and the shift mode do not
 change.
 
+Release 4.0 adds a rectangular derivative, ``wetland_demux_rect``, for the
+receiver's two-channel variant, whose ADC correction blocks sit in a row below
+the DEMUX blocks. It is release 3.0's netlist in a rectangle, and the last
+section of this guide, Rectangular derivative, gives what differs. Everything
+else in this guide holds for both levels. The L of release 4.0 is release 3.0's
+layout byte for byte.
+
 Views
 -----
 
@@ -288,3 +295,167 @@ for their minimum lengths after it (``fabric_rst_n`` 4 and ``core_rst_n`` 8
 ``fabric_clk`` periods, see :doc:`interface`). The project's scan check shifts
 patterns through all eight chains of the final netlist and leaves test mode in
 this way (``make scan-shift``).
+
+Rectangular derivative
+----------------------
+
+``wetland_demux_rect`` is the same netlist as the L, with the same function,
+registers, ``ID``, budgets, supplies, shift mode and cell name
+(``wetland_demux``), laid out in a rectangle as wide as the L's box. Its figures
+come from the final layout of run S20 (``runs/s20_signoff_4_0.rst``), whose
+sign-off gave ``SIGNOFF PASS`` for both levels.
+
+Views
+~~~~~
+
+``make handoff LEVEL=wetland_demux_rect`` builds the derivative's views into
+``build/wetland_demux_rect/handoff/``, and ``make check-handoff
+LEVEL=wetland_demux_rect`` checks them against the derivative's own outline and
+pin edges. The files are the L's with ``wetland_demux_rect`` in place of
+``wetland_demux`` in their names (``wetland_demux_rect.gds``,
+``wetland_demux_rect_func_slow.lib`` and so on), and ``edge_pins.csv``. Every
+view names the cell ``wetland_demux``, so load the views of one level only. The
+Liberty libraries are named ``wetland_demux_rect_<mode>_<corner>``.
+
+Outline
+~~~~~~~
+
+The die is a box of 2,237.76 x 1,050.84 um (2.352 mm2), with no notch and no
+overlap polygon other than the box. The L's north strip stands unchanged in its
+upper 684.18 um of core, and a south band of 351.54 um holds the channelizer, the
+adjacency SRAM, the assignment unit, the peak table and the target FIFO. The
+rows cover the whole core, 274 rows from y = 7.56 um, at 51.97% initial
+utilization.
+
+Pins
+~~~~
+
+``edge_pins.csv`` of the derivative has a seventh column, ``offset_from``, which
+names the corner that each edge's offsets count from: the southwest corner for
+the south edge, the northwest corner for the north edge and the southeast corner
+for the east edge.
+
+===========  =============================================  ===================  ========  ========
+Edge         Pins, in order                                 Offset (um)          Layer     Pitch
+===========  =============================================  ===================  ========  ========
+south        ``adc_i[9]`` to ``adc_i[0]``, ``adc_q[9]`` to  686.40 to 736.80     Metal2    2.52 um
+             ``adc_q[0]``, ``adc_chirp``, west to east      from the west end
+north        as the L, release 1.1's order                  the L's, from the    Metal2    as the L
+                                                            west end
+east         ``tgt_valid``, ``tgt_ready``, ``tgt_data[0]``  150.36 to 233.52     Metal3    2.52 um
+             to ``tgt_data[31]``, south to north            from the south end
+===========  =============================================  ===================  ========  ========
+
+The samples and the strobe form one row under bank 2, so the correction block
+below the macro reaches them across the south edge. Its owner mirrors this row,
+not the L's two notch edges. The north pins stand at the L's x positions, and the
+target pins at the L's heights above the south edge.
+
+Clocks
+~~~~~~
+
+The insertion delays of the final layout, from ``make clock-trees
+LEVEL=wetland_demux_rect`` on the hand-off parasitics, are the same in both
+modes:
+
+==============  ======  ==========  ==========  ==========  ==========
+Clock           Corner  Minimum     Mean        Maximum     L's mean
+==============  ======  ==========  ==========  ==========  ==========
+``core_clk``    slow    0.906 ns    1.610 ns    1.779 ns    1.651 ns
+``core_clk``    fast    0.368 ns    0.689 ns    0.727 ns    0.712 ns
+``fabric_clk``  slow    0.644 ns    0.658 ns    0.670 ns    0.624 ns
+``fabric_clk``  fast    0.285 ns    0.301 ns    0.312 ns    0.283 ns
+==============  ======  ==========  ==========  ==========  ==========
+
+The SRAM clock pins lead the first flip-flop of their port rows by 0.461 to
+0.625 ns at the slow corner and 0.199 to 0.255 ns at the fast corner. The 21 ADC
+pin registers hang on their own branch and are clocked about 0.48 ns ahead of the
+core registers' mean at the slow corner, which leaves 0.016 ns of the 0.5 ns port
+skew limit.
+
+The ADC inputs must be held after the ``core_clk`` edge at the macro pin. The
+functional models give, at 0.1 ns transitions:
+
+======  ==========================  ==========================  ==========================
+Corner  Setup before the edge       Hold after the edge         L's hold
+======  ==========================  ==========================  ==========================
+slow    -0.608 to -0.105 ns         0.435 to 0.843 ns           0.783 to 0.968 ns
+fast    -0.301 to -0.149 ns         0.277 to 0.398 ns           0.395 to 0.449 ns
+======  ==========================  ==========================  ==========================
+
+The samples must stay stable for 0.85 ns (slow) and 0.40 ns (fast) after the
+``core_clk`` edge reaches the macro's clock pin, less than the L needs.
+
+Supplies
+~~~~~~~~
+
+The grid is the L's pattern on the rectangle: vertical TopMetal1 straps as the
+block pins (29 shapes of ``VDD`` and 30 of ``VSS``), Metal5 straps over the
+SRAMs, and nothing on TopMetal2. Sign-off measured a static drop of 0.072% on
+``VDD`` (0.87 mV) and 0.075% on ``VSS`` (0.90 mV) with an ideal feed at the
+TopMetal1 pins.
+
+The derivative draws 40.1 mW on the workload at 6.667 ns, against the L's
+40.4 mW (sign-off power at the typical corner, ``make power-groups
+LEVEL=wetland_demux_rect``):
+
+==============  ==========  ==========
+Group           Derivative  L
+==============  ==========  ==========
+SRAMs           6.17 mW     6.17 mW
+clock trees     7.57 mW     7.91 mW
+registers       18.08 mW    18.16 mW
+logic           8.29 mW     8.18 mW
+total           40.10 mW    40.42 mW
+==============  ==========  ==========
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 444 spare cells in 37 clusters of twelve, of the same
+kinds and names as the L's, shared out over the units in the same proportions.
+The centres, in um from the die's lower left corner:
+
+=====================  ========  ==============================================================
+Unit                   Clusters  Centres
+=====================  ========  ==============================================================
+``u_fft_engine``       13        (119, 757), (287, 556), (272, 827), (341, 678), (422, 817),
+                                 (467, 598), (546, 761), (601, 578), (744, 625), (883, 652),
+                                 (923, 831), (1060, 794), (1492, 762)
+``u_peak_detect``      7         (2130, 551), (1922, 577), (1798, 801), (1995, 750),
+                                 (2022, 971), (2147, 804), (2162, 933)
+``u_chan_polyphase``   5         (191, 56), (386, 67), (499, 229), (558, 93), (653, 247)
+``u_peak_table``       3         (1956, 266), (2043, 449), (2166, 342)
+``u_chan_dft8``        3         (736, 187), (929, 111), (940, 280)
+``u_assign_unit``      2         (1448, 254), (1731, 275)
+``u_coef_bank``        1         (174, 248)
+``u_csr``              1         (1163, 595)
+``u_fft_banks``        1         (1091, 751)
+``u_target_fifo``      1         (1559, 335)
+=====================  ========  ==============================================================
+
+The 32 ``ID`` tie cells stand as one group of about 15 x 15 um at (1,191, 592) um,
+beside the register block's read data.
+
+Test and fill
+~~~~~~~~~~~~~
+
+The chains have the L's lengths (846, 846, 847, 846, 847, 846, 847 and 100) and
+ports, but they are stitched by the derivative's own placement, so test patterns
+must be generated from the derivative's netlist. The shift and functional test
+settings are the L's. The derivative is delivered without metal fill, and the
+chip fill must cover the whole box.
+
+What differs from the L
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is a 2,237.76 x 1,050.84 um box, 2.352 mm2 of die against the L's
+  box of 3.130 mm2 and L of 2.347 mm2.
+- The samples and the strobe stand in one row on the south edge, counted from the
+  southwest corner, where the L has them on the notch's two inner edges.
+- The north pins, the target pins, the supplies, the chains' lengths and the
+  spares' kinds are the L's, and the target pins even stand at the same heights.
+- The ADC inputs need less hold: 0.85 ns (slow) and 0.40 ns (fast) against
+  0.97 and 0.45 ns.
+- The timing models, parasitics, clock insertion delays, spare places and chain
+  orders are the derivative's own.

@@ -5,13 +5,16 @@ This document gives everything that is seen at the ports and registers of
 ``wetland_demux``, with the outcome wherever two requests can meet on one address
 or resource. The function behind the ports is in :doc:`spec`.
 
-It covers releases 1.0, 1.1, 2.0 and 3.0. Release 1.1 adds the lost-peak count
+It covers releases 1.0, 1.1, 2.0, 3.0 and 4.0. Release 1.1 adds the lost-peak count
 (``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Release 2.0
 has release 1.1's ports, registers, ``ID`` (0x57440002) and latencies (Latency).
 Release 3.0 has release 2.0's ports, registers, ``ID`` and latencies in
 ``core_clk`` cycles, and only the core clock period changes, from 7.5 ns to
-6.667 ns. Every other port, register, latency and target word is the same in all
-releases, cycle for cycle. Rows and paragraphs that hold for some releases only
+6.667 ns. Release 4.0 is release 3.0's netlist in two outlines, the L
+(``wetland_demux``) and the rectangular derivative (``wetland_demux_rect``), whose
+ports and registers are the same, cycle for cycle. Only the pins' places differ
+(:doc:`integration`). Every other port, register, latency and target word is the
+same in all releases, cycle for cycle. Rows and paragraphs that hold for some releases only
 say so.
 
 Ports
