@@ -505,3 +505,25 @@ something is linked from its row.
      - 53,251
      - 829,063
      - :doc:`t3_trial_derivative`
+   * - S19
+     - a2db0cc, the derivative's configuration in the work tree
+     - derivative, whole sign-off on T3e's layout: every check but the record, which had no row yet
+     - +0.217 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 53,251
+     - 829,063
+     - :doc:`s19_first_signoff_rect`
+   * - S20
+     - f90a8d2
+     - clean checkout, both levels from one synthesis, whole sign-off with --record, own checks, hand-off views: SIGNOFF PASS for wetland_demux and wetland_demux_rect
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s20_signoff_4_0`
