@@ -527,3 +527,14 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s20_signoff_4_0`
+   * - S21
+     - 0a7dd29 (release 4.0)
+     - clean checkout, both levels, release run with --release, own checks, hand-off views: SIGNOFF PASS for both levels, layouts S20's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s21_release_4_0`
