@@ -715,7 +715,7 @@ the notch's inner corner.
 
 No macro is turned by 90 degrees. Their supply pins are upright Metal4 stripes,
 which only horizontal Metal5 straps can cross, and a turned two-port bank
-(702.8 um) would not fit the east block's 692 um core height either. Macros keep
+(702.8 um) would not fit the east block's core height of 699.30 um either. Macros keep
 a halo of at least 20 um, and soft blockages keep the placer out of the gap
 between the bank columns, where the wires between the east block and the channel
 pass.
