@@ -13,6 +13,8 @@ import subprocess
 import sys
 import tempfile
 
+import klayout.db as db
+
 CORNERS = {
     "slow": {"conditions": "slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0, "capacitance": 1.12},
     "fast": {"conditions": "fast_1p32V_m40C", "voltage": 1.32, "temperature": -40.0, "capacitance": 0.88},
@@ -608,8 +610,8 @@ def check_edge_table(folder, settings, width, height, boxes, found):
 
 
 # Layout outline and pin labels
-GDS_RECORDS = {"BGNSTR": 0x05, "STRNAME": 0x06, "ENDSTR": 0x07, "BOUNDARY": 0x08, "TEXT": 0x0C, "LAYER": 0x0D,
-               "DATATYPE": 0x0E, "XY": 0x10, "ENDEL": 0x11, "TEXTTYPE": 0x16, "STRING": 0x19, "UNITS": 0x03}
+# A GDS string record (type 0x19, ASCII data), for the broken copy that renames a label
+GDS_STRING_RECORD = 0x19
 
 
 def read_layer_map(path):
@@ -628,59 +630,28 @@ def read_layer_map(path):
     return die, labels
 
 
-def real8(data):
-    value = int.from_bytes(data, "big")
-    mantissa = (value & ((1 << 56) - 1)) / float(1 << 56)
-    result = mantissa * 16.0 ** (((value >> 56) & 0x7F) - 64)
-    return -result if value >> 63 else result
-
-
 def gds_top(path, cell):
-    """The boundaries and texts of the top cell, in microns, by GDS layer and type."""
-    with open(path, "rb") as handle:
-        data = handle.read()
-    position = 0
-    scale = None
-    inside = False
-    element = None
+    """The polygons and texts of the top cell, in microns, by GDS layer and type."""
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Failure(f"gds: cannot read {os.path.basename(path)}: {error}")
+    top = layout.cell(cell)
+    if top is None:
+        raise Failure(f"gds: {os.path.basename(path)} has no cell {cell}")
     boundaries = []
     texts = []
-    while position + 4 <= len(data):
-        length, kind = struct.unpack_from(">HB", data, position)
-        if length < 4:
-            break
-        body = data[position + 4:position + length] if inside or kind in (0x03, 0x06) else b""
-        position += length
-        if kind == GDS_RECORDS["UNITS"]:
-            scale = real8(body[8:16]) * 1e6
-        elif kind == GDS_RECORDS["STRNAME"]:
-            inside = body.rstrip(b"\0").decode() == cell
-        elif kind == GDS_RECORDS["ENDSTR"]:
-            inside = False
-        elif not inside:
-            continue
-        elif kind in (GDS_RECORDS["BOUNDARY"], GDS_RECORDS["TEXT"]):
-            element = {"kind": kind}
-        elif element is None:
-            continue
-        elif kind == GDS_RECORDS["LAYER"]:
-            element["layer"] = struct.unpack(">h", body)[0]
-        elif kind in (GDS_RECORDS["DATATYPE"], GDS_RECORDS["TEXTTYPE"]):
-            element["type"] = struct.unpack(">h", body)[0]
-        elif kind == GDS_RECORDS["XY"]:
-            element["xy"] = struct.unpack(f">{len(body) // 4}i", body)
-        elif kind == GDS_RECORDS["STRING"]:
-            element["string"] = body.rstrip(b"\0").decode()
-        elif kind == GDS_RECORDS["ENDEL"]:
-            xy = [value * scale for value in element.get("xy", ())]
-            key = (element.get("layer"), element.get("type"))
-            if element["kind"] == GDS_RECORDS["BOUNDARY"]:
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        for shape in top.shapes(index).each():
+            if shape.is_box() or shape.is_polygon():
+                xy = [value * layout.dbu for point in shape.polygon.each_point_hull() for value in (point.x, point.y)]
                 boundaries.append((key, xy))
-            else:
-                texts.append((key, element.get("string"), xy[:2]))
-            element = None
-    if scale is None:
-        raise Failure(f"gds: {os.path.basename(path)} has no units")
+            elif shape.is_text():
+                position = shape.text_pos
+                texts.append((key, shape.text_string, [position.x * layout.dbu, position.y * layout.dbu]))
     return boundaries, texts
 
 
@@ -893,7 +864,7 @@ def pin_to_north(text, name):
 def rename_label(data, old, new):
     def record(name):
         padding = len(name) % 2
-        return struct.pack(">HBB", 4 + len(name) + padding, GDS_RECORDS["STRING"], 6) + name.encode() + b"\0" * padding
+        return struct.pack(">HBB", 4 + len(name) + padding, GDS_STRING_RECORD, 6) + name.encode() + b"\0" * padding
     return data.replace(record(old), record(new))
 
 
