@@ -88,6 +88,15 @@ def read_def(path):
     return die, notch, pins
 
 
+# Place a pin on the north or east edge, which both outlines share
+def outer_edge_row(name, layer, x0, y0, x1, y1, right, top):
+    if y1 >= top - EDGE_REACH:
+        return (name, "north", (x0 + x1) / 2, y1, layer)
+    if x1 >= right - EDGE_REACH:
+        return (name, "east", x1, (y0 + y1) / 2, layer)
+    return None
+
+
 # Sort the notch pins from the inner corner outwards, the north pins from west to east and the east pins from
 # south to north
 def sort_l(die, notch, pins):
@@ -95,10 +104,9 @@ def sort_l(die, notch, pins):
     die_x, die_y = die[2], die[3]
     edges = {edge: [] for edge in EDGES["L"]}
     for name, layer, x0, y0, x1, y1 in pins:
-        if y1 >= die_y - EDGE_REACH:
-            edges["north"].append((name, "north", (x0 + x1) / 2, y1, layer))
-        elif x1 >= die_x - EDGE_REACH:
-            edges["east"].append((name, "east", x1, (y0 + y1) / 2, layer))
+        row = outer_edge_row(name, layer, x0, y0, x1, y1, die_x, die_y)
+        if row:
+            edges[row[1]].append(row)
         elif notch_x <= x0 <= notch_x + EDGE_REACH and y1 <= notch_y + EDGE_REACH:
             edges["west-facing"].append((name, "west-facing", x0, (y0 + y1) / 2, layer))
         elif notch_y <= y0 <= notch_y + EDGE_REACH and x1 <= notch_x + EDGE_REACH:
@@ -126,10 +134,9 @@ def sort_rectangle(die, pins):
     left, bottom, right, top = die
     edges = {edge: [] for edge in EDGES["rectangle"]}
     for name, layer, x0, y0, x1, y1 in pins:
-        if y1 >= top - EDGE_REACH:
-            edges["north"].append((name, "north", (x0 + x1) / 2, y1, layer))
-        elif x1 >= right - EDGE_REACH:
-            edges["east"].append((name, "east", x1, (y0 + y1) / 2, layer))
+        row = outer_edge_row(name, layer, x0, y0, x1, y1, right, top)
+        if row:
+            edges[row[1]].append(row)
         elif y0 <= bottom + EDGE_REACH:
             edges["south"].append((name, "south", (x0 + x1) / 2, y0, layer))
         else:
