@@ -538,3 +538,14 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s21_release_4_0`
+   * - S22
+     - bf69402
+     - clean checkout after release 4.0, both levels, whole sign-off, own checks, hand-off views: SIGNOFF PASS for both levels, layouts S21's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s22_after_release_4_0`
