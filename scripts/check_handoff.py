@@ -73,21 +73,31 @@ def netlist_ports(text, cell):
     return ports
 
 
-# LEF pins
-def lef_pins(text, cell):
+# LEF macro and its pin blocks
+def lef_macro(text, cell):
     macro = re.search(rf"^MACRO {cell}\b(.*?)^END {cell}\b", text, re.M | re.S)
     if not macro:
         raise Failure(f"lef: no macro {cell}")
+    return macro.group(1)
+
+
+def lef_pin_blocks(macro):
+    return re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s", macro, re.M | re.S)
+
+
+# LEF pins
+def lef_pins(text, cell):
+    macro = lef_macro(text, cell)
     pins = {}
     layers = {}
-    for name, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s", macro.group(1), re.M | re.S):
+    for name, body in lef_pin_blocks(macro):
         direction = re.search(r"DIRECTION (\w+)", body)
         use = re.search(r"USE (\w+)", body)
         pins[name] = (direction.group(1).lower() if direction else "", use.group(1) if use else "SIGNAL")
         layers[name] = set(re.findall(r"LAYER (\S+) ;", body))
-    if not re.search(r"^\s*SIZE [\d.]+ BY [\d.]+ ;", macro.group(1), re.M):
+    if not re.search(r"^\s*SIZE [\d.]+ BY [\d.]+ ;", macro, re.M):
         raise Failure("lef: the macro has no size")
-    if not re.search(r"^\s*OBS\b", macro.group(1), re.M):
+    if not re.search(r"^\s*OBS\b", macro, re.M):
         raise Failure("lef: the macro has no obstructions")
     return pins, layers
 
@@ -373,19 +383,23 @@ def expected_edges(settings):
 
 # LEF outline, obstructions and pin shapes
 def lef_geometry(text, cell):
-    macro = re.search(rf"^MACRO {cell}\b(.*?)^END {cell}\b", text, re.M | re.S).group(1)
+    macro = lef_macro(text, cell)
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", macro, re.M)
+    if not size:
+        raise Failure("lef outline: the macro has no size")
     origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", macro, re.M)
     if origin and (float(origin.group(1)) != 0 or float(origin.group(2)) != 0):
         raise Failure(f"lef outline: origin at ({origin.group(1)}, {origin.group(2)})")
     shapes = {}
-    for name, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s", macro, re.M | re.S):
+    for name, body in lef_pin_blocks(macro):
         shapes[name] = [(layer, tuple(float(value) for value in rect.split()))
                         for layer, rects in re.findall(r"LAYER (\S+) ;\s*\n((?:\s*RECT [^;]*;\s*\n)+)", body)
                         for rect in re.findall(r"RECT\s+([^;]*);", rects)]
     obstructions = {}
     overlap = None
     obs = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", macro, re.M | re.S)
+    if not obs:
+        raise Failure("lef outline: the macro has no obstruction block")
     for layer, body in re.findall(r"LAYER (\S+) ;\s*\n((?:\s*(?:RECT|POLYGON) [^;]*;\s*\n)*)", obs.group(1)):
         for kind, values in re.findall(r"(RECT|POLYGON)\s+([^;]*);", body):
             values = [float(value) for value in values.split()]
@@ -610,10 +624,6 @@ def check_edge_table(folder, settings, width, height, boxes, found):
 
 
 # Layout outline and pin labels
-# A GDS string record (type 0x19, ASCII data), for the broken copy that renames a label
-GDS_STRING_RECORD = 0x19
-
-
 def read_layer_map(path):
     """The kit's GDS layer of the die area and of the pin labels of each routing layer."""
     labels = {}
@@ -859,6 +869,10 @@ def pin_to_north(text, name):
                    lambda match: f"LAYER Metal2 ;{match.group(1)}RECT {match.group(2)} {height - 1:.3f} "
                                  f"{float(match.group(2)) + 0.3:.3f} {height:.3f} ;", text[start:end], count=1)
     return text[:start] + moved + text[end:]
+
+
+# A GDS string record (type 0x19, ASCII data), for the broken copy that renames a label
+GDS_STRING_RECORD = 0x19
 
 
 def rename_label(data, old, new):
