@@ -30,6 +30,13 @@ proc read_checked_sdc {file} {
   puts "checks: every query in $file matches"
 }
 
+# Read constraints at the layout's fabric period
+proc read_layout_sdc {file} {
+  set ::fabric_clk_layout_period $::layout_fabric_period
+  read_checked_sdc $file
+  unset ::fabric_clk_layout_period
+}
+
 # Stop on an unconstrained endpoint
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints > $report

@@ -7,7 +7,7 @@ read_db $results/5_grid.odb
 foreach lib $libs(slow) {
   read_liberty $lib
 }
-read_checked_sdc $sdc_func
+read_layout_sdc $sdc_func
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 check_macros

@@ -9,7 +9,7 @@ read_db $results/$stage.odb
 foreach lib $libs(slow) {
   read_liberty $lib
 }
-read_checked_sdc [set sdc_$mode]
+read_layout_sdc [set sdc_$mode]
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement

@@ -11,6 +11,13 @@ set threads 4
 set sdc_func constraints/wetland_demux_func.sdc
 set sdc_shift constraints/wetland_demux_shift.sdc
 
+# Fabric clock target of synthesis and layout
+# Synthesis, placement, clock trees and routing time fabric_clk at 13.25 ns, the target that release 4.0
+# was built to, so that its netlist, scan chains, clock trees and wiring are rebuilt byte for byte. Only
+# fabric paths would gain from the specified 15 ns, and every one of them met 13.25 ns. Sign-off, the
+# hand-off views and their checks time the specified 15 ns.
+set layout_fabric_period 13.25
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

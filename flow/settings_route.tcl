@@ -82,7 +82,7 @@ proc read_timing {} {
 proc read_modes {} {
   global corners libs sdc_func sdc_shift
   set_mode func
-  read_checked_sdc $sdc_func
+  read_layout_sdc $sdc_func
   set_mode shift
   read_checked_sdc $sdc_shift
   foreach corner $corners {
