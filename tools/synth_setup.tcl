@@ -33,6 +33,16 @@ if {[info exists keep_units] && $keep_units} {
 set_reset_inputs {core_rst_n fabric_rst_n}
 read_rtl -top wetland_demux -arrays bits $sources
 set_thread_count 4
+
+# Time the fabric clock at the layout's target
+# The functional constraints give fabric_clk its specified period unless fabric_clk_layout_period is set.
+# The netlist is built for the flow's own target, which the flow settings hold as layout_fabric_period.
+set channel [open flow/settings.tcl]
+set found [regexp -line {^set layout_fabric_period (\S+)$} [read $channel] -> fabric_clk_layout_period]
+close $channel
+if {!$found} {
+  error "synthesis: the flow settings give no layout_fabric_period"
+}
 read_sdc -read_dir /opt/signoff constraints/wetland_demux_func.sdc
 
 # Leave room for the scan flops

@@ -29,7 +29,8 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth_setup.tcl $(wildcard constraints/*)
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth_setup.tcl $(wildcard constraints/*) \
+	flow/settings.tcl
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) sources to $@"
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -95,7 +96,8 @@ UNITS_DIR ?= build/synth_units
 
 .PHONY: synth-units
 
-synth-units: $(DESIGN_JSON) $(RTL_FILES) tools/synth_units.tcl tools/synth_setup.tcl $(wildcard constraints/*)
+synth-units: $(DESIGN_JSON) $(RTL_FILES) tools/synth_units.tcl tools/synth_setup.tcl $(wildcard constraints/*) \
+	flow/settings.tcl
 	@mkdir -p $(UNITS_DIR)
 	@echo "synth-units: $(words $(RTL_FILES)) sources, every module kept, to $(UNITS_DIR)"
 	gatesyn --run-record $(UNITS_DIR)/run.json tools/synth_units.tcl $(UNITS_DIR) $(RTL_FILES) 2> $(UNITS_DIR)/synth.log || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
