@@ -129,8 +129,10 @@ handoff-views: $(HANDOFF_VIEWS)
 	done
 
 # Check the views, then see the check fail on broken copies
-# The delivered constraints are read in a plain timer session on the cell views of each corner.
-CHECK_HANDOFF_ARGS = --settings $(HANDOFF_SETTINGS) --layer-map $(PLATFORM_DIR)/sg13g2.map --timer "$(TIMER)" \
+# The delivered constraints are read in a plain timer session on the cell views of each corner, and the
+# hold that the ADC pins need is held to the figure that the integration notes publish for the level.
+CHECK_HANDOFF_ARGS = --settings $(HANDOFF_SETTINGS) --layer-map $(PLATFORM_DIR)/sg13g2.map --notes doc/integration.rst \
+	--timer "$(TIMER)" \
 	--scratch $(HANDOFF_WORK_DIR) $(HANDOFF_SLOW_LIBS:%=--liberty slow=%) $(HANDOFF_FAST_LIBS:%=--liberty fast=%)
 
 # The other level's views of its outline

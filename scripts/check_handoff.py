@@ -24,7 +24,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # Clock periods of each mode, and the clock of each scan chain
 MODES = {
-    "func": {"core_clk": 6.667, "fabric_clk": 13.25},
+    "func": {"core_clk": 6.667, "fabric_clk": 15.0},
     "shift": {"core_clk": 40.0, "fabric_clk": 40.0},
 }
 SCAN_CLOCKS = {chain: "fabric_clk" if chain == 7 else "core_clk" for chain in range(8)}
@@ -33,6 +33,9 @@ RESETS = ["core_rst_n", "fabric_rst_n"]
 REPOSITORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CHECK_SDC = os.path.join(REPOSITORY, "flow", "check_sdc.tcl")
 TIMER_LIMIT_S = 900
+
+# Rows inside the core margins of each level, from the specification's floorplans
+CORE_ROWS = {"wetland_demux": 366, "wetland_demux_rect": 274}
 
 
 class Failure(Exception):
@@ -284,7 +287,7 @@ def check_liberty(text, mode, corner, ports, cell, level):
             if not values:
                 raise Failure(f"{what}: {name} has no clock-to-output arc")
             delays[name] = (min(values), max(values))
-    return delays
+    return delays, max(needs["hold_rising"])
 
 
 def compare(what, found, ports):
@@ -347,6 +350,26 @@ def read_settings(path):
         except ValueError:
             pass
     return settings
+
+
+# Published ADC hold
+# The integration notes give the L's figures in its Clocks section and the derivative's after the heading
+# of its own part, each in one sentence that this reads.
+NOTES_PART_HEADING = "Rectangular derivative"
+HOLD_SENTENCE = r"must stay stable for ([0-9.]+) ns \(slow\) and ([0-9.]+) ns \(fast\)"
+
+
+def published_adc_hold(path, outline):
+    with open(path) as handle:
+        text = handle.read()
+    heading = re.search(rf"^{NOTES_PART_HEADING}\n-+\n", text, re.M)
+    if not heading:
+        raise Failure(f"notes: {path} has no part headed {NOTES_PART_HEADING}")
+    part = text[:heading.start()] if outline == "L" else text[heading.end():]
+    found = re.findall(HOLD_SENTENCE, " ".join(part.split()))
+    if len(found) != 1:
+        raise Failure(f"notes: {len(found)} statements of the ADC hold for the {outline} in {path}, not one")
+    return {"slow": float(found[0][0]), "fast": float(found[0][1])}
 
 
 # Pin order of each edge
@@ -425,6 +448,14 @@ def same(a, b):
 
 def check_outline(settings, width, height, obstructions, overlap):
     outline = settings["outline"]
+
+    # Rows of the level
+    rows = (height - 2 * settings["core_margin_y"]) / settings["row_height"]
+    if settings["level"] not in CORE_ROWS:
+        raise Failure(f"lef outline: no row count is known for {settings['level']}")
+    if abs(rows - CORE_ROWS[settings["level"]]) > 1e-6:
+        raise Failure(f"lef outline: the box is {height:.2f} um high, {rows:.2f} rows inside the core margins, not "
+                      f"the {CORE_ROWS[settings['level']]} rows of {settings['level']}")
     if outline == "L":
         # The box and the notch
         # Half the box is a whole number of rows and sites, and the width follows the aspect ratio to a site.
@@ -446,16 +477,13 @@ def check_outline(settings, width, height, obstructions, overlap):
         if "TopMetal2" not in obstructions or unblocked:
             raise Failure(f"lef outline: the notch is not blocked on {', '.join(unblocked) or 'TopMetal2'}")
         print(f"check_handoff: lef outline is the L, {width:.2f} x {height:.2f} um at {settings['aspect_ratio']:g}:1, "
-              f"notch blocked on {len(obstructions)} layers")
+              f"{round(rows)} rows, notch blocked on {len(obstructions)} layers")
     else:
         # The box
-        # The width is the settings' own, and the height a whole number of rows inside the core margins.
-        rows = (height - 2 * settings["core_margin_y"]) / settings["row_height"]
+        # The width is the settings' own, and the height is the level's rows inside the core margins.
         if not same(width, settings["box_width"]):
             raise Failure(f"lef outline: the box is {width:.2f} um wide, not the rectangle's "
                           f"{settings['box_width']:.2f} um")
-        if abs(rows - round(rows)) > 1e-6:
-            raise Failure(f"lef outline: the box is {height:.2f} um high, not a whole number of rows")
         wanted = [0, 0, width, 0, width, height, 0, height]
         if overlap is None or len(overlap) != len(wanted) or not all(
                 same(a[0], b[0]) and same(a[1], b[1]) for a, b in zip(corners(overlap), corners(wanted))):
@@ -772,6 +800,7 @@ def check_constraints(folder, settings, mode, timer, logs):
 
 def check(folder, settings, timer, layer_map, logs):
     cell, level = settings["design"], settings["level"]
+    hold_limits = published_adc_hold(settings["notes"], settings["outline"])
 
     # Every view
     names = views(level)
@@ -816,8 +845,10 @@ def check(folder, settings, timer, layer_map, logs):
 
     # Liberty views of each mode
     for mode in MODES:
-        delays = {corner: check_liberty(read(folder, f"{level}_{mode}_{corner}.lib"), mode, corner, ports, cell, level)
-                  for corner in CORNERS}
+        views_of_mode = {corner: check_liberty(read(folder, f"{level}_{mode}_{corner}.lib"), mode, corner, ports, cell,
+                                               level)
+                         for corner in CORNERS}
+        delays = {corner: view[0] for corner, view in views_of_mode.items()}
         if delays["slow"].keys() != delays["fast"].keys():
             raise Failure(f"{mode} liberty: the views differ in their tgt_data arcs")
         slower = [name for name in delays["slow"] if delays["slow"][name][1] > delays["fast"][name][1]]
@@ -830,6 +861,15 @@ def check(folder, settings, timer, layer_map, logs):
                   f"{delays['slow'][name][1]:.3f} ns slow, {delays['fast'][name][0]:.3f} to "
                   f"{delays['fast'][name][1]:.3f} ns fast")
         print(f"check_handoff: {mode} clock-to-output slower at the slow corner on all {len(slower)} tgt_data bits")
+
+        # Hold at the ADC pins against the integration notes, which give the functional figures
+        if mode == "func":
+            for corner, (_, hold) in views_of_mode.items():
+                if hold > hold_limits[corner]:
+                    raise Failure(f"{mode} {corner} liberty: the ADC pins need {hold:.3f} ns of hold, more than the "
+                                  f"{hold_limits[corner]:.2f} ns that the integration notes publish")
+                print(f"check_handoff: {mode} {corner} liberty ADC hold of {hold:.3f} ns is within the "
+                      f"{hold_limits[corner]:.2f} ns that the integration notes publish")
 
     # Constraints of each mode
     for mode in MODES:
@@ -855,6 +895,25 @@ def drop_pin(text, name):
 def edit_pin(text, name, old, new):
     start, end = pin_span(text, name)
     return text[:start] + text[start:end].replace(old, new) + text[end:]
+
+
+def raise_hold(text, names, by):
+    for name in names:
+        start, end = pin_span(text, name)
+        raised = []
+        for timing in re.split(r"(?=\btiming\(\) \{)", text[start:end]):
+            if "timing_type : hold_rising;" in timing:
+                timing = re.sub(r"values\(([^;]*)\);", lambda match: "values(" + re.sub(
+                    r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + by:.5f}",
+                    match.group(1)) + ");", timing)
+            raised.append(timing)
+        text = text[:start] + "".join(raised) + text[end:]
+    return text
+
+
+def taller_abstract(text, rows, row_height):
+    return re.sub(r"^(\s*SIZE \S+ BY )(\S+) ;", lambda match: f"{match.group(1)}{float(match.group(2)) + rows * row_height:.3f} ;",
+                  text, count=1, flags=re.M)
 
 
 def first_reference_to(text, pin):
@@ -890,7 +949,7 @@ def swap_rows(text, first, second):
     return "\n".join(lines)
 
 
-def broken_copies(level, other):
+def broken_copies(level, other, row_height):
     """Each broken copy as what it shows, the view it replaces, the change and the reason it must fail for. A
     change is a function of the folder and the view's text, or the path of a file that stands in for the view."""
     return [
@@ -913,6 +972,10 @@ def broken_copies(level, other):
         ("the last chain's scan input timed on the core clock", f"{level}_shift_fast.lib",
          lambda folder, text: edit_pin(text, "scan_in[7]", 'related_pin : "fabric_clk"', 'related_pin : "core_clk"'),
          "scan_in[7] has no"),
+        ("the ADC pins needing 0.05 ns more hold in the slow liberty", f"{level}_func_slow.lib",
+         lambda folder, text: raise_hold(text, ADC_PINS + ["adc_chirp"], 0.05), "that the integration notes publish"),
+        ("the ADC pins needing 0.05 ns more hold in the fast liberty", f"{level}_func_fast.lib",
+         lambda folder, text: raise_hold(text, ADC_PINS + ["adc_chirp"], 0.05), "that the integration notes publish"),
         ("the hold arcs of an ADC pin taken off the slow liberty", f"{level}_func_slow.lib",
          lambda folder, text: edit_pin(text, "adc_chirp", "timing_type : hold_rising",
                                        "timing_type : non_seq_hold_rising"),
@@ -921,6 +984,8 @@ def broken_copies(level, other):
          lambda folder, text: re.sub(r"(PIN tgt_ready\s*\n\s*DIRECTION )INPUT", r"\1OUTPUT", text),
          "tgt_ready is output"),
         ("the other level's abstract", f"{level}.lef", other[".lef"], "lef outline"),
+        ("the abstract two rows taller", f"{level}.lef",
+         lambda folder, text: taller_abstract(text, 2, row_height), f"rows of {level}"),
         ("an ADC pin moved onto the north edge of the abstract", f"{level}.lef",
          lambda folder, text: pin_to_north(text, "adc_i[0]"), "the north edge"),
         ("the other level's layout", f"{level}.gds", other[".gds"], "gds: the die is"),
@@ -942,7 +1007,7 @@ def broken_copies(level, other):
 
 
 def check_broken(folder, settings, timer, layer_map, other, scratch_root):
-    copies = broken_copies(settings["level"], other)
+    copies = broken_copies(settings["level"], other, settings["row_height"])
     failed = 0
     for what, name, change, reason in copies:
         with tempfile.TemporaryDirectory(dir=scratch_root) as scratch:
@@ -995,6 +1060,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--settings", required=True, help="the level's settings, one name and value a line")
     parser.add_argument("--layer-map", required=True, help="the kit's GDS layer map")
+    parser.add_argument("--notes", required=True, help="the integration notes, which publish the ADC hold")
     parser.add_argument("--broken", action="store_true", help="check broken copies, each of which must fail")
     parser.add_argument("--other", action="append", default=[], metavar="FILE",
                         help="the other level's LEF, GDS and pin order, for the broken copies")
@@ -1016,6 +1082,8 @@ def main():
     os.makedirs(args.scratch, exist_ok=True)
     try:
         settings = read_settings(args.settings)
+        settings["notes"] = args.notes
+        published_adc_hold(args.notes, settings["outline"])
         layer_map = read_layer_map(args.layer_map)
     except (Failure, OSError) as error:
         print(f"check_handoff: FAIL: {error}")
