@@ -78,13 +78,13 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 SIM = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) --top $(BENCH_TOP) $(SIM_MODELS)
 
 .PHONY: sim sim-gates
-sim: bench-cases
+sim:
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim: $$run"; \
 		$(SIM) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
 
-sim-gates: $(SYNTH_NETLIST) bench-cases
+sim-gates: $(SYNTH_NETLIST)
 	@$(BENCH_RUNS) | while read -r run; do \
 		echo "sim-gates: $$run"; \
 		$(SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
