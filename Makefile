@@ -31,18 +31,6 @@ export NETLIST := $(FLOW_NETLIST)
 
 all: place
 
-# Cases where the bench reads them
-# The bench reads its cases from the folder that release 1.1's patched copy of the sources used, so every
-# bench run is preceded by a fresh copy of tests/cases there.
-BENCH_CASES := build/eco1/src/tests/cases
-
-.PHONY: bench-cases
-
-bench-cases:
-	@rm -rf $(BENCH_CASES)
-	@mkdir -p $(dir $(BENCH_CASES))
-	@cp -r tests/cases $(BENCH_CASES)
-
 # Content stamps
 # A stamp holds the sums of its stage's inputs and is rewritten only when they change, so a stage reruns
 # on new content and never on a new date alone.
@@ -225,7 +213,7 @@ unit:
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-function: bench-cases
+ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 
 # The checker runs in the flow's own folder, resolved because it refuses symbolic links.
@@ -264,7 +252,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
 	echo "signoff: every level passed the sign-off command and its own checks"
 
-signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bench-cases
+signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 

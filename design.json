@@ -34,7 +34,7 @@
     },
     {
       "port": "fabric_clk",
-      "period_ns": 13.334,
+      "period_ns": 15.0,
       "target_ns": 15.0
     }
   ],

@@ -100,10 +100,10 @@ max = 45000
 figure = "power_mw"
 max = 49.0
 
-# Faults that the bench lets pass, and faults of a loop that a unit test aims at
-# The locked bench runs the peak table at depth 3 alone, cannot place a register write on a known core cycle,
-# compares the AXI read response only while s_axi_rvalid is high, and does not see the SRAM pins. A unit test
-# catches each of these faults.
+# Faults that a unit test aims at
+# The bench runs the peak table at depth 3 alone, cannot place a register write on a known core cycle, and
+# does not see the SRAM pins. A unit test catches each of these faults. The read response that changes while
+# a read waits is caught by the bench as well, and stays here for the unit test.
 [[fault]]
 patch = "tests/cases/faults/read_wait_slverr.patch"
 command = "bash tests/unit/control/run.sh"

@@ -33,6 +33,9 @@ module wetland_demux_tb;
   localparam int DETAIL_WORDS = 32768;
   localparam int MOST_FRAMES = 1024;
   localparam int LOST_WORDS = 2 + 8 * MOST_FRAMES;
+  localparam string CASE_FOLDER = "tests/cases/";
+  localparam int EDGE_HISTORY = 256;
+  localparam int MOST_SWEEP_CYCLES = 64;
 
   // Target ready patterns
   localparam int READY_ALWAYS = 0;
@@ -160,6 +163,7 @@ module wetland_demux_tb;
   // Progress of the run
   bit     judged = 0;
   longint core_cycle = 0;
+  real    core_edge_times [0:EDGE_HISTORY-1];
   int     core_resets = 0;
   int     fabric_resets = 0;
   real    asserted_at = 0.0;
@@ -223,6 +227,13 @@ module wetland_demux_tb;
   // before it, accepted during it, accepted after it, aborted, and SLVERR
   // answers to transfers accepted before it
   int sweep_outcomes [0:5];
+
+  // AXI responses at the last fabric_clk edge
+  logic [1:0]  bresp_before = 0;
+  logic        bvalid_before = 0;
+  logic [1:0]  rresp_before = 0;
+  logic [31:0] rdata_before = 0;
+  logic        rvalid_before = 0;
 
   // Status polling
   bit polling = 0;
@@ -299,31 +310,31 @@ module wetland_demux_tb;
   // Clocks
 
   task automatic set_up_timing();
+    int part;
     int detune_index;
-    real detune;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    part = 1;
+    void'($value$plusargs("part=%d", part));
 
-    // Keep fabric_clk within 1% of twice the core period but never at exactly
-    // twice, so that the crossings see the edges at a slowly moving phase.
-    detune_index = test_name.len() % 5;
-    detune = 0.0023 + 0.0011 * detune_index;
-    if (detune_index % 2 == 1)
-      detune = -detune;
-    fabric_period_ns = 2.0 * period_ns * (1.0 + detune);
+    // Run fabric_clk 0.1% to 0.7% slower than its 15 ns, never faster, so that
+    // no run clocks it beyond the period it is signed off at. The detune differs
+    // between runs and keeps the phase against core_clk moving within each one.
+    detune_index = part;
+    for (int i = 0; i < test_name.len(); i++)
+      detune_index += test_name[i];
+    detune_index = detune_index % 7;
+    fabric_period_ns = 15.0 * (1.0 + 0.001 * (detune_index + 1));
     skew_ns = 0.2 * period_ns;
     u_axi.skew_ns = skew_ns;
 
-    // Minimum reset lengths, never shorter than 120 ns and 60 ns scaled to the period
+    // Minimum reset lengths, 8 and 4 fabric_clk periods
     core_reset_ns = 8.0 * fabric_period_ns;
-    if (core_reset_ns < 16.0 * period_ns)
-      core_reset_ns = 16.0 * period_ns;
     fabric_reset_ns = 4.0 * fabric_period_ns;
-    if (fabric_reset_ns < 8.0 * period_ns)
-      fabric_reset_ns = 8.0 * period_ns;
     $display("%s: core_clk %0.3f ns, fabric_clk %0.4f ns", test_name, period_ns, fabric_period_ns);
+    $display("%s: core reset %0.1f ns, fabric reset %0.1f ns", test_name, core_reset_ns, fabric_reset_ns);
   endtask
 
   task automatic wait_core(input int cycles);
@@ -333,6 +344,36 @@ module wetland_demux_tb;
   task automatic wait_fabric(input int cycles);
     repeat (cycles) @(posedge fabric_clk);
   endtask
+
+  // Period of core_clk as the simulator rounds it
+  function automatic real core_period_seen();
+    return core_edge_times[core_cycle % EDGE_HISTORY] - core_edge_times[(core_cycle - 1) % EDGE_HISTORY];
+  endfunction
+
+  // First core_clk edge after a time that has not passed yet
+  function automatic real next_core_edge(input real after_ns);
+    real edge_at;
+
+    edge_at = core_edge_times[core_cycle % EDGE_HISTORY];
+    while (edge_at <= after_ns + 0.0005)
+      edge_at += core_period_seen();
+    return edge_at;
+  endfunction
+
+  // Count the core_clk edges after one time and up to another
+  function automatic int core_edges_between(input real after_ns, input real until_ns);
+    int count;
+
+    count = 0;
+    for (longint n = core_cycle; n > 0 && n > core_cycle - EDGE_HISTORY; n--) begin
+      if (core_edge_times[n % EDGE_HISTORY] <= after_ns + 0.0005)
+        return count;
+      if (core_edge_times[n % EDGE_HISTORY] <= until_ns)
+        count++;
+    end
+    fail($sformatf("the core edges after %0.3f ns have left the history", after_ns));
+    return count;
+  endfunction
 
   // Resets
 
@@ -403,7 +444,7 @@ module wetland_demux_tb;
       adc_words[i] = 0;
     for (int i = 0; i < TARGET_WORDS; i++)
       target_words[i] = 0;
-    path = {"build/eco1/src/tests/cases/", name};
+    path = {CASE_FOLDER, name};
     $readmemh({path, ".cfg.hex"}, config_words);
     $readmemh({path, ".adc.hex"}, adc_words);
     $readmemh({path, ".tgt.hex"}, target_words);
@@ -507,9 +548,9 @@ module wetland_demux_tb;
 
     for (int i = 0; i < LOST_WORDS; i++)
       lost_words[i] = 0;
-    if (!file_present({"build/eco1/src/tests/cases/", name, ".lost.hex"}))
+    if (!file_present({CASE_FOLDER, name, ".lost.hex"}))
       fail($sformatf("case %s has no lost peaks file", name));
-    $readmemh({"build/eco1/src/tests/cases/", name, ".lost.hex"}, lost_words);
+    $readmemh({CASE_FOLDER, name, ".lost.hex"}, lost_words);
     if (int'(lost_words[0]) != frames_expected)
       fail($sformatf("case %s: the lost peaks cover %0d frames, not %0d", name, lost_words[0], frames_expected));
     total = 0;
@@ -570,7 +611,7 @@ module wetland_demux_tb;
 
     for (int i = 0; i < 512; i++)
       words[i] = 32'hffff_ffff;
-    $readmemh({"build/eco1/src/tests/cases/", name, ".chg.hex"}, words);
+    $readmemh({CASE_FOLDER, name, ".chg.hex"}, words);
     frame = int'(words[0]);
     change_count = 0;
     for (int i = 1; i + 1 < 512 && words[i] != 32'hffff_ffff; i += 2) begin
@@ -725,6 +766,7 @@ module wetland_demux_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_times[core_cycle % EDGE_HISTORY] = $realtime;
     if (judged && !core_rst_n) begin
       if (tgt_valid)
         fail("tgt_valid is high during the core reset");
@@ -743,6 +785,23 @@ module wetland_demux_tb;
   always @(posedge fabric_clk)
     if (judged && !fabric_rst_n && irq)
       fail("irq is high during the fabric reset");
+
+  // AXI responses hold from one to the next
+  always @(posedge fabric_clk) begin
+    if (judged && fabric_rst_n) begin
+      if (s_axi_bresp !== bresp_before && !(s_axi_bvalid && !bvalid_before))
+        fail($sformatf("BRESP changed from %s to %s with no new write response", response_name(bresp_before),
+                       response_name(s_axi_bresp)));
+      if ((s_axi_rresp !== rresp_before || s_axi_rdata !== rdata_before) && !(s_axi_rvalid && !rvalid_before))
+        fail($sformatf("the read response changed from %s %08h to %s %08h with no new response",
+                       response_name(rresp_before), rdata_before, response_name(s_axi_rresp), s_axi_rdata));
+    end
+    bresp_before = s_axi_bresp;
+    bvalid_before = s_axi_bvalid;
+    rresp_before = s_axi_rresp;
+    rdata_before = s_axi_rdata;
+    rvalid_before = s_axi_rvalid;
+  end
 
   // Status polling while frames run
   task automatic poll_status();
@@ -942,7 +1001,9 @@ module wetland_demux_tb;
       if (lost_watch == 1)
         watch_lost_irq();
       if (lost_watch == 2)
-        clear_in_events();
+        clear_in_events(0);
+      if (lost_watch == 3)
+        clear_in_events(1);
       apply_changes();
       if (fabric_reset_in_traffic)
         disturb_fabric();
@@ -1049,7 +1110,7 @@ module wetland_demux_tb;
     ready_mode = pattern;
     load_case(case_name);
     check_case_frames(case_name);
-    if (file_present({"build/eco1/src/tests/cases/", case_name, ".chg.hex"}))
+    if (file_present({CASE_FOLDER, case_name, ".chg.hex"}))
       load_changes(case_name);
     run_case(case_name);
   endtask
@@ -1098,20 +1159,25 @@ module wetland_demux_tb;
       fail($sformatf("STATUS reads %08h right after the first lost event", data));
   endtask
 
-  // Clear PEAK_LOST at a random point of each frame's W0 writes. Whether the
-  // clear lands before, in or after a beam's event, the count afterwards is
-  // the sum of the beams counted after the clear.
-  task automatic clear_in_events();
+  // Clear PEAK_LOST at a random point of each frame's W0 writes, alone or as
+  // the last of back-to-back clears from before the frame's first event.
+  // Whether the last clear lands before, in or after a beam's event, the count
+  // afterwards is the sum of the beams counted after it. The bench cannot
+  // place a write on a given core cycle, and the bursts land clears in the
+  // very cycle of an event, which a single clear seldom does.
+  task automatic clear_in_events(input bit burst);
     logic [31:0] data;
     longint frame_end;
     longint rise;
     int offset;
     int beam;
     int sum;
+    int clears;
     int landed [0:8];
 
     foreach (landed[i])
       landed[i] = 0;
+    clears = 0;
 
     // Time the first event after the last sample of frame 0
     wait (adc_line > 0);
@@ -1127,8 +1193,17 @@ module wetland_demux_tb;
     for (int frame = 1; frame + 1 < frames_expected; frame++) begin
       frame_end = adc_start_cycle + frame_first_line[frame] + FRAME_SAMPLES - 1;
       offset = $urandom_range(150) - 50;
+      if (burst) begin
+        offset += 50;
+        wait (core_cycle >= frame_end + rise - 60);
+        while (core_cycle < frame_end + rise + offset) begin
+          write_register(PEAK_LOST_ADDR, $urandom);
+          clears++;
+        end
+      end
       wait (core_cycle >= frame_end + rise + offset);
       write_register(PEAK_LOST_ADDR, $urandom);
+      clears++;
       wait (core_cycle >= frame_end + rise + 300);
       read_register(PEAK_LOST_ADDR, data);
 
@@ -1149,6 +1224,7 @@ module wetland_demux_tb;
       lost_base = int'(data);
       lost_from_frame = frame + 1;
     end
+    $display("lost: %0d clears in %0d frames", clears, frames_expected - 2);
     $display("lost: clears before beams 0 to 7 and after beam 7: %0d %0d %0d %0d %0d %0d %0d %0d %0d", landed[0],
              landed[1], landed[2], landed[3], landed[4], landed[5], landed[6], landed[7], landed[8]);
   endtask
@@ -1462,10 +1538,12 @@ module wetland_demux_tb;
 
   // Resets
 
-  // One reset of the given kind, at its minimum length, asserted a number of
-  // half fabric_clk periods after a transfer starts. The outcome is checked
+  // One reset of the given kind, at its minimum length, asserted in a given
+  // step after a transfer starts: a core or double reset in core cycle step,
+  // a fabric reset step half fabric_clk periods in. The core cycle hit is
+  // counted from the rise of the transfer's valids. The outcome is checked
   // against the reset rules: a write may land or not where both are allowed.
-  task automatic reset_in_transfer(input int kind, input bit is_write, input int step);
+  task automatic reset_in_transfer(input int kind, input bit is_write, input int step, output int cycle_hit);
     logic [11:0] target;
     logic [31:0] mask;
     logic [31:0] old_value;
@@ -1485,6 +1563,9 @@ module wetland_demux_tb;
     real next_answered_at;
     real released_at;
     real next_started_at;
+    real started_at;
+    real first_edge_at;
+    real reset_at;
     bit core_hit;
     bit fabric_hit;
     bit on_adjacency;
@@ -1504,8 +1585,7 @@ module wetland_demux_tb;
     irq_value = irq_enable_bits($urandom_range(15, 1));
     next_irq_value = irq_value ^ irq_enable_bits($urandom_range(15, 1));
     direction = is_write ? "write" : "read";
-    when = $sformatf("%s reset %0d half cycles into a %s of %s", reset_name(kind), step, direction,
-                     register_name(target));
+    cycle_hit = -1;
 
     // Known contents
     write_register(target, old_value);
@@ -1525,9 +1605,28 @@ module wetland_demux_tb;
       end
       begin
         @(posedge fabric_clk);
-        #(skew_ns + 0.5 * step * fabric_period_ns + 0.13 * period_ns);
+        #(skew_ns);
+
+        // Count from the next core edge where it comes within 10 ps of the
+        // valids, so that no reset lands on a core edge.
+        started_at = $realtime;
+        first_edge_at = next_core_edge(started_at);
+        if (first_edge_at - started_at < 0.01) begin
+          started_at = first_edge_at;
+          first_edge_at += core_period_seen();
+        end
+
+        // Place the reset in the middle of its core cycle, or at its fabric step
+        if (kind == RESET_FABRIC)
+          reset_at = $realtime + 0.5 * step * fabric_period_ns + 0.13 * period_ns;
+        else
+          reset_at = 0.5 * (started_at + first_edge_at) + step * core_period_seen();
+        #(reset_at - $realtime);
         pulse_resets(kind, core_reset_ns, fabric_reset_ns);
         released_at = $realtime;
+        cycle_hit = core_edges_between(started_at, asserted_at);
+        when = $sformatf("%s reset in core cycle %0d (step %0d) of a %s of %s", reset_name(kind), cycle_hit, step,
+                         direction, register_name(target));
 
         // The other direction, so that it can overlap the swept transfer
         next_started_at = $realtime;
@@ -1633,10 +1732,45 @@ module wetland_demux_tb;
     cycles = int'((answered_at - started_at) / fabric_period_ns) + 1;
   endtask
 
+  // Core cycles hit by a sweep, as ranges
+  function automatic string cycle_ranges(input int hits [0:MOST_SWEEP_CYCLES-1]);
+    string text;
+    int first;
+
+    text = "";
+    first = -1;
+    for (int cycle = 0; cycle <= MOST_SWEEP_CYCLES; cycle++) begin
+      if (cycle < MOST_SWEEP_CYCLES && hits[cycle] > 0) begin
+        if (first < 0)
+          first = cycle;
+      end else if (first >= 0) begin
+        if (text != "")
+          text = {text, ", "};
+        if (first == cycle - 1)
+          text = {text, $sformatf("%0d", first)};
+        else
+          text = {text, $sformatf("%0d to %0d", first, cycle - 1)};
+        first = -1;
+      end
+    end
+    if (text == "")
+      text = "none";
+    return text;
+  endfunction
+
+  // Sweep each reset through a write and a read. Every sweep spans the
+  // transfer and two fabric_clk cycles more. The core and double resets step
+  // by one core period and must hit every core cycle of that span. The fabric
+  // reset steps by half a fabric period, which leaves core cycles out.
   task automatic resets_in_transfers();
     int write_cycles;
     int read_cycles;
+    int fabric_steps;
+    int core_steps;
     int steps;
+    int cycle_hit;
+    int hits [0:MOST_SWEEP_CYCLES-1];
+    int missed;
     string direction;
 
     measure_transfer(1, write_cycles);
@@ -1644,16 +1778,87 @@ module wetland_demux_tb;
     $display("resets: a write takes %0d fabric cycles, a read %0d", write_cycles, read_cycles);
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
       for (int is_write = 1; is_write >= 0; is_write--) begin
-        steps = 2 * ((is_write != 0 ? write_cycles : read_cycles) + 2);
+        fabric_steps = 2 * ((is_write != 0 ? write_cycles : read_cycles) + 2);
+        core_steps = int'($ceil(0.5 * fabric_steps * fabric_period_ns / period_ns));
+        if (core_steps > MOST_SWEEP_CYCLES) begin
+          fail($sformatf("a sweep of %0d core cycles does not fit the bench", core_steps));
+          core_steps = MOST_SWEEP_CYCLES;
+        end
+        steps = kind == RESET_FABRIC ? fabric_steps : core_steps;
         direction = is_write != 0 ? "write" : "read";
-        $display("resets: %s reset across a %s, %0d steps", reset_name(kind), direction, steps);
+        $display("resets: %s reset across a %s, %0d steps over %0d core cycles", reset_name(kind), direction, steps,
+                 core_steps);
         foreach (sweep_outcomes[i])
           sweep_outcomes[i] = 0;
-        for (int step = 0; step < steps; step++)
-          reset_in_transfer(kind, is_write != 0, step);
+        foreach (hits[i])
+          hits[i] = 0;
+        for (int step = 0; step < steps; step++) begin
+          reset_in_transfer(kind, is_write != 0, step, cycle_hit);
+          if (cycle_hit >= 0 && cycle_hit < MOST_SWEEP_CYCLES)
+            hits[cycle_hit]++;
+        end
         $display("resets:   answered before %0d, accepted before %0d (%0d SLVERR), during %0d, after %0d, aborted %0d",
                  sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[5], sweep_outcomes[2], sweep_outcomes[3],
                  sweep_outcomes[4]);
+        $display("resets: %s reset across a %s hit core cycles %s of %0d", reset_name(kind), direction,
+                 cycle_ranges(hits), core_steps);
+
+        // Every core cycle of the span gets a core and a double reset
+        missed = 0;
+        for (int cycle = 0; cycle < core_steps; cycle++)
+          if (hits[cycle] == 0)
+            missed++;
+        if (kind != RESET_FABRIC && missed > 0)
+          fail($sformatf("the %s reset across a %s missed %0d of %0d core cycles", reset_name(kind), direction, missed,
+                         core_steps));
+      end
+  endtask
+
+  // A core reset in the fabric cycle before a transfer's valids rise reaches
+  // the slave as it takes the transfer, so its ready must fall again before
+  // the handshake. The transfer then waits for the end of the reset.
+  task automatic reset_before_transfer();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    int outcome;
+    real accepted_at;
+    real answered_at;
+    string direction;
+    string when;
+
+    for (int is_write = 1; is_write >= 0; is_write--)
+      for (int step = 0; step < 3; step++) begin
+        direction = is_write != 0 ? "write" : "read";
+        when = $sformatf("core reset %0.1f ns before the valids of a %s",
+                         (2.5 - step) / 3.0 * fabric_period_ns + skew_ns, direction);
+        $display("resets: %s", when);
+        value = $urandom_range(16'hfffe, 1);
+        write_register(THRESHOLD_ADDR, value);
+        wait_fabric(8);
+        data = 0;
+        fork
+          begin
+            @(posedge fabric_clk);
+            if (is_write != 0)
+              u_axi.write(THRESHOLD_ADDR, ~value & 32'h0000_ffff, 4'b1111, 0, response, outcome, accepted_at,
+                          answered_at);
+            else
+              u_axi.read(THRESHOLD_ADDR, data, response, outcome, accepted_at, answered_at);
+          end
+          begin
+            @(posedge fabric_clk);
+            #((step + 0.5) * fabric_period_ns / 3.0);
+            pulse_resets(RESET_CORE, core_reset_ns, 0.0);
+          end
+        join
+        if (outcome != DONE || response != OKAY)
+          fail($sformatf("%s: answered %s", when, response_name(response)));
+        else if (accepted_at < core_released_at)
+          fail($sformatf("%s: accepted during the reset", when));
+        else if (is_write == 0 && data !== 0)
+          fail($sformatf("%s: read %08h", when, data));
+        expect_register(THRESHOLD_ADDR, is_write != 0 ? ~value & 32'h0000_ffff : 0, when);
       end
   endtask
 
@@ -1846,6 +2051,7 @@ module wetland_demux_tb;
     check_case_frames(case_name);
     if (part == 1) begin
       resets_in_transfers();
+      reset_before_transfer();
       address_before_data();
     end else begin
       ready_mode = READY_RANDOM;
@@ -1927,6 +2133,12 @@ module wetland_demux_tb;
     end
 
     // Follow-ups that are no plain case
+    if (test_name == "adjacency_bins") begin
+      case_name = "lost_beams";
+      lost_watch = 3;
+      test_case(READY_BURSTS);
+      lost_watch = 0;
+    end
     if (test_name == "moved_source")
       check_saturation();
     if (test_name == "last_word") begin
