@@ -140,11 +140,21 @@ $(FLOW_DIR)/10_final_units.log: $(FINAL_DIR)/10_final.odb $(HANDOFF_DIR)/$(LEVEL
 	@mv $@.new $@
 	@grep -h "^timing_by_unit: " $@
 
-.PHONY: timing-by-unit timing-by-unit-final
+# Fabric clock and AXI port slack of the final layout at the specified fabric period
+$(FLOW_DIR)/10_final_fabric.log: $(FINAL_DIR)/10_final.odb $(HANDOFF_DIR)/$(LEVEL)_slow.spef scripts/fabric_timing.tcl \
+	$(SDC_FILES) $(FLOW_SETTINGS)
+	@REPORT_SPEF=$(HANDOFF_DIR)/$(LEVEL)_slow.spef $(LAYOUT) scripts/fabric_timing.tcl > $@.new 2>&1 \
+		|| { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^fabric_timing: " $@
+
+.PHONY: timing-by-unit timing-by-unit-final timing-fabric
 
 timing-by-unit: $(FLOW_DIR)/8_grt_units.log
 
 timing-by-unit-final: $(FLOW_DIR)/10_final_units.log
+
+timing-fabric: $(FLOW_DIR)/10_final_fabric.log
 
 # Power of the final layout by group
 # The sign-off power check works at the typical corner, so the groups are read from the typical views.
@@ -228,10 +238,11 @@ ci:
 
 # Sign-off
 # The command judges the final layout, then the project's own checks cover what it does not: the scan
-# chains, unknown control outputs after reset, the clock trees, an empty TopMetal2, the peak table and the
-# hand-off views. Each own check is also run once on a broken input, where it must fail.
+# chains, unknown control outputs after reset, the clock trees, an empty TopMetal2 and the hand-off views.
+# Each own check is also run once on a broken input, where it must fail. The peak table and the fabric
+# clock's slack at its specified period are reported last.
 OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-views clock-trees \
-	clock-trees-broken check-sram-inputs check-sram-inputs-broken check-top-metal2 peak-table-final
+	clock-trees-broken check-sram-inputs check-sram-inputs-broken check-top-metal2 peak-table-final timing-fabric
 
 # Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
 # first.
