@@ -616,10 +616,12 @@ laid out.
      - The locked testbench clocks ``fabric_clk`` at twice the core period, 13.26
        to 13.42 ns at 6.667 ns, and the power check refuses a workload clock that
        runs faster than its mode signs it off, which was 15 ns (run T2).
-     - The functional constraints time ``fabric_clk`` at 13.25 ns, which covers
-       its 15 ns, and every AXI budget keeps its figure (:doc:`spec`, Clocks and
-       resets).
-     - The sign-off command's power check, runs S16 and S17.
+     - Releases 3.0 and 4.0 timed ``fabric_clk`` at 13.25 ns, which covers its
+       15 ns. Closed in release 4.1: the testbench runs ``fabric_clk`` at 15.0 to
+       15.1 ns whatever the core period, and the functional constraints time the
+       specified 15 ns (Z1, Z4).
+     - The sign-off command's power check, runs S16 and S17, and for release 4.1
+       runs S23 and S24.
    * - X9
      - minor
      - Hold repair built its delays from the two smaller delay cells and strung
@@ -737,14 +739,109 @@ review's faults.
        51.97%``. The floorplan check, which fails on its broken copy
        ``outline_row_added``.
 
+Release 4.1
+-----------
+
+The plan of release 4.1, which times ``fabric_clk`` at its specified 15 ns and
+lets the testbench read its cases from ``tests/cases``, was reviewed in the same
+way, against the requirements, release 4.0's specification, testbench,
+constraints, flow scripts and run records. These held: the minimum reset lengths
+and the 6.667 ns bound on resets and crossings do not depend on the clock ratio,
+the AXI budget at 15 ns leaves 7.8 ns inside the block, the frame cycle count is
+set by the ADC stream alone, and shift mode does not change. Z1 to Z7 are the
+review's faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Z1
+     - serious
+     - The bench took its ``fabric_clk`` detune from the test name's length
+       modulo 5 and alternated its sign. The workload got -0.56%, so at 15 ns it
+       would clock ``fabric_clk`` at 14.916 ns, faster than it is signed off, and
+       the power check would fail as in run T2, leaving power and IR without a
+       figure at both levels.
+     - The detune is upward only, so every run clocks ``fabric_clk`` at 15.0 to
+       about 15.1 ns, whatever the core period.
+     - The power and IR checks of both levels in runs S23 and S24, with the
+       periods that every bench run prints at its start.
+   * - Z2
+     - serious
+     - Bringing the derivative's port skew down to the L's 0.403 ns moves its ADC
+       pin registers at least 0.081 ns later, and its ADC pins would then need
+       about 0.92 ns of hold slow and 0.43 ns fast, against the 0.85 and 0.40 ns
+       that :doc:`integration` publishes. The branch's lead is one flow setting
+       that moves the L's too, and the hand-off check only printed the hold.
+     - The derivative's port skew stays at 0.484 ns, within the 0.5 ns limit,
+       because the early ADC branch sets the hold that the pins need. The
+       hand-off check fails a level whose functional models need more hold at
+       the ADC pins, at either corner, than :doc:`integration` publishes for it.
+     - ``make check-handoff`` on both levels, and its broken copies that add
+       0.05 ns of hold to every ADC pin at each corner, which must fail.
+   * - Z3
+     - serious
+     - The reset sweep asserted each reset half a fabric period later at each
+       step. At 2:1 a step is one core cycle, but at 15 / 6.667 ns it is 1.125
+       core cycles, so with the fabric edge on a core edge the core and double
+       resets landed in core cycles 0 to 5, 7 to 14 and 16, and cycles 6 and 15
+       of a transfer never got one.
+     - The core and double resets step by one core period over the transfer's
+       length in core cycles, and the fabric reset by half a fabric period. The
+       bench reports the core cycles that each sweep reset in and fails where
+       one is missed.
+     - Run ``resets +part=1`` and ``resets +part=2``, with the sweep's printed
+       core cycles.
+   * - Z4
+     - serious
+     - A fresh layout at 15 ns would move what was handed off. Only fabric setup
+       gets looser, yet a rebuild stitches all eight chains again by location,
+       so the chip's test patterns would change, and the ADC branch's join
+       accepts any arrival up to its target plus 0.05 ns, so the L's lead could
+       fall from about 0.40 to 0.30 ns, and its pins would then need about
+       1.07 ns of hold at the slow corner with no check failing.
+     - Synthesis, placement, clock trees and routing keep 13.25 ns as their own
+       target for ``fabric_clk``, the flow setting ``layout_fabric_period``, so
+       both levels keep release 4.0's netlist and layouts, and the block is
+       signed off and handed off at 15 ns.
+     - Runs S23 and S24, with both levels' final DEF and GDS digests against
+       release 4.0's release record S21.
+   * - Z5
+     - minor
+     - The lock still held the testbench, so the first edit of the bench would
+       fail the lock check.
+     - The lock holds the limits of both levels alone for this release.
+     - ``signoff lock``.
+   * - Z6
+     - minor
+     - The old period stood in two more places: the design description's bench
+       clock period (13.334 ns, which the bench check's 1% rule would fail at
+       15 ns) and the hand-off check's clock table (13.25 ns).
+     - Both follow the constraints, at 15 ns.
+     - The bench check of runs S23 and S24, and ``make check-handoff``, which
+       reads the delivered functional constraints at 15 ns.
+   * - Z7
+     - minor
+     - :doc:`integration` let a chip run ``fabric_clk`` down to 13.25 ns, which
+       release 4.1 no longer signs off.
+     - The notes give 15 ns as the shortest period.
+     - None, a document change.
+
 Mutants that survive the bench
 ------------------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in
-control logic. Seven survive the locked bench in runs S9, S11 and S12. B1 also
-left seven, five of them the same.
-Three of them change a port or an SRAM pin under legal stimulus and are caught
-by a unit test, which the sign-off configuration plants as a fault
+control logic. Seven survived the bench of releases 2.0 to 4.0 in runs S9, S11,
+S12 and S22. B1 also left seven, five of them the same. Release 4.1's bench
+checks that every AXI response holds between its valids, which catches the read
+error branch's mutant, so six survive it.
+Three of the seven change a port or an SRAM pin under legal stimulus and are
+caught by a unit test, which the sign-off configuration plants as a fault
 (``tests/cases/faults``). The other four change nothing that legal stimulus can
 observe. For each of those the real unit and a copy with the mutant were run
 side by side in a scratch testbench, which compared every port and SRAM pin in
@@ -774,7 +871,8 @@ The scratch testbenches are not part of the project, and no mutant was proved.
      - The read response turns to SLVERR with zero data in every wait cycle and
        is right again when ``s_axi_rvalid`` rises.
      - The control unit test, which requires every response to hold between its
-       valids. Fault ``read_wait_slverr``.
+       valids. Fault ``read_wait_slverr``. From release 4.1 the bench's own
+       response check as well.
    * - ``sync_2ff``: the first stage of the crossing's request synchronizer is
        never reset
      - Visible only if the fabric's request is high when the core reset is

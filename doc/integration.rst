@@ -13,8 +13,7 @@ Release 3.0 has release 2.0's function and is laid out afresh for a core clock o
 6.667 ns, so compared with release 2.0 the chip sees:
 
 - ``core_clk`` at 6.667 ns (150 MHz) instead of 7.5 ns, with every port budget at
-  its old figure in nanoseconds, and ``fabric_clk`` timed at 13.25 ns, which
-  covers its 15 ns (Clocks);
+  its old figure in nanoseconds (Clocks);
 - the same outline and every pin at the same offset, since release 3.0's cells
   set the same box at 52% (Outline, Pins);
 - new timing models and clock insertion delays, and a shorter hold that the ADC
@@ -34,6 +33,12 @@ the DEMUX blocks. It is release 3.0's netlist in a rectangle, and the last
 section of this guide, Rectangular derivative, gives what differs. Everything
 else in this guide holds for both levels. The L of release 4.0 is release 3.0's
 layout byte for byte.
+
+Release 4.1 times ``fabric_clk`` at its specified 15 ns, where releases 3.0 and
+4.0 timed it at 13.25 ns. Both levels keep release 4.0's netlist and layout byte
+for byte, so the GDS, LEF, netlist, parasitics, pins, spare cells and scan chains
+do not change. The functional timing models and constraints are written at
+15 ns, and you must not run ``fabric_clk`` faster than that.
 
 Views
 -----
@@ -148,9 +153,9 @@ Clocks
 ------
 
 ``core_clk`` runs at 6.667 ns (150 MHz), with 225 ps of setup and 50 ps of
-hold uncertainty, and ``fabric_clk`` is timed at 13.25 ns in functional mode.
-``fabric_clk`` may run at its specified 15 ns or at any period down to 13.25 ns,
-since the testbench's workload clocks it at twice the core period. Every port
+hold uncertainty, and ``fabric_clk`` runs at 15 ns, with 450 ps of setup and
+50 ps of hold uncertainty. The macro is signed off and its models are written at
+15 ns, so ``fabric_clk`` must not run faster. Every port
 budget keeps its figure in nanoseconds: 2.7 ns of input delay on the ADC pins,
 3.75 ns each way on the target stream and the other functional ports, and
 6.75 ns each way on AXI4-Lite and ``irq``. The crossings and the reset inputs are

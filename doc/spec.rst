@@ -215,7 +215,7 @@ peak-table read ports R0, R1, R2        +2.401, +1.945, +2.214 ns
 No path needed an RTL change, so release 3.0's RTL was frozen as release 2.0's,
 unchanged. The butterfly keeps its pipeline, and every latency in cycles is
 release 2.0's. The synthesis at the freeze, with the final constraints of the
-grade (``fabric_clk`` timed at 13.25 ns, Clocks and resets), gave 44,437 cells
+grade (``fabric_clk`` at the layout's 13.25 ns target, Clocks and resets), gave 44,437 cells
 (43,000 logic) and 665,408 um2 of cells before scan, from which the outline is
 set (Floorplan). The release's goals are at most 45,000 synthesized cells and at
 most 841,303 um2 of cells after routing, which is release 1.0's routed cell area,
@@ -557,11 +557,15 @@ Clock           Period    Domain
 ``fabric_clk``  15.0 ns   AXI4-Lite slave, fabric side of the crossing, ``irq``
 ==============  ========  ==============================================
 
-Up to release 2.0 ``core_clk`` ran at 7.5 ns. In release 3.0 the functional
-constraints time ``fabric_clk`` at 13.25 ns, tighter than its 15 ns, because the
-testbench's workload clocks it at twice the core period and the power estimate
-must not run a clock faster than it is signed off. Every AXI budget keeps its
-figure in nanoseconds. The two clocks are asynchronous.
+Up to release 2.0 ``core_clk`` ran at 7.5 ns. Releases 3.0 and 4.0 timed
+``fabric_clk`` at 13.25 ns, because their testbench clocked it at twice the core
+period. From release 4.1 the functional constraints time ``fabric_clk`` at its
+specified 15 ns, and no run of the testbench clocks it faster. Synthesis,
+placement, clock trees and routing keep 13.25 ns as their own target for
+``fabric_clk`` (the flow setting ``layout_fabric_period``), so that the netlist
+and both layouts of release 4.0 are rebuilt unchanged, with their scan chains,
+clock branches and SRAM leads. Every AXI budget keeps its figure in nanoseconds.
+The two clocks are asynchronous.
 Every signal between them passes a ``sync_2ff``, or is a payload held stable by
 the handshake while the other side samples it. Setup uncertainty is 225 ps on
 ``core_clk`` and 450 ps on ``fabric_clk``, hold uncertainty 50 ps on both.
@@ -927,3 +931,16 @@ register reads with them word for word. One run is a sustained workload that
 prints ``FIGURE frame_cycles N``, the mean number of core cycles between frames,
 which must be at most 512, and gives the switching activity for the power
 estimate.
+
+Every run prints both clock periods at its start. ``core_clk`` takes the period
+that the run is given, and ``fabric_clk`` runs at 15.015 to 15.105 ns, detuned
+upward by a fraction that depends on the run, so that the phase between the
+clocks differs from run to run and no run clocks ``fabric_clk`` faster than it is
+signed off. Each reset is asserted for its minimum length in periods of the
+run's ``fabric_clk`` (8 and 4, 120.1 to 120.8 ns and 60.1 to 60.4 ns), and the
+tests of a reset in traffic or from a random state add up to 40 core cycles.
+The reset sweep covers a transfer and two more fabric cycles. It asserts the
+core reset and both resets together in the middle of every core cycle of that
+span, one core period later at each step, and the fabric reset every half
+fabric period. It prints the core cycles that each sweep reset in and fails
+where a core or double reset sweep misses one.
