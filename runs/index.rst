@@ -549,3 +549,31 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s22_after_release_4_0`
+   * - S23
+     - dde0102
+     - clean checkout, both levels, fabric_clk timed at 15 ns, whole sign-off with --record, own checks, hand-off views: SIGNOFF PASS for both levels, layouts S21's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s23_signoff_4_1`
+
+CI times
+--------
+
+``bash .ci/run`` in a fresh clone with an empty home folder, from release 4.0
+on. CI aims at 20 minutes (1,200 s) for both levels.
+
+=========  ========================================  ==========  =============================
+Commit     Content                                   Time        Beside
+=========  ========================================  ==========  =============================
+0a7dd29    release 4.0                               928 s       release run S21
+ab0eda2    records after release 4.0                 859 s       not recorded
+84bc62c    two own-check scripts simplified          893 s       not recorded
+e718400    record of S22                             863 s       not recorded
+d512669    README after S22                          879 s       not recorded
+dde0102    fabric_clk at 15 ns, mended bench         1,164 s     sign-off run S23
+=========  ========================================  ==========  =============================

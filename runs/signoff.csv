@@ -8,7 +8,7 @@ wetland_demux,exceptions,12
 wetland_demux,hold_slack_ns,0.050977
 wetland_demux,max_delays_ns,6.667
 wetland_demux,period_ns,6.667
-wetland_demux,power_mw,40.417
+wetland_demux,power_mw,40.4181
 wetland_demux,setup_slack_ns,0.236073
 wetland_demux,synth_cells,44437
 wetland_demux,timed_endpoints,31306
@@ -22,7 +22,7 @@ wetland_demux_rect,exceptions,12
 wetland_demux_rect,hold_slack_ns,0.053614
 wetland_demux_rect,max_delays_ns,6.667
 wetland_demux_rect,period_ns,6.667
-wetland_demux_rect,power_mw,40.1034
+wetland_demux_rect,power_mw,40.1047
 wetland_demux_rect,setup_slack_ns,0.217385
 wetland_demux_rect,synth_cells,44437
 wetland_demux_rect,timed_endpoints,31306
