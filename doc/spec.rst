@@ -56,6 +56,11 @@ and its layout is release 3.0's byte for byte (run B2). The views of both levels
 name the cell ``wetland_demux``, and the level's name goes into the folder and
 file names of its views.
 
+Release 4.1 times ``fabric_clk`` at its specified 15 ns, where releases 3.0 and
+4.0 timed it at 13.25 ns, and its testbench reads its cases from ``tests/cases``.
+It changes no RTL, function, register, ``ID`` or layout: both levels keep release
+4.0's netlist, final DEF and GDS byte for byte (Clocks and resets).
+
 Data flow
 ---------
 
