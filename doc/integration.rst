@@ -37,8 +37,10 @@ layout byte for byte.
 Release 4.1 times ``fabric_clk`` at its specified 15 ns, where releases 3.0 and
 4.0 timed it at 13.25 ns. Both levels keep release 4.0's netlist and layout byte
 for byte, so the GDS, LEF, netlist, parasitics, pins, spare cells and scan chains
-do not change. The functional timing models and constraints are written at
-15 ns, and you must not run ``fabric_clk`` faster than that.
+do not change. The delivered functional constraints give ``fabric_clk`` 15 ns,
+and the timing models, whose arcs do not depend on the fabric period, are
+release 4.0's byte for byte (run S23). You must not run ``fabric_clk`` faster
+than 15 ns.
 
 Views
 -----

@@ -560,6 +560,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s23_signoff_4_1`
+   * - S24
+     - 1f2c222 (release 4.1)
+     - clean checkout, both levels, release run with --release, own checks, hand-off views: SIGNOFF PASS for both levels, layouts S21's and views S23's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s24_release_4_1`
 
 CI times
 --------
@@ -576,4 +587,5 @@ ab0eda2    records after release 4.0                 859 s       not recorded
 e718400    record of S22                             863 s       not recorded
 d512669    README after S22                          879 s       not recorded
 dde0102    fabric_clk at 15 ns, mended bench         1,164 s     sign-off run S23
+1f2c222    release 4.1                               990 s       release run S24
 =========  ========================================  ==========  =============================
