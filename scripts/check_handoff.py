@@ -800,7 +800,7 @@ def check_constraints(folder, settings, mode, timer, logs):
 
 def check(folder, settings, timer, layer_map, logs):
     cell, level = settings["design"], settings["level"]
-    hold_limits = published_adc_hold(settings["notes"], settings["outline"])
+    hold_limits = settings["adc_hold"]
 
     # Every view
     names = views(level)
@@ -1082,8 +1082,7 @@ def main():
     os.makedirs(args.scratch, exist_ok=True)
     try:
         settings = read_settings(args.settings)
-        settings["notes"] = args.notes
-        published_adc_hold(args.notes, settings["outline"])
+        settings["adc_hold"] = published_adc_hold(args.notes, settings["outline"])
         layer_map = read_layer_map(args.layer_map)
     except (Failure, OSError) as error:
         print(f"check_handoff: FAIL: {error}")
