@@ -152,6 +152,7 @@ module wetland_demux_tb;
   // Run settings
   string test_name = "workload";
   string case_name = "";
+  int    part = 1;
   real   period_ns = 7.5;
   real   fabric_period_ns = 15.0;
   real   skew_ns = 1.5;
@@ -310,13 +311,11 @@ module wetland_demux_tb;
   // Clocks
 
   task automatic set_up_timing();
-    int part;
     int detune_index;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
-    part = 1;
     void'($value$plusargs("part=%d", part));
 
     // Run fabric_clk 0.1% to 0.7% slower than its 15 ns, never faster, so that
@@ -2152,7 +2151,6 @@ module wetland_demux_tb;
 
   // Main sequence
   initial begin
-    int part;
     int seed;
 
     set_up_timing();
@@ -2165,8 +2163,6 @@ module wetland_demux_tb;
     end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    part = 1;
-    void'($value$plusargs("part=%d", part));
     if (!$value$plusargs("watchdog_us=%f", watchdog_ns))
       watchdog_ns = 3000.0;
     watchdog_ns = watchdog_ns * 1000.0;
