@@ -589,4 +589,5 @@ d512669    README after S22                          879 s       not recorded
 dde0102    fabric_clk at 15 ns, mended bench         1,164 s     sign-off run S23
 1f2c222    release 4.1                               990 s       release run S24
 a881e37    record of S24                             1,014 s     nothing
+0cc8067    two scripts simplified after release 4.1  1,071 s     gate-level check, 11 minutes
 =========  ========================================  ==========  =============================
