@@ -571,6 +571,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s24_release_4_1`
+   * - S25
+     - e701e8b (after release 4.1)
+     - clean checkout, both levels, whole sign-off with the record check against S23, own checks, hand-off views: SIGNOFF PASS for both levels, layouts S21's and views S24's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s25_after_release_4_1`
 
 CI times
 --------
@@ -590,4 +601,5 @@ dde0102    fabric_clk at 15 ns, mended bench         1,164 s     sign-off run S2
 1f2c222    release 4.1                               990 s       release run S24
 a881e37    record of S24                             1,014 s     nothing
 0cc8067    two scripts simplified after release 4.1  1,071 s     gate-level check, 11 minutes
+e701e8b    README after release 4.1                  1,033 s     nothing
 =========  ========================================  ==========  =============================
