@@ -602,4 +602,5 @@ dde0102    fabric_clk at 15 ns, mended bench         1,164 s     sign-off run S2
 a881e37    record of S24                             1,014 s     nothing
 0cc8067    two scripts simplified after release 4.1  1,071 s     gate-level check, 11 minutes
 e701e8b    README after release 4.1                  1,033 s     nothing
+38c0df5    record of S25                             1,138 s     nothing
 =========  ========================================  ==========  =============================
