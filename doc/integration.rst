@@ -3,44 +3,25 @@ Integration notes
 
 Wetland-DEMUX is delivered as a hard macro with an L-shaped outline. The receiver
 chip places four copies, one per photodiode channel, each with the ADC's digital
-correction block in its notch. This guide gives what you need to place, connect,
-time, fill and test the macro. It describes release 3.0, the block's 150 MHz
-speed grade, whose figures come from its final layout of run S16
-(``runs/s16_signoff_3_0.rst``). Releases 1.0, 1.1 and 2.0 are described by this
-guide at their own commits.
+correction block in its notch. The same netlist is also delivered in a rectangle
+as wide as the L's box, ``wetland_demux_rect``, for the receiver's two-channel
+variant, whose ADC correction blocks sit in a row below the DEMUX blocks.
+Everything in this guide holds for both levels, except what the part headed
+Rectangular derivative gives for the rectangle. This guide gives what you need
+to place, connect, time, fill and test the macro.
 
-Release 3.0 has release 2.0's function and is laid out afresh for a core clock of
-6.667 ns, so compared with release 2.0 the chip sees:
+The delivered release is 4.2. It is release 4.1's netlist, layouts and views byte
+for byte, with the same function, register map, ``ID`` (0x57440002), constraints
+and figures. It adds proofs only. ``make signoff`` proves each level's delivered
+final netlist equal to the RTL with the equivalence checker, and the four mutants
+that survive the testbench are each proved unobservable or else listed as
+unproved. The figures of these proofs are given in the README's table of
+targets.
 
-- ``core_clk`` at 6.667 ns (150 MHz) instead of 7.5 ns, with every port budget at
-  its old figure in nanoseconds (Clocks);
-- the same outline and every pin at the same offset, since release 3.0's cells
-  set the same box at 52% (Outline, Pins);
-- new timing models and clock insertion delays, and a shorter hold that the ADC
-  pins need, because the ADC pin registers now have a clock branch of their own
-  (Clocks);
-- a power of 40.4 mW on the workload instead of 35.5 mW (Supplies);
-- 444 spare cells in 37 clusters at new places instead of 432 in 36 (Spare
-  cells);
-- scan chains of release 2.0's lengths, stitched afresh (Test).
-
-The register map, the ``ID`` (0x57440002), the supplies and the shift mode do not
-change.
-
-Release 4.0 adds a rectangular derivative, ``wetland_demux_rect``, for the
-receiver's two-channel variant, whose ADC correction blocks sit in a row below
-the DEMUX blocks. It is release 3.0's netlist in a rectangle, and the last
-section of this guide, Rectangular derivative, gives what differs. Everything
-else in this guide holds for both levels. The L of release 4.0 is release 3.0's
-layout byte for byte.
-
-Release 4.1 times ``fabric_clk`` at its specified 15 ns, where releases 3.0 and
-4.0 timed it at 13.25 ns. Both levels keep release 4.0's netlist and layout byte
-for byte, so the GDS, LEF, netlist, parasitics, pins, spare cells and scan chains
-do not change. The delivered functional constraints give ``fabric_clk`` 15 ns,
-and the timing models, whose arcs do not depend on the fabric period, are
-release 4.0's byte for byte (run S23). You must not run ``fabric_clk`` faster
-than 15 ns.
+The L's figures come from its final layout of run S16
+(``runs/s16_signoff_3_0.rst``), and the derivative's from its final layout of run
+S20 (``runs/s20_signoff_4_0.rst``). Run S23 (``runs/s23_signoff_4_1.rst``) signed
+off both levels on the same layouts with ``fabric_clk`` at 15 ns.
 
 Views
 -----
@@ -70,14 +51,15 @@ The GDS carries no dates in its headers, so a rebuild from the release commit
 gives the same bytes, and the release run's record gives the SHA-256 of the
 final DEF and GDS to check a rebuild against.
 
-Each timing model is written in a session of its own with one corner loaded, so
-the fast model carries the fast corner's clock-to-output delays. The models are
-written without driving cells on the inputs, so your own drivers are timed once.
-The model writer leaves out path exceptions with ``-through`` or ``-to``. In these
-constraints they are only the bounds between the two clocks, which run from
-register to register inside the block, so no boundary arc depends on them.
+Each timing model is written by a timer process of its own with one corner
+loaded, so the fast model carries the fast corner's clock-to-output delays. The
+models are written without driving cells on the inputs, so your own drivers are
+timed once. The model writer leaves out path exceptions with ``-through`` or
+``-to``. In these constraints they are only the bounds between the two clocks,
+which run from register to register inside the block, so no boundary arc depends
+on them. No arc of the models depends on the period of ``fabric_clk``.
 
-The delivered SDCs stand alone. They read in a plain timer session with only the
+The delivered SDCs stand alone. They read into a plain timer with only the
 netlist, the cell and SRAM Liberty files and the SPEF, and they hold no ``source``
 command, no procedure and no path of the build machine. Every port budget counts
 from a register clock pin near the mean arrival of its clock
@@ -88,9 +70,8 @@ source for sign-off and the flow.
 
 The views are timed with the standard-cell Liberty of the layout flow's IHP SG13G2
 platform (revision 0.1.3), which synthesis, the flow and sign-off also read. The
-kit's newer cell Liberty (revision 0.1.4) timed release 1.0's layout about
-0.29 ns slower at the slow corner, so your chip timing must use one revision for
-the whole chip.
+kit's newer cell Liberty (revision 0.1.4) gives slower paths at the slow corner,
+so your chip timing must use one revision for the whole chip.
 
 Outline
 -------
@@ -101,33 +82,29 @@ obstruction on every routing layer that stops 0.5 um short of its inner edges, s
 the notch pins stay reachable from the correction block by abutment. The LEF
 also carries an overlap polygon of the L.
 
-=====================  ==========================  ==========================
-Figure                 Releases 2.0 and 3.0        Release 1.1
-=====================  ==========================  ==========================
-box                    2,237.76 x 1,398.60 um      2,261.76 x 1,413.72 um
-notch (southwest)      1,118.88 x 699.30 um        1,130.88 x 706.86 um
-inner corner           (1,118.88, 699.30) um       (1,130.88, 706.86) um
-L area                 2.347 mm2                   2.398 mm2
-=====================  ==========================  ==========================
+=====================  ==========================
+Figure                 Size
+=====================  ==========================
+box                    2,237.76 x 1,398.60 um
+notch (southwest)      1,118.88 x 699.30 um
+inner corner           (1,118.88, 699.30) um
+L area                 2.347 mm2
+=====================  ==========================
 
-Release 3.0's synthesis at 6.667 ns gives 665,408 um2 of cells before scan,
-which at 52% initial utilization snaps to release 2.0's box, so the outline and
-the die area do not change.
+The box is set by the synthesized netlist's 665,408 um2 of cells before scan at
+52% initial utilization.
 
 Pins
 ----
 
-Every port keeps release 1.1's edge and its place in the order along that edge.
-Release 3.0's ``edge_pins.csv`` is byte for byte release 2.0's, so every offset
-below holds for both releases. ``edge_pins.csv`` gives every pin with its edge, its offset along the edge, its
-position and its layer: on the notch edges the offset counts from the inner
+``edge_pins.csv`` gives every pin with its edge, its offset along the edge, its
+position and its layer. On the notch edges the offset counts from the inner
 corner, on the north edge from the west end and on the east edge from the south
 end.
 
 The samples enter on the notch's west-facing inner edge (x = 1,118.88 um) and the
 strobe on its south-facing inner edge (y = 699.30 um), next to the inner corner.
-The correction block's owner mirrors this order on the facing edges. The offsets
-from the inner corner are release 1.1's, so only the corner has moved. The pitch
+The correction block's owner mirrors this order on the facing edges. The pitch
 is 2.52 um.
 
 ==============  =================================  ===========  =========  ===========
@@ -142,14 +119,13 @@ south-facing    ``adc_chirp``                      10.08        Metal2     x = 1
 
 ``tgt_valid``, ``tgt_ready`` and ``tgt_data[0]`` to ``tgt_data[31]`` leave on the
 east edge next to the target FIFO's read port, from 150.36 to 233.52 um above the
-south edge at a pitch of 2.52 um on Metal3, as in release 1.1. The 135 north pins
-are on Metal2 in release 1.1's order. The fabric side (the AXI4-Lite pins,
-``irq``, ``fabric_clk``, ``fabric_rst_n`` and chain 7's scan pins) runs from
-9.12 um to 287.52 um at a pitch of 2.4 um, west of bank 0, where release 1.1
-spread the same pins to 364.32 um. The core side stands around ``core_clk`` at
-1,126.56 um, above the gap between the bank columns: ``core_rst_n``, chains 0 to 6
-and ``test_mode`` from 1,077.12 to 1,113.12 um and ``scan_en`` at 1,175.52 um,
-each 12 um west of its place in release 1.1.
+south edge at a pitch of 2.52 um on Metal3. The 135 north pins are on Metal2, in
+the order of ``edge_pins.csv``. The fabric side (the AXI4-Lite pins, ``irq``,
+``fabric_clk``, ``fabric_rst_n`` and chain 7's scan pins) runs from 9.12 um to
+287.52 um at a pitch of 2.4 um, west of bank 0. The core side stands around
+``core_clk`` at 1,126.56 um, above the gap between the bank columns:
+``core_rst_n``, chains 0 to 6 and ``test_mode`` from 1,077.12 to 1,113.12 um and
+``scan_en`` at 1,175.52 um.
 
 Clocks
 ------
@@ -157,26 +133,26 @@ Clocks
 ``core_clk`` runs at 6.667 ns (150 MHz), with 225 ps of setup and 50 ps of
 hold uncertainty, and ``fabric_clk`` runs at 15 ns, with 450 ps of setup and
 50 ps of hold uncertainty. The macro is signed off and its models are written at
-15 ns, so ``fabric_clk`` must not run faster. Every port
-budget keeps its figure in nanoseconds: 2.7 ns of input delay on the ADC pins,
-3.75 ns each way on the target stream and the other functional ports, and
-6.75 ns each way on AXI4-Lite and ``irq``. The crossings and the reset inputs are
-bounded at 6.667 ns. Each of these budgets is equal to or tighter than release
-2.0's, so the macro also serves a chip that runs ``core_clk`` at 7.5 ns.
+15 ns, so ``fabric_clk`` must not run faster. Every port budget is given in
+nanoseconds: 2.7 ns of input delay on the ADC pins, 3.75 ns each way on the
+target stream and the other functional ports, and 6.75 ns each way on AXI4-Lite
+and ``irq``. The crossings and the reset inputs are bounded at 6.667 ns. Each of
+these budgets is equal to or tighter than at a 7.5 ns core clock, so the macro
+also serves a chip that runs ``core_clk`` at 7.5 ns.
 
 Both clock trees are inside the macro. The insertion delay from the clock pin to
 the register clock pins of the final layout, from ``make clock-trees`` on the
 hand-off parasitics, is the same in both modes, because shift changes only the
 period:
 
-==============  ======  ==========  ==========  ==========  ====================
-Clock           Corner  Minimum     Mean        Maximum     Release 2.0's mean
-==============  ======  ==========  ==========  ==========  ====================
-``core_clk``    slow    0.980 ns    1.651 ns    1.756 ns    1.764 ns
-``core_clk``    fast    0.423 ns    0.712 ns    0.767 ns    0.755 ns
-``fabric_clk``  slow    0.615 ns    0.624 ns    0.632 ns    0.643 ns
-``fabric_clk``  fast    0.275 ns    0.283 ns    0.290 ns    0.302 ns
-==============  ======  ==========  ==========  ==========  ====================
+==============  ======  ==========  ==========  ==========
+Clock           Corner  Minimum     Mean        Maximum
+==============  ======  ==========  ==========  ==========
+``core_clk``    slow    0.980 ns    1.651 ns    1.756 ns
+``core_clk``    fast    0.423 ns    0.712 ns    0.767 ns
+``fabric_clk``  slow    0.615 ns    0.624 ns    0.632 ns
+``fabric_clk``  fast    0.275 ns    0.283 ns    0.290 ns
+==============  ======  ==========  ==========  ==========
 
 The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.567 to
 0.646 ns (slow) and 0.208 to 0.264 ns (fast) ahead of the first flip-flop of
@@ -189,21 +165,20 @@ Because the ADC pin registers are clocked through the macro's tree, the ADC
 inputs must be held after the ``core_clk`` edge at the macro pin. The functional
 models give, at 0.1 ns transitions on the clock and the data:
 
-==============  ==========================  ==========================  ==========================
-Corner          Setup before the edge       Hold after the edge         Release 2.0's hold
-==============  ==========================  ==========================  ==========================
-slow            -0.720 to -0.508 ns         0.783 to 0.968 ns           0.820 to 1.400 ns
-fast            -0.348 to -0.283 ns         0.395 to 0.449 ns           0.356 to 0.630 ns
-==============  ==========================  ==========================  ==========================
+==============  ==========================  ==========================
+Corner          Setup before the edge       Hold after the edge
+==============  ==========================  ==========================
+slow            -0.720 to -0.508 ns         0.783 to 0.968 ns
+fast            -0.348 to -0.283 ns         0.395 to 0.449 ns
+==============  ==========================  ==========================
 
 A negative setup means that the data may change up to that long after the edge
 and still be captured. The samples must stay stable for 0.97 ns (slow) and
-0.45 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin, where
-release 2.0 needed 1.40 and 0.63 ns. When one chip tree clocks both the
-correction block and the macro, the correction block's clock-to-output delay and
-wiring, plus any lead of its clock over the macro's, must cover that time, or
-delay cells must be added on the samples. ``make check-handoff`` prints these
-figures from the models of each build.
+0.45 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
+one chip tree clocks both the correction block and the macro, the correction
+block's clock-to-output delay and wiring, plus any lead of its clock over the
+macro's, must cover that time, or delay cells must be added on the samples.
+``make check-handoff`` prints these figures from the models of each build.
 
 Supplies
 --------
@@ -217,9 +192,9 @@ side by side for over 50 um.
 
 The block's share of the static drop is 3% of the supply on each rail. Sign-off
 measured 0.103% on VDD (1.24 mV) and 0.103% on VSS with an ideal feed at the
-block's own TopMetal1 pins and the workload's power of 40.4 mW at 6.667 ns
-(release 2.0: 0.090% and 0.070% at 35.5 mW). Your grid's drop down to those pins adds to it
-and must stay within the chip's own share.
+block's own TopMetal1 pins and the workload's power of 40.4 mW at 6.667 ns. Your
+grid's drop down to those pins adds to it and must stay within the chip's own
+share.
 
 Spare cells
 -----------
@@ -231,9 +206,9 @@ Every input is tied low through one of the cluster's three ``sg13g2_tielo``
 cells, and every output is open. A cluster's cells are named
 ``spare_<unit>_<cluster>_<kind>_<copy>`` and its ties
 ``spare_<unit>_<cluster>_tie_<n>``. The clusters stand over the flip-flops of the
-unit they serve, in proportion to the unit's cells, and release 3.0 gives the
-target FIFO a cluster of its own. There are no spare flip-flops. The centres
-below are in um from the die's lower left corner, as placed.
+unit they serve, in proportion to the unit's cells, and the target FIFO has a
+cluster of its own. There are no spare flip-flops. The centres below are in um
+from the die's lower left corner, as placed.
 
 =====================  ========  ==============================================================
 Unit                   Clusters  Centres
@@ -273,23 +248,21 @@ Test
 The block has full scan in eight chains, stitched by placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, both on the north edge.
 
-========  ==============  ===========  ===========  ============================
-Chain     Clock           Release 3.0  Release 2.0  Ports
-========  ==============  ===========  ===========  ============================
-0         ``core_clk``    846          846          ``scan_in[0]``, ``scan_out[0]``
-1         ``core_clk``    846          846          ``scan_in[1]``, ``scan_out[1]``
-2         ``core_clk``    847          847          ``scan_in[2]``, ``scan_out[2]``
-3         ``core_clk``    846          846          ``scan_in[3]``, ``scan_out[3]``
-4         ``core_clk``    847          847          ``scan_in[4]``, ``scan_out[4]``
-5         ``core_clk``    846          846          ``scan_in[5]``, ``scan_out[5]``
-6         ``core_clk``    847          847          ``scan_in[6]``, ``scan_out[6]``
-7         ``fabric_clk``  100          100          ``scan_in[7]``, ``scan_out[7]``
-========  ==============  ===========  ===========  ============================
+========  ==============  ===========  ============================
+Chain     Clock           Length       Ports
+========  ==============  ===========  ============================
+0         ``core_clk``    846          ``scan_in[0]``, ``scan_out[0]``
+1         ``core_clk``    846          ``scan_in[1]``, ``scan_out[1]``
+2         ``core_clk``    847          ``scan_in[2]``, ``scan_out[2]``
+3         ``core_clk``    846          ``scan_in[3]``, ``scan_out[3]``
+4         ``core_clk``    847          ``scan_in[4]``, ``scan_out[4]``
+5         ``core_clk``    846          ``scan_in[5]``, ``scan_out[5]``
+6         ``core_clk``    847          ``scan_in[6]``, ``scan_out[6]``
+7         ``fabric_clk``  100          ``scan_in[7]``, ``scan_out[7]``
+========  ==============  ===========  ============================
 
-Release 3.0 has release 2.0's 6,025 flip-flops and the same chain lengths, but
-its chains are stitched afresh by placement, so the order of the flip-flops in
-every chain is new. Test patterns for release 3.0 must be generated from its own
-netlist.
+The chains hold all 6,025 flip-flops. Their order follows the placement, so test
+patterns must be generated from the delivered netlist.
 
 For shift, hold ``scan_en`` and ``test_mode`` high and both resets released, and
 run both clocks at up to 25 MHz. ``test_mode`` opens every clock gate and passes
@@ -299,9 +272,9 @@ the raw resets past their synchronizers. The shift models and
 In functional mode hold ``scan_en`` and ``test_mode`` low. To leave test mode,
 hold ``core_rst_n`` and ``fabric_rst_n`` asserted while ``test_mode`` falls and
 for their minimum lengths after it (``fabric_rst_n`` 4 and ``core_rst_n`` 8
-``fabric_clk`` periods, see :doc:`interface`). The project's scan check shifts
-patterns through all eight chains of the final netlist and leaves test mode in
-this way (``make scan-shift``).
+``fabric_clk`` periods, see the interface, Resets). The project's scan check
+shifts patterns through all eight chains of the final netlist and leaves test
+mode in this way (``make scan-shift``).
 
 Rectangular derivative
 ----------------------
@@ -347,7 +320,7 @@ Edge         Pins, in order                                 Offset (um)         
 ===========  =============================================  ===================  ========  ========
 south        ``adc_i[9]`` to ``adc_i[0]``, ``adc_q[9]`` to  686.40 to 736.80     Metal2    2.52 um
              ``adc_q[0]``, ``adc_chirp``, west to east      from the west end
-north        as the L, release 1.1's order                  the L's, from the    Metal2    as the L
+north        as the L, in the L's order                     the L's, from the    Metal2    as the L
                                                             west end
 east         ``tgt_valid``, ``tgt_ready``, ``tgt_data[0]``  150.36 to 233.52     Metal3    2.52 um
              to ``tgt_data[31]``, south to north            from the south end
@@ -420,7 +393,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative carries 444 spare cells in 37 clusters of twelve, of the same
-kinds and names as the L's, shared out over the units in the same proportions.
+kinds and names as the L's, spread over the units in the same proportions.
 The centres, in um from the die's lower left corner:
 
 =====================  ========  ==============================================================
@@ -466,3 +439,82 @@ What differs from the L
   0.97 and 0.45 ns.
 - The timing models, parasitics, clock insertion delays, spare places and chain
   orders are the derivative's own.
+
+Differences between releases
+----------------------------
+
+Releases 1.0, 1.1 and 2.0 are described by this guide at their own commits.
+Since release 1.1 every port has kept its edge and its place in the order along
+that edge, and the register map and the ``ID`` (0x57440002) have not changed.
+
+=======  ==========================================================================
+Release  Change for the chip
+=======  ==========================================================================
+1.0      The L in a box of 2,261.76 x 1,413.72 um, with ``core_clk`` at 7.5 ns
+         and ``ID`` 0x57440001.
+1.1      The lost-peak count, made as a change on release 1.0's layout, with
+         release 1.0's outline.
+2.0      Laid out again in a smaller L, set from its own synthesis at 52%
+         initial utilization, with 432 spare cells in 36 clusters. The notch
+         pins keep their offsets from the inner corner, so only the corner
+         moves. The fabric side of the north edge ends at 287.52 um instead of
+         364.32 um, and the core side's pins stand 12 um west of their places in
+         release 1.1. The target pins keep release 1.1's offsets.
+3.0      The 150 MHz speed grade: ``core_clk`` at 6.667 ns instead of 7.5 ns,
+         with every port budget at its figure in nanoseconds, and ``fabric_clk``
+         timed at 13.25 ns. The register map, ``ID``, supplies and shift mode
+         are release 2.0's. Laid out afresh in release 2.0's box, and
+         ``edge_pins.csv`` is release 2.0's byte for byte. The ADC pin registers
+         get a clock branch of their own, so the ADC pins need less hold. New
+         timing models, clock insertion delays, power and spare places (tables
+         below), with a cluster of its own for the target FIFO. The chains keep
+         release 2.0's 6,025 flip-flops and lengths but are stitched afresh, so
+         every chain's order is new. The L's figures come from run S16.
+4.0      Adds the rectangular derivative, release 3.0's netlist in a rectangle,
+         with figures from run S20. The L is release 3.0's layout byte for byte.
+         ``fabric_clk`` is still timed at 13.25 ns.
+4.1      ``fabric_clk`` timed at its specified 15 ns, and no longer at 13.25 ns.
+         Both levels keep release 4.0's netlist and layouts byte for byte, so
+         the GDS, LEF, netlist, parasitics, pins, spare cells and scan chains do
+         not change. The delivered functional constraints give ``fabric_clk``
+         15 ns, and the timing models are release 4.0's byte for byte (run S23).
+4.2      Proofs only: each level's final netlist proved equal to the RTL, and
+         the surviving mutants proved unobservable or listed. It changes no
+         view.
+=======  ==========================================================================
+
+The L's outline was the same in releases 1.0 and 1.1 and has been the same since
+release 2.0. Release 3.0's synthesis at 6.667 ns snapped to release 2.0's box at
+52% initial utilization, so the outline and the die area did not change.
+
+=====================  ==========================  ==========================
+Figure                 Releases 1.0 and 1.1        Releases 2.0 to 4.2
+=====================  ==========================  ==========================
+box                    2,261.76 x 1,413.72 um      2,237.76 x 1,398.60 um
+notch (southwest)      1,130.88 x 706.86 um        1,118.88 x 699.30 um
+inner corner           (1,130.88, 706.86) um       (1,118.88, 699.30) um
+L area                 2.398 mm2                   2.347 mm2
+=====================  ==========================  ==========================
+
+The L's figures of release 2.0 compare with those of release 3.0, which releases
+4.0 to 4.2 keep, as follows:
+
+===========================================  =====================  =====================
+Figure                                       Release 2.0            Releases 3.0 to 4.2
+===========================================  =====================  =====================
+``core_clk`` period                          7.5 ns                 6.667 ns
+``core_clk`` mean insertion delay, slow      1.764 ns               1.651 ns
+``core_clk`` mean insertion delay, fast      0.755 ns               0.712 ns
+``fabric_clk`` mean insertion delay, slow    0.643 ns               0.624 ns
+``fabric_clk`` mean insertion delay, fast    0.302 ns               0.283 ns
+ADC hold after the edge, slow                0.820 to 1.400 ns      0.783 to 0.968 ns
+ADC hold after the edge, fast                0.356 to 0.630 ns      0.395 to 0.449 ns
+samples stable after the edge, slow          1.40 ns                0.97 ns
+samples stable after the edge, fast          0.63 ns                0.45 ns
+workload power                               35.5 mW                40.4 mW
+static drop on VDD and VSS                   0.090% and 0.070%      0.103% and 0.103%
+spare cells                                  432 in 36 clusters     444 in 37 clusters
+===========================================  =====================  =====================
+
+The kit's newer cell Liberty (revision 0.1.4) timed release 1.0's layout about
+0.29 ns slower at the slow corner than revision 0.1.3.

@@ -1,21 +1,21 @@
 Wetland-DEMUX interface
 =======================
 
-This document gives everything that is seen at the ports and registers of
-``wetland_demux``, with the outcome wherever two requests can meet on one address
-or resource. The function behind the ports is in :doc:`spec`.
+Wetland-DEMUX is delivered as release 4.2. It is release 4.1's netlist,
+layouts and views byte for byte, with the same function, register map, ``ID``
+(0x57440002), constraints and figures. It adds proofs only. ``make signoff``
+proves each level's delivered final netlist equal to the RTL with the
+equivalence checker, and the four mutants that survive the testbench are each
+proved unobservable or else listed as unproved. The figures of these proofs are
+given in the README's table of targets.
 
-It covers releases 1.0, 1.1, 2.0, 3.0 and 4.0. Release 1.1 adds the lost-peak count
-(``PEAK_LOST``, ``STATUS[4]``, ``IRQ_ENABLE[4]``) and a new ``ID``. Release 2.0
-has release 1.1's ports, registers, ``ID`` (0x57440002) and latencies (Latency).
-Release 3.0 has release 2.0's ports, registers, ``ID`` and latencies in
-``core_clk`` cycles, and only the core clock period changes, from 7.5 ns to
-6.667 ns. Release 4.0 is release 3.0's netlist in two outlines, the L
-(``wetland_demux``) and the rectangular derivative (``wetland_demux_rect``), whose
-ports and registers are the same, cycle for cycle. Only the pins' places differ
-(:doc:`integration`). Every other port, register, latency and target word is the
-same in all releases, cycle for cycle. Rows and paragraphs that hold for some releases only
-say so.
+The netlist is laid out as the L (``wetland_demux``) and as the rectangular
+derivative (``wetland_demux_rect``). Both have the ports and registers below,
+cycle for cycle, and only the places of their pins differ (the integration
+notes, Pins and Rectangular derivative). This document gives everything that is
+seen at the ports and registers, with the outcome wherever two requests can meet
+on one address or resource. The function behind the ports is in the
+specification.
 
 Ports
 -----
@@ -23,7 +23,7 @@ Ports
 =================  =====  =====  ============  ===========================================
 Port               Dir    Width  Clock         Description
 =================  =====  =====  ============  ===========================================
-``core_clk``       in     1                    datapath clock, 6.667 ns (7.5 ns up to release 2.0)
+``core_clk``       in     1                    datapath clock, 6.667 ns
 ``core_rst_n``     in     1      async         core reset, active low
 ``fabric_clk``     in     1                    control clock, 15.0 ns
 ``fabric_rst_n``   in     1      async         fabric reset, active low
@@ -66,9 +66,9 @@ ADC input
 
 One sample is taken in every ``core_clk`` cycle while ``ENABLE`` is set and the
 core is out of reset. A sample with ``adc_chirp`` high starts a chirp. The
-framing rules are in :doc:`spec`. ``adc_chirp`` is a one-cycle strobe, and a
-strobe in two consecutive cycles is two strobes (the second discards a one-sample
-frame and counts as early).
+framing rules are in the specification (Frames and the chirp strobe).
+``adc_chirp`` is a one-cycle strobe, and a strobe in two consecutive cycles is
+two strobes (the second discards a one-sample frame and counts as early).
 
 Target stream
 -------------
@@ -101,13 +101,7 @@ Latency
 The target words of a frame leave after its transform and its assignment, so
 their first word follows the frame's last sample by several hundred cycles, which
 depend on the frame's peaks (569 cycles in the bench's workload, 567 to 570 in its
-``strobes`` run). Release 2.0 computes the DFT one butterfly a cycle, and its
-latency from a group's branch 7 output to beam 0 stays 6 cycles, so every port of
-release 2.0 changes in the same cycle as release 1.1's: the locked bench's twelve
-runs gave the same output trace, cycle for cycle, on both releases' RTL in
-functional mode. Release 3.0's RTL is release 2.0's, so every latency in
-``core_clk`` cycles is release 2.0's, and only its length in nanoseconds follows
-the shorter period.
+``strobes`` run).
 
 AXI4-Lite transfers
 -------------------
@@ -141,15 +135,14 @@ Address        Name          Access              Reset        Bits
 0x000          ID            RO                  see ID       [31:0] register map identifier (ID below)
 0x004          CTRL          RW                  0            [0] ENABLE
 0x008          STATUS        RO, W1C [2:0]       0            [0] OVERFLOW, [1] EARLY, [2] FRAME,
-                             and [4]                          [3] ASSIGN_BUSY, [4] LOST (release 1.1)
+                             and [4]                          [3] ASSIGN_BUSY, [4] LOST
 0x00C          IRQ_ENABLE    RW                  0            [2:0] mask for STATUS[2:0], [4] mask for
-                                                              STATUS[4] (release 1.1)
+                                                              STATUS[4]
 0x010          THRESHOLD     RW                  0            [15:0] peak threshold
 0x014          FRAME_COUNT   RO, write clears    0            [31:0] frames whose assignment ended, wrapping
 0x018          DROP_COUNT    RO, write clears    0            [15:0] dropped target words, saturating
 0x01C          EARLY_COUNT   RO, write clears    0            [15:0] early strobes, saturating
-0x020          PEAK_LOST     RO, write clears    0            [15:0] lost peaks, saturating (release 1.1,
-                                                              unmapped in release 1.0)
+0x020          PEAK_LOST     RO, write clears    0            [15:0] lost peaks, saturating
 0x100 + 4 i    COEF[i]       RW                  0            [11:0] coefficient h[i], i = 0 to 31, signed
 0x400 + 4 a    ADJ[a]        RW                  not reset    [31:0] adjacency word a = {edge, distance}
 =============  ============  ==================  ===========  ===================================================
@@ -160,15 +153,15 @@ STATUS bits:
 - EARLY is set when an early strobe discards a partial frame.
 - FRAME is set when a frame's last word is pushed or dropped.
 - ASSIGN_BUSY shows that the assignment unit is deciding a frame.
-- LOST (release 1.1) is set when a beam has lost peaks (see Lost peaks below).
+- LOST is set when a beam has lost peaks (see Lost peaks below).
 
-Writing 1 to bits 2:0, and in release 1.1 to bit 4, clears them, and a bit that is
-set again in the same cycle stays set. Events are registered before they reach
+Writing 1 to bits 2:0 and 4 clears them, and a bit that is set again in the same
+cycle stays set. Events are registered before they reach
 STATUS and the counters, which therefore change one ``core_clk`` cycle after the
 event. A counter cleared in the cycle of an event restarts at that event's count
 (1 for the frame, drop and early counters). ``irq`` is high while any of
-STATUS[2:0] AND IRQ_ENABLE[2:0] is set, and in release 1.1 also while STATUS[4]
-and IRQ_ENABLE[4] are both set. It is synchronized into ``fabric_clk`` and
+STATUS[2:0] AND IRQ_ENABLE[2:0] is set, and also while STATUS[4] and
+IRQ_ENABLE[4] are both set. It is synchronized into ``fabric_clk`` and
 registered, so it follows STATUS by one ``core_clk`` cycle and up to three
 ``fabric_clk`` cycles.
 
@@ -176,8 +169,9 @@ A write to ID or to another read-only register is ignored with OKAY. An address
 that is not a multiple of 4 is unmapped.
 
 The FIR pairs coefficient h[8m + p] with the sample 8m positions back in branch p
-(see :doc:`spec`). To load a prototype low-pass filter f[0..31], given in delay
-order, write h[8m + p] = f[8m + 7 - p], that is, each group of eight in reverse.
+(the specification, Polyphase FIR). To load a prototype low-pass filter
+f[0..31], given in delay order, write h[8m + p] = f[8m + 7 - p], that is, each
+group of eight in reverse.
 
 ENABLE starts and stops the datapath. While it is clear, the ADC input, the
 channelizer, the frame store control, the FFT engine, the detector, the
@@ -203,9 +197,9 @@ Gains are unsigned with 15 fraction bits.
 Lost peaks
 ~~~~~~~~~~
 
-Release 1.1 counts the peaks that the peak table cannot hold. The found peaks of a
-beam are the bins that pass the peak test (:doc:`spec`, Peak detection) over the
-beam's 64 bins, at most 32. When a beam has more found peaks than
+The detector counts the peaks that the peak table cannot hold. The found peaks of
+a beam are the bins that pass the peak test (the specification, Peak detection)
+over the beam's 64 bins, at most 32. When a beam has more found peaks than
 ``PEAK_DEPTH`` (3), its lost peaks are the difference, otherwise 0.
 
 The lost-peak event of a beam is the cycle in which the detector writes the beam's
@@ -226,15 +220,16 @@ ID
 
 ``ID`` identifies the register map, not the release or the speed grade. A
 release that keeps the map keeps the value, so software can read from ``ID``
-which registers exist but cannot tell such releases apart.
+which registers exist but cannot tell such releases apart. The delivered block
+reads 0x57440002.
 
-==========  =======================================================  ==================
-ID          Register map                                             Releases
-==========  =======================================================  ==================
-0x57440001  release 1.0's map                                        1.0
-0x57440002  release 1.0's map with ``PEAK_LOST``, ``STATUS[4]`` and  1.1, 2.0 and 3.0
-            ``IRQ_ENABLE[4]`` (release 1.1's map)
-==========  =======================================================  ==================
+==========  =======================================================
+ID          Register map
+==========  =======================================================
+0x57440002  every register of this document
+0x57440001  this document's map without ``PEAK_LOST``, ``STATUS[4]``
+            and ``IRQ_ENABLE[4]``
+==========  =======================================================
 
 Requests that meet
 ------------------
@@ -263,7 +258,7 @@ the channelizer                                 frame's taps before the strobe r
 AXI access during a core reset                  Readies stay low. A transfer accepted before the core reset was
                                                 seen ends with SLVERR, see Resets.
 STATUS W1C in the cycle a bit is set            The bit stays set.
-PEAK_LOST write in the cycle a lost-peak        The count restarts at that event's lost peaks (release 1.1).
+PEAK_LOST write in the cycle a lost-peak        The count restarts at that event's lost peaks.
 event reaches it
 ==============================================  ================================================================
 
@@ -310,3 +305,34 @@ In test mode (``test_mode`` high) the reset synchronizers pass ``core_rst_n`` an
 Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``fabric_clk``. To leave
 test mode, hold both resets asserted while ``test_mode`` falls and for their
 minimum length after it.
+
+Differences between releases
+----------------------------
+
+Every port, register, latency and target word not named below is the same in
+every release, cycle for cycle.
+
+=======  ==========  ==========  ================================================================
+Release  ID          core_clk    Change at the ports and registers
+=======  ==========  ==========  ================================================================
+1.0      0x57440001  7.5 ns      The first release, without the lost-peak count (``PEAK_LOST``
+                                 unmapped, no ``STATUS[4]`` or ``IRQ_ENABLE[4]``).
+1.1      0x57440002  7.5 ns      Adds the lost-peak count (``PEAK_LOST``, ``STATUS[4]``,
+                                 ``IRQ_ENABLE[4]``) and the new ``ID``.
+2.0      0x57440002  7.5 ns      None. Release 1.1's ports, registers, ``ID`` and latencies.
+3.0      0x57440002  6.667 ns    Release 2.0's RTL at the shorter period. Every latency in
+                                 ``core_clk`` cycles is release 2.0's, and only its length in
+                                 nanoseconds follows the shorter period.
+4.0      0x57440002  6.667 ns    Release 3.0's netlist in two outlines, the L and the
+                                 rectangular derivative, with the same ports and registers,
+                                 cycle for cycle. Only the pins' places differ.
+4.1      0x57440002  6.667 ns    None. ``fabric_clk`` is timed at its specified 15 ns, where
+                                 releases 3.0 and 4.0 timed it at 13.25 ns.
+4.2      0x57440002  6.667 ns    None. Adds proofs only and changes no view.
+=======  ==========  ==========  ================================================================
+
+Release 2.0 computes the DFT one butterfly a cycle, and its latency from a
+group's branch 7 output to beam 0 stays 6 cycles, so every port of release 2.0
+changes in the same cycle as release 1.1's. The locked testbench's twelve runs
+gave the same output trace, cycle for cycle, on both releases' RTL in functional
+mode.

@@ -32,7 +32,7 @@ registers is release 1.1's, bit for bit, and the register map and ``ID``
 clocking (Size), is laid out again in an outline set from its own synthesis
 (Floorplan), and carries spare cells for metal-only changes. Its RTL was frozen
 with the levers below, and every latency at the ports is release 1.1's
-(:doc:`interface`, Latency).
+(:doc:`interface`, Latency and Differences between releases).
 
 Release 3.0 is the block's 150 MHz speed grade, for a receiver whose ADC delivers
 150 MS/s. Its function at the ports and registers is release 2.0's, bit for bit,
@@ -60,6 +60,14 @@ Release 4.1 times ``fabric_clk`` at its specified 15 ns, where releases 3.0 and
 4.0 timed it at 13.25 ns, and its testbench reads its cases from ``tests/cases``.
 It changes no RTL, function, register, ``ID`` or layout: both levels keep release
 4.0's netlist, final DEF and GDS byte for byte (Clocks and resets).
+
+Release 4.2 adds proofs and changes nothing that is delivered. ``make signoff``
+proves each level's final netlist, the one that the hand-off views deliver,
+equal to the RTL with the equivalence checker, and the four mutants that survive
+the testbench and that the design review called unobservable are each proved by
+a miter of their unit and a mutated copy (``make prove-survivors``). The RTL,
+constraints, both layouts and every hand-off view are release 4.1's byte for
+byte.
 
 Data flow
 ---------
