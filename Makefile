@@ -83,6 +83,9 @@ include flow/handoff.mk
 # Project checks by simulation
 include tools/sim.mk
 
+# Equivalence of the delivered netlist
+include tools/equivalence.mk
+
 # Reports
 # Timing of each mode at the slow corner, congestion, the peak table and a picture of the placed design.
 $(FLOW_DIR)/6_place_func.sums $(FLOW_DIR)/6_place_shift.sums: $(FLOW_DIR)/6_place.odb flow/report.tcl flow/checks.tcl \
@@ -238,11 +241,12 @@ ci:
 
 # Sign-off
 # The command judges the final layout, then the project's own checks cover what it does not: the scan
-# chains, unknown control outputs after reset, the clock trees, an empty TopMetal2 and the hand-off views.
-# Each own check is also run once on a broken input, where it must fail. The peak table and the fabric
-# clock's slack at its specified period are reported last.
-OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-views clock-trees \
-	clock-trees-broken check-sram-inputs check-sram-inputs-broken check-top-metal2 peak-table-final timing-fabric
+# chains, unknown control outputs after reset, the hand-off views, the delivered netlist's equivalence with
+# the RTL, the clock trees and an empty TopMetal2. Each own check is also run once on a broken input, where
+# it must fail. The peak table and the fabric clock's slack at its specified period are reported last.
+OWN_CHECKS := scan-shift scan-shift-broken xcheck xcheck-broken check-handoff-views equivalence-final \
+	equivalence-final-broken clock-trees clock-trees-broken check-sram-inputs check-sram-inputs-broken check-top-metal2 \
+	peak-table-final timing-fabric
 
 # Time the clock trees on the extracted parasitics of the hand-off views, which check-handoff-views builds
 # first.
@@ -254,14 +258,17 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Sign off every level from the one synthesis, the L first, and fail at the end if any level failed
+# Sign off every level from the one synthesis, the L first, then prove the bench's unobservable mutants once,
+# and fail at the end if any level or proof failed
 signoff:
 	@failed=""; for level in $(LEVELS); do \
 		echo "signoff: level $$level"; \
 		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
+	echo "signoff: mutant proofs"; \
+	$(MAKE) --no-print-directory prove-survivors || failed="$$failed prove-survivors"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
-	echo "signoff: every level passed the sign-off command and its own checks"
+	echo "signoff: every level passed the sign-off command and its own checks, and every mutant proof held"
 
 signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -269,6 +276,18 @@ signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 own-checks:
 	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+# Proofs of the surviving mutants
+# Each mutant of tests/cases/mutants that survives the bench and is called unobservable is proved by a miter
+# of its unit and a mutated copy, and each miter also meets a mutant that the bench kills, where it must find
+# a counterexample. They run outside CI.
+FORMAL_DIR ?= build/formal
+FORMAL_TIMEOUT ?= 1200
+
+.PHONY: prove-survivors
+
+prove-survivors:
+	python3 tests/formal/prove.py --out $(FORMAL_DIR) --timeout $(FORMAL_TIMEOUT)
 
 # At most one delay cell ahead of each SRAM input, on the final layout and on a copy with two more
 check-sram-inputs: $(FINAL_DIR)/final.def
