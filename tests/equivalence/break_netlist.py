@@ -33,20 +33,34 @@ def change_cell(text, unit):
     raise SystemExit(f"break_netlist: no two-input AND on a net of {unit}")
 
 
+# Cells with two inputs that are not interchangeable, and those two pins
+UNEQUAL_PINS = {
+    "sg13g2_nand2b_1": ("A_N", "B"),
+    "sg13g2_nor2b_1": ("A", "B_N"),
+    "sg13g2_a21oi_1": ("A1", "B1"),
+    "sg13g2_o21ai_1": ("A1", "B1"),
+    "sg13g2_mux2_1": ("A0", "S"),
+}
+
+
 def swap_inputs(text, unit):
-    """Swap the inverted and the plain input of the first NAND with one inverted input on a net of the unit."""
+    """Swap two inputs that are not interchangeable of the first such gate on a net of the unit."""
     for match in INSTANCE.finditer(text):
         cell, name, body = match.group(2), match.group(4), match.group(6)
         pins = pins_of(body)
-        if cell != "sg13g2_nand2b_1" or not in_unit(pins, unit) or pins["A_N"] == pins["B"]:
+        if cell not in UNEQUAL_PINS or not in_unit(pins, unit):
             continue
-        print(f"break_netlist: {name} (sg13g2_nand2b_1) has its inputs A_N {pins['A_N']} and B {pins['B']} swapped")
-        raw = {pin: net for pin, net in PIN.findall(body)}
-        swapped = PIN.sub(lambda item: f".{item.group(1)}({raw['B' if item.group(1) == 'A_N' else 'A_N']})"
-                          if item.group(1) in ("A_N", "B") else item.group(0), body)
+        first, second = UNEQUAL_PINS[cell]
+        if pins[first] == pins[second]:
+            continue
+        print(f"break_netlist: {name} ({cell}) has its inputs {first} {pins[first]} and {second} {pins[second]} swapped")
+        raw = dict(PIN.findall(body))
+        other = {first: second, second: first}
+        swapped = PIN.sub(lambda item: f".{item.group(1)}({raw[other[item.group(1)]]})"
+                          if item.group(1) in other else item.group(0), body)
         start, end = match.span(6)
         return text[:start] + swapped + text[end:]
-    raise SystemExit(f"break_netlist: no NAND with an inverted input on a net of {unit}")
+    raise SystemExit(f"break_netlist: no gate with inputs that are not interchangeable on a net of {unit}")
 
 
 def main():
