@@ -843,12 +843,17 @@ error branch's mutant, so six survive it.
 Three of the seven change a port or an SRAM pin under legal stimulus and are
 caught by a unit test, which the sign-off configuration plants as a fault
 (``tests/cases/faults``). The other four change nothing that legal stimulus can
-observe. For each of those the real unit and a copy with the mutant were run
-side by side in a scratch testbench, which compared every port and SRAM pin in
-every cycle over random start states, random traffic and resets of legal length
-at random points: about 150,000 cycles a run at depths 3 to 6 for the back end,
-and 1,500 reset patterns a run for the control path. The RTL was read as well.
-The scratch testbenches are not part of the project, and no mutant was proved.
+observe, and each is proved so by a miter of its unit and a mutated copy
+(``tests/formal``, ``make prove-survivors``). The miter drives both copies from
+the same inputs and compares every output where its neighbour reads it, under
+the rules that the specification states: scan and test mode low, each reset
+asserted asynchronously and at least as long as the proof needs (no more than
+its minimum length), the clock ratio where the two clocks meet, and the
+response rule of the register block. Inputs that a neighbour returns from what
+it was given (SRAM and peak-table read data, the register block's responses)
+are shared by both copies. k-induction with the solver closes each proof, and
+the same miter finds a counterexample on a mutant of the same unit that the
+testbench kills (``tests/cases/mutants``). Run S27 gives the depths and times.
 
 .. list-table::
    :header-rows: 1
@@ -879,17 +884,29 @@ The scratch testbenches are not part of the project, and no mutant was proved.
        released. The crossing drops the request within about three fabric cycles
        of a core reset, well inside its minimum length, and starts no request
        until the core is seen running again.
-     - None possible.
+     - Proof ``control_crossing``: the three reset synchronizers, the AXI slave
+       and the crossing, any AXI master, two or three core edges a fabric
+       period, a core reset over at least 7 fabric edges. Induction at depth 12.
+       With a core reset over one fabric edge the mutant sends the register
+       block a request that the original does not.
    * - ``assign_unit``: ``held_word`` is never reset
      - The stale word reaches ``push_data`` only while ``push_valid`` is low, and
        the FIFO loads a word only when it is accepted.
-     - None possible.
+     - Proof ``held_word``: ``push_data`` compared while ``push_valid`` is high,
+       the write-back and adjacency addresses while enabled, every other output
+       in every cycle, with no reset length and no rule on the detector's or the
+       register block's inputs. Induction at depth 28 (14 cycles).
    * - ``target_fifo``: ``read_done`` is never reset
      - The flip-flop loads ``read_enable``, which is low in reset, at the first
        clock edge of a reset, and every legal reset spans 16 edges or more.
-     - None possible.
+     - Proof ``read_done``: ``tgt_data`` compared while ``tgt_valid`` is high, the
+       SRAM's pins while enabled, any consumer, a reset over at least one clock
+       edge. Induction at depth 20 (10 cycles). With no edge inside a reset the
+       mutant changes ``tgt_valid``.
    * - ``assign_unit``: ``issue`` stuck at 1 in ``start || issue``, the enable of
        the next-candidate registers' clock gate
      - The next-candidate registers load in every cycle the value they already
        hold. Only their clock power changes, which no port or SRAM pin shows.
-     - None possible.
+     - Proof ``next_candidate_gate``: the outputs compared as in ``held_word``,
+       with the clock gate cell modelled as a latch and an AND, no reset length
+       and no rule on the inputs. Induction at depth 28 (14 cycles).

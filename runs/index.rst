@@ -582,6 +582,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s25_after_release_4_1`
+   * - S26
+     - bc0673e (working tree)
+     - both levels rebuilt in the working tree, whole sign-off, the delivered netlists proved equal to the RTL and two broken copies of each refuted: SIGNOFF PASS for both levels, layouts S21's and views S24's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s26_final_netlist_equivalence`
 
 CI times
 --------
