@@ -593,6 +593,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s26_final_netlist_equivalence`
+   * - S27
+     - 229a4b3
+     - clean checkout, both levels, whole sign-off with --record, own checks with the delivered netlists' proofs, hand-off views, mutant proofs: SIGNOFF PASS for both levels, 8 of 8 proof cases, layouts S21's and views S24's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s27_signoff_4_2`
 
 CI times
 --------
@@ -614,4 +625,5 @@ a881e37    record of S24                             1,014 s     nothing
 0cc8067    two scripts simplified after release 4.1  1,071 s     gate-level check, 11 minutes
 e701e8b    README after release 4.1                  1,033 s     nothing
 38c0df5    record of S25                             1,138 s     nothing
+83b56eb    final netlist proof, broken copies        894 s       run S26, formal proofs
 =========  ========================================  ==========  =============================
