@@ -1,4 +1,4 @@
-// Assignment unit miter, next-candidate gate
+// Assignment unit miter
 
 module miter (
   input logic        clock,
@@ -206,6 +206,9 @@ module miter (
     .pending(mutant_pending),
     .pending_i(reference_pending),
     .pending_moved(mutant_pending_moved),
+`ifndef MUTATED_PENDING_MOVED
+    .pending_moved_i(reference_pending_moved),
+`endif
     .next_found(mutant_next_found),
     .next_found_i(reference_next_found),
     .next_position(mutant_next_position),
@@ -245,7 +248,9 @@ module miter (
     .held_valid(mutant_held_valid),
     .held_valid_i(reference_held_valid),
     .held_word(mutant_held_word),
+`ifndef MUTATED_HELD_WORD
     .held_word_i(reference_held_word),
+`endif
     .frame_number(mutant_frame_number),
     .frame_number_i(reference_frame_number)
   );
@@ -290,7 +295,9 @@ module miter (
   end
 
   // Hold the copies' registers equal
-  // The mutant's pending_moved is high after the first edge out of reset, and the
+  // The mutated register is left uncut and checked as far as it must agree. A held
+  // word may differ until it is loaded, and only a loaded word is pushed. With issue
+  // stuck at 1, pending_moved is high after the first edge out of reset, and the
   // next-candidate registers must still match.
   always @* begin
     assert (mutant_shadow_valid == reference_shadow_valid);
@@ -300,6 +307,9 @@ module miter (
     assert (mutant_step == reference_step);
     assert (mutant_in_flight == reference_in_flight);
     assert (mutant_pending == reference_pending);
+`ifndef MUTATED_PENDING_MOVED
+    assert (mutant_pending_moved == reference_pending_moved);
+`endif
     assert (mutant_next_found == reference_next_found);
     assert (mutant_next_position == reference_next_position);
     assert (mutant_next_index == reference_next_index);
@@ -319,7 +329,13 @@ module miter (
     assert (mutant_product_low == reference_product_low);
     assert (mutant_product == reference_product);
     assert (mutant_held_valid == reference_held_valid);
+`ifdef MUTATED_HELD_WORD
+    if (reference_held_valid) begin
+      assert (mutant_held_word == reference_held_word);
+    end
+`else
     assert (mutant_held_word == reference_held_word);
+`endif
     assert (mutant_frame_number == reference_frame_number);
   end
 
