@@ -604,6 +604,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s27_signoff_4_2`
+   * - S28
+     - 721adcc (release 4.2)
+     - clean checkout, both levels, release run with --release, own checks with the delivered netlists' proofs, hand-off views, mutant proofs: SIGNOFF PASS for both levels, 8 of 8 proof cases, layouts S21's and views S27's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s28_release_4_2`
 
 CI times
 --------
@@ -626,4 +637,5 @@ a881e37    record of S24                             1,014 s     nothing
 e701e8b    README after release 4.1                  1,033 s     nothing
 38c0df5    record of S25                             1,138 s     nothing
 83b56eb    final netlist proof, broken copies        894 s       run S26, formal proofs
+721adcc    release 4.2                               997 s       release run S28
 =========  ========================================  ==========  =============================
