@@ -638,4 +638,5 @@ e701e8b    README after release 4.1                  1,033 s     nothing
 38c0df5    record of S25                             1,138 s     nothing
 83b56eb    final netlist proof, broken copies        894 s       run S26, formal proofs
 721adcc    release 4.2                               997 s       release run S28
+e038dbd    record of S28                             863 s       mutant proofs, 222 s
 =========  ========================================  ==========  =============================
