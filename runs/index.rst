@@ -615,6 +615,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s28_release_4_2`
+   * - S29
+     - 5d8b3a0 (after release 4.2)
+     - clean checkout, both levels, whole sign-off with the record check against S27, own checks with the delivered netlists' proofs, hand-off views, mutant proofs from the shared miter: SIGNOFF PASS for both levels, 8 of 8 proof cases, layouts S21's and views S28's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s29_after_release_4_2`
 
 CI times
 --------
