@@ -77,18 +77,23 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) --top $(BENCH_TOP) $(SIM_MODELS)
 
-.PHONY: sim sim-gates
-sim:
-	@$(BENCH_RUNS) | while read -r run; do \
-		echo "sim: $$run"; \
-		$(SIM) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+# The bench ends with $$finish whether it passed or not, so a run passes only on exit 0 and a line
+# "BENCH PASS" in its log. Each run's log is kept in SIM_DIR.
+SIM_DIR ?= build/sim
+bench_runs = @mkdir -p $(SIM_DIR) && $(BENCH_RUNS) | while read -r run; do \
+		log=$(SIM_DIR)/$(1)_$$(echo "$$run" | tr -c 'a-zA-Z0-9\n' '_').log; \
+		echo "$(1): $$run"; \
+		$(SIM) $(2) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		grep -E '^BENCH (PASS|FAIL)' $$log; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || { echo "$(1): $$run failed (exit $$status), log $$log"; exit 1; }; \
 	done
 
+.PHONY: sim sim-gates
+sim:
+	$(call bench_runs,sim,$(RTL_FILES))
+
 sim-gates: $(SYNTH_NETLIST)
-	@$(BENCH_RUNS) | while read -r run; do \
-		echo "sim-gates: $$run"; \
-		$(SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) || exit 1; \
-	done
+	$(call bench_runs,sim-gates,$(SYNTH_NETLIST))
 
 # Synthesis with every module kept, for cell counts by unit
 # The netlist is for measurement only and never goes to layout.
