@@ -258,15 +258,17 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Sign off every level from the one synthesis, the L first, then prove the bench's unobservable mutants once,
-# and fail at the end if any level or proof failed
+# Sign off every level from the one synthesis, the L first, then prove the bench's unobservable mutants once
+# and run the bench on the proofs' counterexample mutants, and fail at the end if any level or proof failed
 signoff:
 	@failed=""; for level in $(LEVELS); do \
 		echo "signoff: level $$level"; \
 		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
 	echo "signoff: mutant proofs"; \
-	$(MAKE) --no-print-directory prove-survivors || failed="$$failed prove-survivors"; \
+	for target in prove-survivors bench-kills bench-kills-broken; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
 	echo "signoff: every level passed the sign-off command and its own checks, and every mutant proof held"
 
@@ -288,6 +290,38 @@ FORMAL_TIMEOUT ?= 1200
 
 prove-survivors:
 	python3 tests/formal/prove.py --out $(FORMAL_DIR) --timeout $(FORMAL_TIMEOUT)
+
+# The bench kills each counterexample mutant of the proofs
+# Each patch is applied to a copy of the RTL, and the bench must end a run of that copy with BENCH FAIL; a
+# patch that does not apply, leaves the RTL unchanged, or stops the bench without its verdict fails. The
+# broken input is a survivor, which the bench passes.
+KILL_DIR ?= $(FORMAL_DIR)/bench_kills
+KILL_PATCHES ?= $(shell awk '$$2 == "counterexample" {print $$1}' tests/formal/*/cases.txt)
+KILL_SURVIVOR := tests/cases/mutants/req_sync_first_stage_unreset.patch
+
+.PHONY: bench-kills bench-kills-broken
+
+bench-kills:
+	@[ -n "$(strip $(KILL_PATCHES))" ] || { echo "bench-kills: no counterexample case in tests/formal"; exit 1; }
+	@for patch in $(KILL_PATCHES); do \
+		name=$$(basename $$patch .patch); copy=$(KILL_DIR)/$$name; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+		patch -s -p1 --batch --no-backup-if-mismatch -d $$copy -i $(CURDIR)/$$patch \
+			|| { echo "bench-kills: $$patch does not apply"; exit 1; }; \
+		if diff -rq rtl $$copy/rtl > /dev/null; then echo "bench-kills: $$patch left the RTL unchanged"; exit 1; fi; \
+		if $(MAKE) --no-print-directory sim RTL_FILES="$(patsubst rtl/%,$$copy/rtl/%,$(RTL_FILES))" \
+			SIM_DIR=$$copy/sim > $$copy/sim.log 2>&1; then \
+			echo "bench-kills: $$name passed the bench where it must fail, log $$copy/sim.log"; exit 1; fi; \
+		verdict=$$(grep -m 1 "^BENCH FAIL" $$copy/sim.log) \
+			|| { tail -5 $$copy/sim.log; echo "bench-kills: $$name stopped the bench without its verdict"; exit 1; }; \
+		run=$$(grep -m 1 "^sim: .* failed (exit" $$copy/sim.log | sed 's/^sim: //; s/ failed (exit.*//'); \
+		echo "bench-kills: $$name killed by $$run, $$verdict"; \
+	done
+
+bench-kills-broken:
+	@mkdir -p $(KILL_DIR)
+	@$(call expect_failure,bench-kills-broken,$(KILL_DIR)/broken.log,passed the bench where it must fail,\
+		$(MAKE) --no-print-directory bench-kills KILL_PATCHES=$(KILL_SURVIVOR) KILL_DIR=$(KILL_DIR)/broken)
 
 # At most one delay cell ahead of each SRAM input, on the final layout and on a copy with two more
 check-sram-inputs: $(FINAL_DIR)/final.def

@@ -853,7 +853,8 @@ response rule of the register block. Inputs that a neighbour returns from what
 it was given (SRAM and peak-table read data, the register block's responses)
 are shared by both copies. k-induction with the solver closes each proof, and
 the same miter finds a counterexample on a mutant of the same unit that the
-testbench kills (``tests/cases/mutants``). Run S27 gives the depths and times.
+testbench kills (``tests/cases/mutants``; ``make bench-kills`` runs the bench on
+each). Run S27 gives the depths and times.
 
 .. list-table::
    :header-rows: 1
