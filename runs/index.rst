@@ -626,6 +626,17 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s29_after_release_4_2`
+   * - S30
+     - 66acf0d (after release 4.2)
+     - clean checkout, both levels, whole sign-off with the record check against S27, own checks, hand-off views, mutant proofs, and the bench on the proofs' counterexample mutants with its broken input: SIGNOFF PASS for both levels, 8 of 8 proof cases, 4 of 4 mutants killed, layouts S21's and views S28's byte for byte
+     - +0.236 (L), +0.217 (derivative), sign-off
+     - 0
+     - +0.051 (L), +0.054 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 52,593 (L), 53,251 (derivative)
+     - 825,004 (L), 829,063 (derivative)
+     - :doc:`s30_bench_kills`
 
 CI times
 --------
@@ -650,4 +661,6 @@ e701e8b    README after release 4.1                  1,033 s     nothing
 83b56eb    final netlist proof, broken copies        894 s       run S26, formal proofs
 721adcc    release 4.2                               997 s       release run S28
 e038dbd    record of S28                             863 s       mutant proofs, 222 s
+5d8b3a0    README after release 4.2                  869 s       nothing (landing)
+7f27d19    record of S29                             948 s       sign-off run S30
 =========  ========================================  ==========  =============================
