@@ -663,4 +663,5 @@ e701e8b    README after release 4.1                  1,033 s     nothing
 e038dbd    record of S28                             863 s       mutant proofs, 222 s
 5d8b3a0    README after release 4.2                  869 s       nothing (landing)
 7f27d19    record of S29                             948 s       sign-off run S30
+061d608    bench kills, record of S30                890 s       nothing
 =========  ========================================  ==========  =============================
