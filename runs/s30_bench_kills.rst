@@ -14,7 +14,7 @@ After S29 two commits changed checks:
   stops.
 - 66acf0d adds ``make bench-kills``: each counterexample mutant of the proofs is
   applied to a copy of the RTL, and the bench must end a run of that copy with
-  ``BENCH FAIL``. It replaces the check by hand of S27. Its broken input,
+  ``BENCH FAIL``. It replaces the unscripted bench runs of S27. Its broken input,
   ``make bench-kills-broken``, is mutant 20 (the request stage not reset), which
   the bench passes, so the check must fail on it. ``make signoff`` runs both after
   the mutant proofs.
