@@ -292,9 +292,9 @@ prove-survivors:
 	python3 tests/formal/prove.py --out $(FORMAL_DIR) --timeout $(FORMAL_TIMEOUT)
 
 # The bench kills each counterexample mutant of the proofs
-# Each patch is applied to a copy of the RTL, and the bench must end a run of that copy with BENCH FAIL; a
-# patch that does not apply, leaves the RTL unchanged, or stops the bench without its verdict fails. The
-# broken input is a survivor, which the bench passes.
+# Each patch is applied to a copy of the RTL as the proofs apply it, and the bench must end a run of that copy
+# with BENCH FAIL; a patch that does not apply, leaves the RTL unchanged, or stops the bench without its
+# verdict fails. The broken input is a survivor, which the bench passes.
 KILL_DIR ?= $(FORMAL_DIR)/bench_kills
 KILL_PATCHES ?= $(shell awk '$$2 == "counterexample" {print $$1}' tests/formal/*/cases.txt)
 KILL_SURVIVOR := tests/cases/mutants/req_sync_first_stage_unreset.patch
@@ -305,10 +305,7 @@ bench-kills:
 	@[ -n "$(strip $(KILL_PATCHES))" ] || { echo "bench-kills: no counterexample case in tests/formal"; exit 1; }
 	@for patch in $(KILL_PATCHES); do \
 		name=$$(basename $$patch .patch); copy=$(KILL_DIR)/$$name; \
-		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
-		patch -s -p1 --batch --no-backup-if-mismatch -d $$copy -i $(CURDIR)/$$patch \
-			|| { echo "bench-kills: $$patch does not apply"; exit 1; }; \
-		if diff -rq rtl $$copy/rtl > /dev/null; then echo "bench-kills: $$patch left the RTL unchanged"; exit 1; fi; \
+		python3 tests/formal/prove.py --mutate $$patch $$copy || exit 1; \
 		if $(MAKE) --no-print-directory sim RTL_FILES="$(patsubst rtl/%,$$copy/rtl/%,$(RTL_FILES))" \
 			SIM_DIR=$$copy/sim > $$copy/sim.log 2>&1; then \
 			echo "bench-kills: $$name passed the bench where it must fail, log $$copy/sim.log"; exit 1; fi; \

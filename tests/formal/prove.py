@@ -36,26 +36,30 @@ def read_cases(folder):
     return cases
 
 
+def mutate(patch, copy):
+    """Copy the RTL to copy/rtl and apply the mutant, which must apply and change the copy."""
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(REPOSITORY / "rtl", copy / "rtl")
+    result = subprocess.run(["patch", "-p1", "--batch", "--no-backup-if-mismatch", "-d", str(copy),
+                             "-i", str(patch)], capture_output=True, text=True)
+    if result.returncode:
+        raise Failure(f"{patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    changed = subprocess.run(["diff", "-rq", str(REPOSITORY / "rtl"), str(copy / "rtl")], capture_output=True, text=True)
+    if changed.returncode != 1:
+        raise Failure(f"{patch.name} left the copy of the RTL unchanged")
+
+
 def prepare(folder, patch, work):
     """Lay out the reference, the patched copy, the shared models and the proof's files."""
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     shutil.copytree(REPOSITORY / "rtl", work / "reference" / "rtl")
-    shutil.copytree(REPOSITORY / "rtl", work / "mutant" / "rtl")
+    mutate(patch, work / "mutant")
     if (PROOFS / "models").is_dir():
         shutil.copytree(PROOFS / "models", work / "models")
     for item in folder.iterdir():
         if item.is_file():
             shutil.copy(item, work / item.name)
-
-    # Apply the mutant and make sure it changed the copy
-    result = subprocess.run(["patch", "-p1", "--batch", "--no-backup-if-mismatch", "-d", str(work / "mutant"),
-                             "-i", str(patch)], capture_output=True, text=True)
-    if result.returncode:
-        raise Failure(f"{patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
-    changed = subprocess.run(["diff", "-rq", str(work / "reference"), str(work / "mutant")], capture_output=True, text=True)
-    if changed.returncode != 1:
-        raise Failure(f"{patch.name} left the copy of the RTL unchanged")
 
 
 def depth_of(sby_file):
@@ -131,8 +135,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/formal", help="folder of the work folders")
     parser.add_argument("--timeout", type=int, default=1200, help="wall-clock limit of one case in seconds")
+    parser.add_argument("--mutate", nargs=2, metavar=("PATCH", "COPY"),
+                        help="only copy the RTL to COPY/rtl with the mutant PATCH applied, for the bench")
     parser.add_argument("proofs", nargs="*", help="proof folders of tests/formal, all by default")
     args = parser.parse_args()
+
+    if args.mutate:
+        patch, copy = (Path(item).resolve() for item in args.mutate)
+        try:
+            mutate(patch, copy)
+        except Failure as error:
+            sys.exit(f"prove: {error}")
+        return
 
     if shutil.which("sby") is None:
         sys.exit("prove: no SymbiYosys (sby) on PATH")
