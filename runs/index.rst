@@ -664,4 +664,5 @@ e038dbd    record of S28                             863 s       mutant proofs, 
 5d8b3a0    README after release 4.2                  869 s       nothing (landing)
 7f27d19    record of S29                             948 s       sign-off run S30
 061d608    bench kills, record of S30                890 s       nothing
+4c5bd10    mutants applied by prove.py alone         927 s       nothing
 =========  ========================================  ==========  =============================

@@ -55,5 +55,11 @@ stage (depth 12, 4 s), ``held_word`` (depth 28, 66 s), the next-candidate gate
 lines; 44 lines of the log read "fails as it must", 19 "failed as it must" (one
 more than S29, the new broken input) and 8 "counterexample as it must".
 
+After S30, 4c5bd10 made ``make bench-kills`` apply each mutant with the proofs'
+own function (``tests/formal/prove.py --mutate``) instead of a copy of its
+checks in the Makefile. Outside a sign-off run, ``make prove-survivors`` then gave
+the same 8 verdicts at the same depths in 224 s, ``make bench-kills`` the same
+four kills, and ``make bench-kills-broken`` failed as it must.
+
 Not run: the strict antenna deck for a top's GDS, metal fill and density, and a
 release run, which is S28.
