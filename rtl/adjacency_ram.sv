@@ -30,7 +30,10 @@ module adjacency_ram (
   assign axi_start = axi_req && !adj_busy && !assign_busy;
   assign adj_busy = axi_issued || axi_reading || axi_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macro keeps its contents through a core reset, so its inputs change only on clock edges, and so does
+  // every register that forms their address, data and write select. These take the reset at a clock edge, and
+  // the asynchronous arrival of the reset can only catch the enable of an access that is otherwise settled.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_issued <= 1'b0;
       axi_reading <= 1'b0;
@@ -50,16 +53,10 @@ module adjacency_ram (
   logic [31:0] sram_rdata;
   logic        wdata_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_enable <= 1'b0;
-      sram_write <= 1'b0;
-      sram_addr <= '0;
-    end else begin
-      sram_enable <= axi_start || rd_en;
-      sram_write <= axi_start && axi_write;
-      sram_addr <= axi_start ? axi_addr : rd_addr;
-    end
+  always_ff @(posedge clk) begin
+    sram_enable <= rst_n && (axi_start || rd_en);
+    sram_write <= axi_start && axi_write;
+    sram_addr <= axi_start ? axi_addr : rd_addr;
   end
 
   clock_gate u_wdata_gate (
@@ -69,12 +66,8 @@ module adjacency_ram (
     .gated_clk(wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_wdata <= '0;
-    end else begin
-      sram_wdata <= axi_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= axi_wdata;
   end
 
   sram_1p_256x32 u_sram (

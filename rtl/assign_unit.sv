@@ -111,7 +111,9 @@ module assign_unit #(
   assign finish = running && step == 4'd8;
   assign assign_busy = waiting || running;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence takes the reset at a clock edge, because it forms the adjacency SRAM's read enable and, through
+  // assign_busy, its write select.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
     end else if (clear) begin
@@ -125,7 +127,7 @@ module assign_unit #(
 
   // Issue a candidate at step 7 and write it back at the next step 7, seven cycles
   // later, in the cycle that issues the next one, whose reads then see the write.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       step <= '0;
@@ -263,18 +265,12 @@ module assign_unit #(
     .gated_clk(entry_clk)
   );
 
-  always_ff @(posedge candidate_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_index <= '0;
-      candidate_beam <= '0;
-      candidate_source <= '0;
-      candidate_upper <= 1'b0;
-    end else begin
-      candidate_index <= next_index;
-      candidate_beam <= next_beam;
-      candidate_source <= next_source;
-      candidate_upper <= next_upper;
-    end
+  // The candidate has no reset, since it forms the adjacency SRAM's read address
+  always_ff @(posedge candidate_clk) begin
+    candidate_index <= next_index;
+    candidate_beam <= next_beam;
+    candidate_source <= next_source;
+    candidate_upper <= next_upper;
   end
 
   always_ff @(posedge entry_clk or negedge rst_n) begin

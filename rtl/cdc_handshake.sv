@@ -131,18 +131,19 @@ module cdc_handshake (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-      req_wstrb <= '0;
     end else begin
       req_valid <= capture;
-      if (capture) begin
-        req_write <= held_write;
-        req_addr <= held_addr;
-        req_wdata <= held_wdata;
-        req_wstrb <= held_wstrb;
-      end
+    end
+  end
+
+  // The captured payload has no reset, so that a core reset never changes the
+  // adjacency SRAM's address or data between clock edges.
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      req_write <= held_write;
+      req_addr <= held_addr;
+      req_wdata <= held_wdata;
+      req_wstrb <= held_wstrb;
     end
   end
 

@@ -157,7 +157,8 @@ module csr (
   assign adj_addr = req_addr[9:2];
   assign adj_wdata = req_wdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the reset at a clock edge, because the request forms the adjacency SRAM's write select
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       adj_req <= 1'b0;
     end else if (adj_access) begin

@@ -86,11 +86,18 @@ module peak_table #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_data_q[p] <= '0;
-      end else begin
+    // Port 0's data has no reset, since it forms the adjacency SRAM's read address
+    if (p == 0) begin : g_address_port
+      always_ff @(posedge clk) begin
         read_data_q[p] <= read_value[p];
+      end
+    end else begin : g_other_port
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_data_q[p] <= '0;
+        end else begin
+          read_data_q[p] <= read_value[p];
+        end
       end
     end
   end

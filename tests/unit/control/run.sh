@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD_DIR:-build/control/unit}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl="rtl/axi_lite_slave.sv rtl/cdc_handshake.sv rtl/csr.sv rtl/id_value.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv"
-kit="-v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v -Wno-SPECIFYIGN tests/unit/control/kit_cells.vlt"
+kit="-v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v -Wno-SPECIFYIGN tests/unit/control/kit_cells.vlt tests/unit/control/reset_use.vlt"
 mkdir -p $build
 
 # lint the control units
