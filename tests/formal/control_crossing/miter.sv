@@ -363,10 +363,6 @@ module miter (
     assert (reference_bresp == mutant_bresp);
     assert (reference_rresp == mutant_rresp);
     assert (reference_rdata == mutant_rdata);
-    assert (reference_req_write == mutant_req_write);
-    assert (reference_req_addr == mutant_req_addr);
-    assert (reference_req_wdata == mutant_req_wdata);
-    assert (reference_req_wstrb == mutant_req_wstrb);
     assert (reference_core_reset_stages == mutant_core_reset_stages);
     assert (reference_core_mark_stages == mutant_core_mark_stages);
     assert (reference_mark_stages == mutant_mark_stages);
@@ -382,6 +378,17 @@ module miter (
     // mutated stage, apart only in core reset
     if (reference_request_first != mutant_request_first) begin
       assert (!reference_core_rst_sync_n);
+    end
+
+    // captured payload, which has no reset, from its capture until the response
+    if (reference_req_valid) begin
+      assert (reference_busy);
+    end
+    if (reference_busy) begin
+      assert (reference_req_write == mutant_req_write);
+      assert (reference_req_addr == mutant_req_addr);
+      assert (reference_req_wdata == mutant_req_wdata);
+      assert (reference_req_wstrb == mutant_req_wstrb);
     end
 
     // held payload while a request is up

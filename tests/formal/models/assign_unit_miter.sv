@@ -256,16 +256,34 @@ module miter (
   );
 
   // Constrain the clock and the reset
-  // This proof needs no minimum reset length and no rule on the detector's writes,
-  // frame_detected, clear or adj_busy, so it asks for no edge inside a reset and
-  // leaves those inputs free.
+  // The sequence takes the reset at a clock edge, so a reset must span one edge. The
+  // proof needs no longer reset and no rule on the detector's writes, frame_detected,
+  // clear or adj_busy, and leaves those inputs free.
+  logic [3:0] reset_edges;
+
   clock_reset_rules #(
-    .RESET_EDGES(0)
+    .RESET_EDGES(1)
   ) u_rules (
     .clock(clock),
     .reset_n(reset_n),
-    .reset_edges()
+    .reset_edges(reset_edges)
   );
+
+  // Track when the registers without an asynchronous reset are defined
+  // The sequence is defined from the first edge inside the first reset, and the
+  // candidate, which has no reset, from the issue that loads it and sets in_flight.
+  logic settled = 1'b0;
+  logic settled_now;
+  logic candidate_loaded = 1'b0;
+  logic candidate_loaded_now;
+
+  assign settled_now = settled || reset_edges != 4'd0;
+  assign candidate_loaded_now = candidate_loaded || (settled_now && reference_in_flight);
+
+  always @($global_clock) begin
+    settled <= settled_now;
+    candidate_loaded <= candidate_loaded_now;
+  end
 
   always @* begin
     // the interface, Ports: scan_en low in functional mode
@@ -302,10 +320,20 @@ module miter (
   always @* begin
     assert (mutant_shadow_valid == reference_shadow_valid);
     assert (mutant_shadow_upper == reference_shadow_upper);
-    assert (mutant_waiting == reference_waiting);
-    assert (mutant_running == reference_running);
-    assert (mutant_step == reference_step);
-    assert (mutant_in_flight == reference_in_flight);
+    if (settled_now) begin
+      assert (mutant_waiting == reference_waiting);
+      assert (mutant_running == reference_running);
+      assert (mutant_step == reference_step);
+      assert (mutant_in_flight == reference_in_flight);
+
+      // the steps that the sequence reaches, and a loaded candidate where steps 1 and 2
+      // read its source beam
+      assert (reference_step <= 4'd8);
+      assert (reference_running == (reference_step != 4'd0));
+      if (reference_step == 4'd1 || reference_step == 4'd2) begin
+        assert (candidate_loaded_now);
+      end
+    end
     assert (mutant_pending == reference_pending);
 `ifndef MUTATED_PENDING_MOVED
     assert (mutant_pending_moved == reference_pending_moved);
@@ -316,10 +344,12 @@ module miter (
     assert (mutant_next_beam == reference_next_beam);
     assert (mutant_next_source == reference_next_source);
     assert (mutant_next_upper == reference_next_upper);
-    assert (mutant_candidate_index == reference_candidate_index);
-    assert (mutant_candidate_beam == reference_candidate_beam);
-    assert (mutant_candidate_source == reference_candidate_source);
-    assert (mutant_candidate_upper == reference_candidate_upper);
+    if (candidate_loaded_now) begin
+      assert (mutant_candidate_index == reference_candidate_index);
+      assert (mutant_candidate_beam == reference_candidate_beam);
+      assert (mutant_candidate_source == reference_candidate_source);
+      assert (mutant_candidate_upper == reference_candidate_upper);
+    end
     assert (mutant_candidate_bin == reference_candidate_bin);
     assert (mutant_candidate_power == reference_candidate_power);
     assert (mutant_match_found == reference_match_found);
