@@ -348,6 +348,28 @@ puts [format "cts: %d ADC pin registers hang on %s through %d leaf buffers, %.3f
   [llength $adc_flops] [$joined getName] $leaves [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   $adc_mean [expr {$adc_mean - [mean $arrivals]}]]
 
+# Delay the samples
+# The branch may lead the other port registers only by what the port skew limit leaves, so the ADC pin
+# registers can still be clocked too late for the hold that the integration notes publish at the ADC pins.
+# A delay cell ahead of each register's data input shortens that hold by its own delay, and the samples keep
+# most of their setup margin.
+set adc_delays 0
+foreach inst $adc_flops {
+  set data [$inst findITerm D]
+  set sample_net [$data getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $adc_delay_cell] adc_sample_delay_$adc_delays]
+  set delayed_net [odb::dbNet_create $block adc_sample_delayed_$adc_delays]
+  $data disconnect
+  [$delay findITerm A] connect $sample_net
+  [$delay findITerm X] connect $delayed_net
+  $data connect $delayed_net
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  incr adc_delays
+}
+set_dont_touch [get_cells adc_sample_delay_*]
+puts "cts: $adc_delays ADC samples pass a $adc_delay_cell ahead of their registers"
+
 # Time with the tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now
 # that the tree stands, with the SRAMs' own hold margin.

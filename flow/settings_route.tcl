@@ -34,6 +34,10 @@ set sram_branch_reach 500
 set adc_clock_lead 0.35
 set adc_clock_buffer sg13g2_buf_8
 
+# A delay cell ahead of each ADC pin register keeps the hold that the samples need at the pins within what
+# the integration notes publish.
+set adc_delay_cell sg13g2_dlygate4sd2_1
+
 # A first guess of the branch delay per micron from the tree net, in ns.
 set branch_per_um 0.0003
 
