@@ -16,7 +16,8 @@ grep -m 3 "ERROR\|FAIL\|$(3)" $(2); \
 echo "$(1): failed as it must"
 endef
 
-.PHONY: scan-shift scan-shift-broken xcheck xcheck-rtl xcheck-gates xcheck-broken clock-trees clock-trees-broken
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-rtl xcheck-gates xcheck-broken clock-trees clock-trees-broken \
+	sim-monitors
 
 # Scan shift through every chain
 # The chains are stitched after global placement, so only the final netlist shows them as delivered.
@@ -109,3 +110,21 @@ clock-trees-broken:
 		$(CLOCK_LATE_DEF)) -eq 3 || { echo "clock-trees-broken: $(CLOCK_DEF) lacks SRAM branches 0 and 1"; exit 1; }
 	@$(call expect_failure,clock-trees-broken,$(CHECKS_DIR)/clock_trees/late_sram.log,leads over the first flop,\
 		DEF=$(CLOCK_LATE_DEF) SPEF_SLOW=$(CLOCK_SPEF_SLOW) SPEF_FAST=$(CLOCK_SPEF_FAST) $(CLOCK_CHECK))
+
+# Every bench run on the RTL with the SRAM input monitors bound in, which fail a run where an input of the
+# adjacency SRAM, or the next address, write select or write data formed for it, changes between rising edges
+SIM_MONITORS_DIR ?= build/sim_monitors
+SRAM_MONITORS := tests/sram_inputs/sram_input_monitors.sv
+
+sim-monitors:
+	@mkdir -p $(SIM_MONITORS_DIR) && $(BENCH_RUNS) | while read -r run; do \
+		log=$(SIM_MONITORS_DIR)/sim-monitors_$$(echo "$$run" | tr -c 'a-zA-Z0-9\n' '_').log; \
+		start=$$(date +%s.%N); \
+		$(SIM) $(RTL_FILES) $(SRAM_MONITORS) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+			grep -m 3 '^ERROR' $$log || tail -5 $$log; \
+			echo "sim-monitors: $$run failed (exit $$status) after $$seconds s, log $$log"; exit 1; \
+		fi; \
+		echo "sim-monitors: $$run passed in $$seconds s"; \
+	done
