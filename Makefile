@@ -206,7 +206,7 @@ check-floorplan-broken: $(FLOW_DIR)/6_place.def
 # The flow stops on an unmatched constraint, an unconstrained endpoint, a misplaced macro or a loose
 # supply pin. The placed netlist is then proved equal to the RTL and the placed layout is held to its
 # limits and to the floorplan. Each step is a target of its own so that the CI script counts them.
-CI_STEPS ?= unit ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken \
+CI_STEPS ?= unit sim-monitors ci-function place ci-equivalence ci-early check-floorplan check-floorplan-broken \
 	rect-place rect-ci-equivalence rect-ci-early rect-check-floorplan rect-check-floorplan-broken
 FLOW_EQ_RUN = $(shell mkdir -p $(FLOW_DIR)/equivalence && cd $(FLOW_DIR)/equivalence && pwd -P)
 
@@ -258,19 +258,20 @@ CLOCK_SPEF_FAST = $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Sign off every level from the one synthesis, the L first, then prove the bench's unobservable mutants once
-# and run the bench on the proofs' counterexample mutants, and fail at the end if any level or proof failed
+# Sign off every level from the one synthesis, the L first, then run the bench with the adjacency SRAM's input
+# monitors, prove the bench's unobservable mutants once and run the bench on the proofs' counterexample
+# mutants, and fail at the end if any level, check or proof failed
 signoff:
 	@failed=""; for level in $(LEVELS); do \
 		echo "signoff: level $$level"; \
 		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
-	echo "signoff: mutant proofs"; \
-	for target in prove-survivors bench-kills bench-kills-broken; do \
+	echo "signoff: SRAM input monitors and mutant proofs"; \
+	for target in sim-monitors prove-survivors bench-kills bench-kills-broken; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
-	echo "signoff: every level passed the sign-off command and its own checks, and every mutant proof held"
+	echo "signoff: every level passed the sign-off command and its own checks, the SRAM input monitors passed, and every mutant proof held"
 
 signoff-level: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

@@ -130,3 +130,17 @@ says = ": got "
 patch = "tests/cases/faults/rank_merge_stale_list.patch"
 command = "env DEPTHS=3 bash tests/unit/backend/run.sh"
 says = "consecutive_groups failed"
+
+# The adjacency SRAM's inputs must change only on clock edges, which zero-delay simulation cannot show in a
+# word, so the project's monitors watch the macro's pins and the next values that its unit forms. Each fault
+# puts back release 4.2's asynchronous clear, once on the SRAM's input registers and once on the candidate
+# registers that form its read address, which only the second monitor sees.
+[[fault]]
+patch = "tests/cases/faults/adjacency_inputs_async_clear.patch"
+command = "make --no-print-directory sim-monitors"
+says = "u_sram.u_macro.u_input_monitor"
+
+[[fault]]
+patch = "tests/cases/faults/adjacency_candidate_async_clear.patch"
+command = "make --no-print-directory sim-monitors"
+says = "next address changed"

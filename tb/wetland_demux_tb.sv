@@ -915,7 +915,7 @@ module wetland_demux_tb;
 
   // Case flow
 
-  task automatic configure(input string name);
+  task automatic configure(input string name, input bit keep_adjacency = 0);
     logic [11:0] address;
 
     write_register(CTRL_ADDR, 0);
@@ -928,7 +928,8 @@ module wetland_demux_tb;
       address = config_words[2 * pair][11:0];
       if (config_words[2 * pair][31:12] != 0)
         fail($sformatf("case %s: configuration address %08h", name, config_words[2 * pair]));
-      write_register(address, config_words[2 * pair + 1]);
+      if (!(keep_adjacency && address >= ADJ_BASE && address < ADJ_BASE + 12'h400))
+        write_register(address, config_words[2 * pair + 1]);
     end
     if (config_pairs == 0 || config_words[2 * config_pairs - 2] != CTRL_ADDR || config_words[2 * config_pairs - 1] != 1)
       fail($sformatf("case %s: the configuration does not end by enabling", name));
@@ -2043,6 +2044,207 @@ module wetland_demux_tb;
     run_case(case_name);
   endtask
 
+  // Adjacency words across core resets
+
+  localparam int WRITE_POINTS = 4;
+  localparam int READ_POINTS = 2;
+  localparam int WRITE_SWEEP_CYCLES = 9;
+  localparam int CANDIDATE_CYCLES = 7;
+
+  // Reset points in ns after a core edge
+  real write_points [0:WRITE_POINTS-1] = '{0.1, 0.84, 3.3, 6.0};
+  real read_points [0:READ_POINTS-1] = '{0.84, 6.0};
+
+  logic [31:0] adjacency_words [0:255];
+  int adjacency_generation = 0;
+  int adjacency_resets = 0;
+  int adjacency_checked = 0;
+  int adjacency_readbacks = 0;
+
+  // Shifting the generation above the address and multiplying by an odd
+  // factor keeps every value of the run distinct.
+  function automatic logic [31:0] adjacency_pattern(input int address, input int generation);
+    return ((32'(generation) << 8) | 32'(address)) * 32'h9e37_79b1 ^ 32'h3980_3fea;
+  endfunction
+
+  function automatic string add_point(input string text, input real point, input int index, input int count);
+    return {text, index == 0 ? "" : (index == count - 1 ? " and " : ", "), $sformatf("%0.2f", point)};
+  endfunction
+
+  // Only the word of the write under way may have changed, to its new value,
+  // which it must hold once the write was answered OKAY.
+  function automatic void judge_adjacency(input string when, input int address, input logic [31:0] data,
+                                          input int written, input logic [31:0] new_value, input bit answered);
+    adjacency_checked++;
+    if (address == written && data === new_value)
+      adjacency_words[address] = data;
+    else if (address == written && answered)
+      fail($sformatf("%s: ADJ[%0d] reads %08h after its write of %08h was answered OKAY", when, address, data,
+                     new_value));
+    else if (address == written && data !== adjacency_words[address])
+      fail($sformatf("%s: ADJ[%0d] reads %08h, neither its old %08h nor its new %08h", when, address, data,
+                     adjacency_words[address], new_value));
+    else if (data !== adjacency_words[address])
+      fail($sformatf("%s: ADJ[%0d] reads %08h, expected %08h", when, address, data, adjacency_words[address]));
+  endfunction
+
+  task automatic read_adjacency(input string when);
+    logic [31:0] data;
+
+    for (int address = 0; address < 256; address++) begin
+      read_register(ADJ_BASE + 12'(4 * address), data);
+      judge_adjacency(when, address, data, -1, 0, 0);
+    end
+    adjacency_readbacks++;
+  endtask
+
+  // Write an ADJ word with a core reset a given time after the first core edge
+  // past the AW handshake
+  task automatic write_across_reset(input int address, input logic [31:0] value, input real after_ns,
+                                    output logic [1:0] response);
+    int outcome;
+    real accepted_at;
+    real answered_at;
+    real reset_at;
+
+    fork
+      u_axi.write(ADJ_BASE + 12'(4 * address), value, 4'b1111, 0, response, outcome, accepted_at, answered_at);
+      begin
+        do
+          @(posedge fabric_clk);
+        while (!(s_axi_awvalid && s_axi_awready));
+        reset_at = next_core_edge($realtime) + after_ns;
+        #(reset_at - $realtime);
+        pulse_resets(RESET_CORE, core_reset_ns, 0.0);
+        adjacency_resets++;
+      end
+    join
+    if (outcome != DONE)
+      fail($sformatf("the write of %08h to ADJ[%0d] did not complete", value, address));
+  endtask
+
+  // Sweep the core reset over the cycles of an ADJ write, counted from the
+  // first core edge past its handshake. The macro takes the write about five
+  // cycles in, so cycles 0 to 8 span the crossing, the adjacency unit and the
+  // answer, and the sweep must see words both written and left unchanged.
+  task automatic adjacency_write_resets(output int written, output int answered);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    int address;
+    int writes;
+    int cycle_written;
+    string when;
+
+    writes = 0;
+    written = 0;
+    answered = 0;
+    for (int cycle = 0; cycle < WRITE_SWEEP_CYCLES; cycle++) begin
+      cycle_written = 0;
+      for (int point = 0; point < WRITE_POINTS; point++) begin
+
+        // Step by 37, prime to 256, so that every write has an address of its own
+        address = (7 + 37 * writes) % 256;
+        writes++;
+        adjacency_generation++;
+        value = adjacency_pattern(address, adjacency_generation);
+        when = $sformatf("core reset %0.2f ns into cycle %0d of the write of %08h to ADJ[%0d]", write_points[point],
+                         cycle, value, address);
+        write_across_reset(address, value, cycle * core_period_seen() + write_points[point], response);
+
+        // The written word, old or new
+        read_register(ADJ_BASE + 12'(4 * address), data);
+        judge_adjacency(when, address, data, address, value, response == OKAY);
+        if (adjacency_words[address] === value)
+          cycle_written++;
+        if (response == OKAY)
+          answered++;
+        $display("resets: %s, answered %s, the word %s", when, response_name(response),
+                 adjacency_words[address] === value ? "written" : "unchanged");
+      end
+      written += cycle_written;
+      read_adjacency($sformatf("after the resets in cycle %0d of ADJ writes", cycle));
+      $display("resets: cycle %0d of ADJ writes, %0d of %0d words written, all 256 read back", cycle, cycle_written,
+               WRITE_POINTS);
+    end
+    if (written == 0 || written == writes)
+      fail($sformatf("the resets across ADJ writes left %0d of %0d words written, so they missed the write edge",
+                     written, writes));
+  endtask
+
+  // Sweep the core reset over seven core cycles of a frame's assignment,
+  // counted from the first core edge after STATUS.ASSIGN_BUSY is read set. A
+  // candidate takes seven cycles, so one of them holds a candidate's read.
+  task automatic candidate_read_resets();
+    logic [31:0] data;
+    real reset_at;
+    int polls;
+    string when;
+
+    load_case("workload");
+    for (int cycle = 0; cycle < CANDIDATE_CYCLES; cycle++)
+      for (int point = 0; point < READ_POINTS; point++) begin
+        when = $sformatf("core reset %0.2f ns into cycle %0d of an assignment", read_points[point], cycle);
+        configure("workload", 1);
+        comparing = 0;
+        fork
+          play_adc();
+          begin
+            data = 0;
+            for (polls = 0; polls < 2000 && !data[BUSY_BIT]; polls++)
+              read_register(STATUS_ADDR, data);
+            if (!data[BUSY_BIT])
+              fail($sformatf("%s: no assignment was seen", when));
+            reset_at = next_core_edge($realtime) + cycle * core_period_seen() + read_points[point];
+            #(reset_at - $realtime);
+            adc_stop = 1;
+            pulse_resets(RESET_CORE, core_reset_ns, 0.0);
+            adjacency_resets++;
+          end
+        join
+        read_adjacency(when);
+        $display("resets: %s at ADC line %0d, all 256 words read back", when, adc_line);
+      end
+  endtask
+
+  // Distinct ADJ words, then resets across ADJ writes and candidate reads
+  task automatic adjacency_across_resets();
+    int written;
+    int answered;
+    int write_resets;
+    string write_list;
+    string read_list;
+
+    if (write_points[WRITE_POINTS - 1] >= core_period_seen() || read_points[READ_POINTS - 1] >= core_period_seen())
+      fail($sformatf("the reset points do not fit a core period of %0.3f ns", core_period_seen()));
+    write_list = "";
+    for (int point = 0; point < WRITE_POINTS; point++)
+      write_list = add_point(write_list, write_points[point], point, WRITE_POINTS);
+    read_list = "";
+    for (int point = 0; point < READ_POINTS; point++)
+      read_list = add_point(read_list, read_points[point], point, READ_POINTS);
+
+    // Load every word with its own value
+    for (int address = 0; address < 256; address++) begin
+      adjacency_words[address] = adjacency_pattern(address, 0);
+      write_register(ADJ_BASE + 12'(4 * address), adjacency_words[address]);
+    end
+    read_adjacency("after loading");
+    $display("resets: 256 ADJ words loaded and read back");
+
+    $display("resets: core resets across ADJ writes in cycles 0 to %0d at %s ns", WRITE_SWEEP_CYCLES - 1, write_list);
+    adjacency_write_resets(written, answered);
+    write_resets = adjacency_resets;
+    $display("resets: core resets across assignments in cycles 0 to %0d at %s ns", CANDIDATE_CYCLES - 1, read_list);
+    candidate_read_resets();
+
+    $display("resets: %0d core resets across ADJ writes, %0d words written, %0d answered OKAY", write_resets,
+             written, answered);
+    $display("resets: %0d core resets across assignments", adjacency_resets - write_resets);
+    $display("resets: %0d core resets in all, %0d ADJ words checked, %0d of them in %0d readbacks of all 256",
+             adjacency_resets, adjacency_checked, 256 * adjacency_readbacks, adjacency_readbacks);
+  endtask
+
   task automatic test_resets(input int part);
     string own_case;
 
@@ -2052,6 +2254,7 @@ module wetland_demux_tb;
       resets_in_transfers();
       reset_before_transfer();
       address_before_data();
+      adjacency_across_resets();
     end else begin
       ready_mode = READY_RANDOM;
       own_case = case_name;
