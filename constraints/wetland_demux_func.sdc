@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Fabric clock
 # Synthesis and layout read these constraints with fabric_clk_layout_period set to 13.25 ns, their own
-# target for the fabric clock, so that the netlist and layout of release 4.0 are rebuilt unchanged. Left
-# unset, the clock has its specified 15 ns, which sign-off and the hand-off views time.
+# tighter target for the fabric clock. Left unset, the clock has its specified 15 ns, which sign-off and the
+# hand-off views time.
 set fabric_period 15.0
 if {[info exists ::fabric_clk_layout_period]} {
   set fabric_period $::fabric_clk_layout_period

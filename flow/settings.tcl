@@ -12,10 +12,9 @@ set sdc_func constraints/wetland_demux_func.sdc
 set sdc_shift constraints/wetland_demux_shift.sdc
 
 # Fabric clock target of synthesis and layout
-# Synthesis, placement, clock trees and routing time fabric_clk at 13.25 ns, the target that release 4.0
-# was built to, so that its netlist, scan chains, clock trees and wiring are rebuilt byte for byte. Only
-# fabric paths would gain from the specified 15 ns, and every one of them met 13.25 ns. Sign-off, the
-# hand-off views and their checks time the specified 15 ns.
+# Synthesis, placement, clock trees and routing time fabric_clk at 13.25 ns, tighter than the specified
+# 15 ns, as every layout since release 3.0 was built. Only fabric paths would gain from 15 ns, and every one
+# of them meets 13.25 ns. Sign-off, the hand-off views and their checks time the specified 15 ns.
 set layout_fabric_period 13.25
 
 # Kit
