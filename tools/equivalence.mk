@@ -20,11 +20,12 @@ equivalence-final: $(FINAL_NETLIST)
 	[ $$status -eq 0 ] || { tail -5 $(FINAL_EQ_DIR)/final.log; exit 1; }
 
 # Broken copies
-# One copy has a two-input AND of the crossing's write data turned into an OR, and one has the inputs of a
-# NAND with one inverted input swapped in the AXI slave. Under the same settings each must fail with a
+# One copy has a two-input AND on a net of the adjacency unit turned into an OR, and one has two inputs that
+# are not interchangeable swapped in a gate of the AXI slave. Under the same settings each must fail with a
 # counterexample. The checker found such traces within a few dozen clock ticks, while a changed gate of the
-# FFT engine, a whole frame away from any port, was still undecided when a 600 s budget ran out.
-EQ_BROKEN := cell:u_cdc_handshake.held_wdata swap:u_axi_lite_slave
+# FFT engine, a whole frame away from any port, was still undecided when a 600 s budget ran out. The
+# crossing's write data, the first copy's place up to release 4.2, has lost its reset and with it every AND.
+EQ_BROKEN := cell:u_adjacency_ram swap:u_axi_lite_slave
 
 equivalence-final-broken: $(FINAL_NETLIST)
 	@for item in $(EQ_BROKEN); do \
