@@ -637,6 +637,28 @@ something is linked from its row.
      - 52,593 (L), 53,251 (derivative)
      - 825,004 (L), 829,063 (derivative)
      - :doc:`s30_bench_kills`
+   * - S31
+     - d90bc10 to cb00ba2, work tree (release 4.3)
+     - both levels laid out from the netlist whose adjacency SRAM inputs change only on clock edges, sign-off in the work tree: every check passed but the record; hand-off check failed on the L's ADC hold (1.181 ns against 0.97 ns), mended by a delay cell on each sample; own checks of both levels on the mended layouts passed
+     - +0.341 (L, first layout), +0.221 (L), +0.255 (derivative), sign-off
+     - 0
+     - +0.020 (L, first layout), +0.058 (L), +0.020 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 53,084 (L), 52,866 (derivative)
+     - 827,588 (L), 829,451 (derivative)
+     - :doc:`s31_adjacency_inputs`
+   * - S32
+     - 898f475 (release 4.3)
+     - clean checkout, both levels, whole sign-off with --record: SIGNOFF PASS for both levels, 29 passed each; own checks stopped at the hand-off check's broken copy, since the commit still published release 4.2's ADC hold; stopped after the derivative's sign-off
+     - +0.221 (L), +0.255 (derivative), sign-off
+     - 0
+     - +0.058 (L), +0.020 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 53,084 (L), 52,866 (derivative)
+     - 827,588 (L), 829,451 (derivative)
+     - :doc:`s32_signoff_4_3`
 
 CI times
 --------
@@ -665,4 +687,5 @@ e038dbd    record of S28                             863 s       mutant proofs, 
 7f27d19    record of S29                             948 s       sign-off run S30
 061d608    bench kills, record of S30                890 s       nothing
 4c5bd10    mutants applied by prove.py alone         927 s       nothing
+898f475    RTL mend, new layouts, input monitors     1,540 s     sign-off run S32, own checks
 =========  ========================================  ==========  =============================
