@@ -832,6 +832,45 @@ review's faults.
      - The notes give 15 ns as the shortest period.
      - None, a document change.
 
+Release 4.3
+-----------
+
+Release 4.3 mends T1, which a simulation of the reset sweep with the adjacency
+SRAM's inputs printed showed after release 4.2. The fix was worked through the
+RTL of every unit that forms the SRAM's inputs, register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 26 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - An ``ADJ[7]`` write whose access the SRAM takes at an edge, with
+       ``core_rst_n`` falling 0.84 ns later. The synchronized reset clears the
+       SRAM's input registers at once, so ``A_ADDR``, ``A_DIN``, ``A_MEN`` and
+       ``A_WEN`` change between edges, inside the address hold of about 1.4 ns
+       and the enables' setup of about 0.85 ns that the slow Liberty asks. Another
+       word, or a word with bits of neither value, can be written, and candidate
+       reads see the same changes. The registers that feed the SRAM's inputs were
+       cleared the same way, so at the edge that the reset reaches an address or
+       write select could be loaded half-changed. No timing check covers the
+       reset's assertion, and zero-delay simulation writes the right word.
+     - Every input of the SRAM, and every register that forms its address, data
+       and write select, changes only on ``core_clk`` edges, and only the
+       enable can be caught by the reset's arrival (:doc:`spec`, Clocks and
+       resets).
+     - Run ``resets +part=1`` of the testbench, which asserts the core reset
+       within the cycles of ``ADJ`` writes and candidate reads and reads every
+       word back, and ``make sim-monitors``, whose monitors of the SRAM's inputs
+       and of their next values fail every run on a change between clock edges.
+       It fails on release 4.2's RTL and on the two faults planted for it
+       (run S31).
+
 Mutants that survive the bench
 ------------------------------
 
@@ -839,12 +878,15 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 in
 control logic. Seven survived the bench of releases 2.0 to 4.0 in runs S9, S11,
 S12 and S22. B1 also left seven, five of them the same. Release 4.1's bench
 checks that every AXI response holds between its valids, which catches the read
-error branch's mutant, so six survive it.
-Three of the seven change a port or an SRAM pin under legal stimulus and are
+error branch's mutant, so six survive it. On release 4.3's RTL the check sets
+``held_word``'s mutant aside by rule and draws peak-table entry 3 without its
+reset in its place, which survives as well (run S31).
+Three of the eight change a port or an SRAM pin under legal stimulus and are
 caught by a unit test, which the sign-off configuration plants as a fault
-(``tests/cases/faults``). The other four change nothing that legal stimulus can
+(``tests/cases/faults``). The other five change nothing that legal stimulus can
 observe, and each is proved so by a miter of its unit and a mutated copy
-(``tests/formal``, ``make prove-survivors``). The miter drives both copies from
+(``tests/formal``, ``make prove-survivors``). ``held_word``'s proof stays,
+although the check no longer counts that mutant. The miter drives both copies from
 the same inputs and compares every output where its neighbour reads it, under
 the rules that the specification states: scan and test mode low, each reset
 asserted asynchronously and at least as long as the proof needs (no more than
@@ -854,7 +896,7 @@ it was given (SRAM and peak-table read data, the register block's responses)
 are shared by both copies. k-induction with the solver closes each proof, and
 the same miter finds a counterexample on a mutant of the same unit that the
 testbench kills (``tests/cases/mutants``; ``make bench-kills`` runs the bench on
-each). Run S27 gives the depths and times.
+each). Run S32 gives the depths and times.
 
 .. list-table::
    :header-rows: 1
@@ -895,8 +937,9 @@ each). Run S27 gives the depths and times.
        the FIFO loads a word only when it is accepted.
      - Proof ``held_word``: ``push_data`` compared while ``push_valid`` is high,
        the write-back and adjacency addresses while enabled, every other output
-       in every cycle, with no reset length and no rule on the detector's or the
-       register block's inputs. Induction at depth 28 (14 cycles).
+       in every cycle, a reset over at least one clock edge and no rule on the
+       detector's or the register block's inputs. Induction at depth 28
+       (14 cycles). The sign-off check sets this mutant aside from release 4.3.
    * - ``target_fifo``: ``read_done`` is never reset
      - The flip-flop loads ``read_enable``, which is low in reset, at the first
        clock edge of a reset, and every legal reset spans 16 edges or more.
@@ -909,5 +952,13 @@ each). Run S27 gives the depths and times.
      - The next-candidate registers load in every cycle the value they already
        hold. Only their clock power changes, which no port or SRAM pin shows.
      - Proof ``next_candidate_gate``: the outputs compared as in ``held_word``,
-       with the clock gate cell modelled as a latch and an AND, no reset length
-       and no rule on the inputs. Induction at depth 28 (14 cycles).
+       with the clock gate cell modelled as a latch and an AND, a reset over at
+       least one clock edge and no rule on the inputs. Induction at depth 28
+       (14 cycles).
+   * - ``peak_table``: entry 3 (beam 1, rank 0) is never reset
+     - The entry keeps its old value through a reset, but the detector writes
+       every rank of every beam through W0 before the assignment, the only
+       reader, starts on a frame set completed since the reset.
+     - Proof ``peak_entry``: the read ports compared once W0 has written every
+       entry since the reset, entry 3 held equal once written, no reset length.
+       Induction at depth 3.

@@ -10,18 +10,14 @@ Everything in this guide holds for both levels, except what the part headed
 Rectangular derivative gives for the rectangle. This guide gives what you need
 to place, connect, time, fill and test the macro.
 
-The delivered release is 4.2. It is release 4.1's netlist, layouts and views byte
-for byte, with the same function, register map, ``ID`` (0x57440002), constraints
-and figures. It adds proofs only. ``make signoff`` proves each level's delivered
-final netlist equal to the RTL with the equivalence checker, and the four mutants
-that survive the testbench are each proved unobservable or else listed as
-unproved. The figures of these proofs are given in the README's table of
-targets.
+The delivered release is 4.3. Its function, register map, ``ID`` (0x57440002),
+ports, pin places and constraints are release 4.2's, and a core reset at any
+moment now leaves every word of the adjacency SRAM intact. The netlist is new, so
+both levels are laid out again, and every view, timing model, clock figure,
+spare place and chain order below is new.
 
-The L's figures come from its final layout of run S16
-(``runs/s16_signoff_3_0.rst``), and the derivative's from its final layout of run
-S20 (``runs/s20_signoff_4_0.rst``). Run S23 (``runs/s23_signoff_4_1.rst``) signed
-off both levels on the same layouts with ``fabric_clk`` at 15 ns.
+The figures of both levels come from their final layouts of run S32
+(``runs/s32_signoff_4_3.rst``).
 
 Views
 -----
@@ -148,16 +144,17 @@ period:
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Minimum     Mean        Maximum
 ==============  ======  ==========  ==========  ==========
-``core_clk``    slow    0.980 ns    1.651 ns    1.756 ns
-``core_clk``    fast    0.423 ns    0.712 ns    0.767 ns
-``fabric_clk``  slow    0.615 ns    0.624 ns    0.632 ns
-``fabric_clk``  fast    0.275 ns    0.283 ns    0.290 ns
+``core_clk``    slow    1.173 ns    1.832 ns    1.949 ns
+``core_clk``    fast    0.511 ns    0.788 ns    0.842 ns
+``fabric_clk``  slow    0.679 ns    0.681 ns    0.685 ns
+``fabric_clk``  fast    0.296 ns    0.307 ns    0.310 ns
 ==============  ======  ==========  ==========  ==========
 
-The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.567 to
-0.646 ns (slow) and 0.208 to 0.264 ns (fast) ahead of the first flip-flop of
+The minimum of ``core_clk`` is the SRAM clock pins, which are clocked 0.513 to
+0.659 ns (slow) and 0.227 to 0.281 ns (fast) ahead of the first flip-flop of
 their port rows on purpose. The 21 ADC pin registers hang on a branch of their
-own, about 0.40 ns ahead of the mean at the slow corner. The timing models
+own, about 0.35 ns ahead of the mean at the slow corner, and each sample passes a
+delay cell ahead of its register, which shortens the hold below. The timing models
 already contain these delays, so balance your tree to the models' arcs, not to
 the clock pin.
 
@@ -168,13 +165,13 @@ models give, at 0.1 ns transitions on the clock and the data:
 ==============  ==========================  ==========================
 Corner          Setup before the edge       Hold after the edge
 ==============  ==========================  ==========================
-slow            -0.720 to -0.508 ns         0.783 to 0.968 ns
-fast            -0.348 to -0.283 ns         0.395 to 0.449 ns
+slow            -0.592 to -0.416 ns         0.732 to 0.912 ns
+fast            -0.282 to -0.228 ns         0.358 to 0.411 ns
 ==============  ==========================  ==========================
 
 A negative setup means that the data may change up to that long after the edge
-and still be captured. The samples must stay stable for 0.97 ns (slow) and
-0.45 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
+and still be captured. The samples must stay stable for 0.92 ns (slow) and
+0.42 ns (fast) after the ``core_clk`` edge reaches the macro's clock pin. When
 one chip tree clocks both the correction block and the macro, the correction
 block's clock-to-output delay and wiring, plus any lead of its clock over the
 macro's, must cover that time, or delay cells must be added on the samples.
@@ -191,8 +188,8 @@ nothing on TopMetal2, so your TopMetal2 straps may cross the L anywhere. Keep
 side by side for over 50 um.
 
 The block's share of the static drop is 3% of the supply on each rail. Sign-off
-measured 0.103% on VDD (1.24 mV) and 0.103% on VSS with an ideal feed at the
-block's own TopMetal1 pins and the workload's power of 40.4 mW at 6.667 ns. Your
+measured 0.112% on VDD (1.34 mV) and 0.084% on VSS with an ideal feed at the
+block's own TopMetal1 pins and the workload's power of 40.3 mW at 6.667 ns. Your
 grid's drop down to those pins adds to it and must stay within the chip's own
 share.
 
@@ -213,23 +210,24 @@ from the die's lower left corner, as placed.
 =====================  ========  ==============================================================
 Unit                   Clusters  Centres
 =====================  ========  ==============================================================
-``u_fft_engine``       13        (322, 1054), (469, 918), (472, 1166), (553, 1047), (629, 1161),
-                                 (665, 951), (764, 1115), (819, 963), (901, 1126),
-                                 (1051, 1131), (1220, 1121), (1562, 989), (1672, 1173)
-``u_peak_detect``      7         (2130, 897), (1922, 926), (1969, 1121), (2169, 1117),
-                                 (1780, 1125), (2160, 1245), (2022, 1327)
-``u_chan_polyphase``   5         (1386, 97), (1234, 72), (1204, 224), (1472, 309), (1238, 364)
-``u_peak_table``       3         (1824, 608), (1992, 718), (2131, 630)
-``u_chan_dft8``        3         (1422, 490), (1634, 289), (1683, 446)
-``u_assign_unit``      2         (1664, 586), (2124, 779)
-``u_coef_bank``        1         (1266, 556)
-``u_csr``              1         (1130, 930)
-``u_fft_banks``        1         (936, 1022)
-``u_target_fifo``      1         (1997, 215)
+``u_fft_engine``       13        (208, 896), (255, 976), (384, 936), (555, 959), (557, 1148),
+                                 (705, 988), (812, 1116), (943, 1125), (894, 956),
+                                 (1101, 1132), (1392, 1120), (1498, 1014), (1693, 1105)
+``u_peak_detect``      7         (2138, 897), (1941, 933), (1770, 1131), (2148, 1140),
+                                 (1978, 1110), (2162, 1263), (2014, 1329)
+``u_chan_polyphase``   5         (1203, 89), (1372, 115), (1492, 271), (1215, 285),
+                                 (1288, 413)
+``u_peak_table``       3         (1824, 611), (2005, 752), (2127, 626)
+``u_chan_dft8``        3         (1445, 479), (1647, 306), (1692, 453)
+``u_assign_unit``      2         (1656, 589), (2110, 785)
+``u_coef_bank``        1         (1277, 566)
+``u_csr``              1         (1119, 935)
+``u_fft_banks``        1         (928, 1087)
+``u_target_fifo``      1         (2005, 210)
 =====================  ========  ==============================================================
 
 The ``ID`` register reads 32 tie cells (``u_csr.u_id.g_bit[N]``, 8 tie-high and
-24 tie-low), which stand as one group of about 15 x 15 um at (1,047, 948) um,
+24 tie-low), which stand as one group of about 15 x 15 um at (1,079, 949) um,
 beside the register block's read data. A metal-only change can set a new ID by
 moving a bit's wire to a neighbouring tie of the other level.
 
@@ -282,7 +280,7 @@ Rectangular derivative
 ``wetland_demux_rect`` is the same netlist as the L, with the same function,
 registers, ``ID``, budgets, supplies, shift mode and cell name
 (``wetland_demux``), laid out in a rectangle as wide as the L's box. Its figures
-come from the final layout of run S20 (``runs/s20_signoff_4_0.rst``), whose
+come from the final layout of run S32 (``runs/s32_signoff_4_3.rst``), whose
 sign-off gave ``SIGNOFF PASS`` for both levels.
 
 Views
@@ -341,17 +339,18 @@ modes:
 ==============  ======  ==========  ==========  ==========  ==========
 Clock           Corner  Minimum     Mean        Maximum     L's mean
 ==============  ======  ==========  ==========  ==========  ==========
-``core_clk``    slow    0.906 ns    1.610 ns    1.779 ns    1.651 ns
-``core_clk``    fast    0.368 ns    0.689 ns    0.727 ns    0.712 ns
-``fabric_clk``  slow    0.644 ns    0.658 ns    0.670 ns    0.624 ns
-``fabric_clk``  fast    0.285 ns    0.301 ns    0.312 ns    0.283 ns
+``core_clk``    slow    1.132 ns    1.790 ns    1.883 ns    1.832 ns
+``core_clk``    fast    0.488 ns    0.759 ns    0.802 ns    0.788 ns
+``fabric_clk``  slow    0.652 ns    0.664 ns    0.675 ns    0.681 ns
+``fabric_clk``  fast    0.301 ns    0.308 ns    0.319 ns    0.307 ns
 ==============  ======  ==========  ==========  ==========  ==========
 
-The SRAM clock pins lead the first flip-flop of their port rows by 0.461 to
-0.625 ns at the slow corner and 0.199 to 0.255 ns at the fast corner. The 21 ADC
-pin registers hang on their own branch and are clocked about 0.48 ns ahead of the
-core registers' mean at the slow corner, which leaves 0.016 ns of the 0.5 ns port
-skew limit.
+The SRAM clock pins lead the first flip-flop of their port rows by 0.482 to
+0.621 ns at the slow corner and 0.215 to 0.254 ns at the fast corner. The 21 ADC
+pin registers hang on their own branch and are clocked about 0.41 ns ahead of the
+core registers' mean at the slow corner, and the port skew of 0.473 ns leaves
+0.027 ns of the 0.5 ns limit. As on the L, each sample passes a delay cell ahead
+of its register.
 
 The ADC inputs must be held after the ``core_clk`` edge at the macro pin. The
 functional models give, at 0.1 ns transitions:
@@ -359,11 +358,11 @@ functional models give, at 0.1 ns transitions:
 ======  ==========================  ==========================  ==========================
 Corner  Setup before the edge       Hold after the edge         L's hold
 ======  ==========================  ==========================  ==========================
-slow    -0.608 to -0.105 ns         0.435 to 0.843 ns           0.783 to 0.968 ns
-fast    -0.301 to -0.149 ns         0.277 to 0.398 ns           0.395 to 0.449 ns
+slow    -0.475 to -0.359 ns         0.660 to 0.780 ns           0.732 to 0.912 ns
+fast    -0.239 to -0.202 ns         0.326 to 0.362 ns           0.358 to 0.411 ns
 ======  ==========================  ==========================  ==========================
 
-The samples must stay stable for 0.85 ns (slow) and 0.40 ns (fast) after the
+The samples must stay stable for 0.79 ns (slow) and 0.37 ns (fast) after the
 ``core_clk`` edge reaches the macro's clock pin, less than the L needs.
 
 Supplies
@@ -371,22 +370,22 @@ Supplies
 
 The grid is the L's pattern on the rectangle: vertical TopMetal1 straps as the
 block pins (29 shapes of ``VDD`` and 30 of ``VSS``), Metal5 straps over the
-SRAMs, and nothing on TopMetal2. Sign-off measured a static drop of 0.072% on
-``VDD`` (0.87 mV) and 0.075% on ``VSS`` (0.90 mV) with an ideal feed at the
+SRAMs, and nothing on TopMetal2. Sign-off measured a static drop of 0.093% on
+``VDD`` (1.12 mV) and 0.077% on ``VSS`` (0.93 mV) with an ideal feed at the
 TopMetal1 pins.
 
-The derivative draws 40.1 mW on the workload at 6.667 ns, against the L's
-40.4 mW (sign-off power at the typical corner, ``make power-groups
+The derivative draws 40.2 mW on the workload at 6.667 ns, against the L's
+40.3 mW (sign-off power at the typical corner, ``make power-groups
 LEVEL=wetland_demux_rect``):
 
 ==============  ==========  ==========
 Group           Derivative  L
 ==============  ==========  ==========
-SRAMs           6.17 mW     6.17 mW
-clock trees     7.57 mW     7.91 mW
-registers       18.08 mW    18.16 mW
-logic           8.29 mW     8.18 mW
-total           40.10 mW    40.42 mW
+SRAMs           6.18 mW     6.18 mW
+clock trees     7.77 mW     7.75 mW
+registers       18.06 mW    18.30 mW
+logic           8.15 mW     8.08 mW
+total           40.15 mW    40.29 mW
 ==============  ==========  ==========
 
 Spare cells
@@ -399,22 +398,22 @@ The centres, in um from the die's lower left corner:
 =====================  ========  ==============================================================
 Unit                   Clusters  Centres
 =====================  ========  ==============================================================
-``u_fft_engine``       13        (119, 757), (287, 556), (272, 827), (341, 678), (422, 817),
-                                 (467, 598), (546, 761), (601, 578), (744, 625), (883, 652),
-                                 (923, 831), (1060, 794), (1492, 762)
-``u_peak_detect``      7         (2130, 551), (1922, 577), (1798, 801), (1995, 750),
-                                 (2022, 971), (2147, 804), (2162, 933)
-``u_chan_polyphase``   5         (191, 56), (386, 67), (499, 229), (558, 93), (653, 247)
-``u_peak_table``       3         (1956, 266), (2043, 449), (2166, 342)
-``u_chan_dft8``        3         (736, 187), (929, 111), (940, 280)
-``u_assign_unit``      2         (1448, 254), (1731, 275)
-``u_coef_bank``        1         (174, 248)
-``u_csr``              1         (1163, 595)
-``u_fft_banks``        1         (1091, 751)
-``u_target_fifo``      1         (1559, 335)
+``u_fft_engine``       13        (251, 542), (244, 689), (387, 757), (447, 626), (550, 789),
+                                 (597, 614), (702, 777), (726, 609), (849, 675), (878, 800),
+                                 (1012, 815), (1205, 775), (1547, 755)
+``u_peak_detect``      7         (2145, 546), (1958, 572), (1780, 754), (1987, 747),
+                                 (2031, 927), (2156, 806), (2184, 946)
+``u_chan_polyphase``   5         (67, 81), (207, 59), (359, 87), (583, 235), (614, 67)
+``u_peak_table``       3         (1955, 278), (2069, 450), (2155, 297)
+``u_chan_dft8``        3         (750, 253), (813, 107), (979, 204)
+``u_assign_unit``      2         (1441, 257), (1725, 273)
+``u_coef_bank``        1         (181, 245)
+``u_csr``              1         (1140, 578)
+``u_fft_banks``        1         (1078, 761)
+``u_target_fifo``      1         (1667, 202)
 =====================  ========  ==============================================================
 
-The 32 ``ID`` tie cells stand as one group of about 15 x 15 um at (1,191, 592) um,
+The 32 ``ID`` tie cells stand as one group of about 15 x 15 um at (1,186, 584) um,
 beside the register block's read data.
 
 Test and fill
@@ -435,8 +434,8 @@ What differs from the L
   southwest corner, where the L has them on the notch's two inner edges.
 - The north pins, the target pins, the supplies, the chains' lengths and the
   spares' kinds are the L's, and the target pins even stand at the same heights.
-- The ADC inputs need less hold: 0.85 ns (slow) and 0.40 ns (fast) against
-  0.97 and 0.45 ns.
+- The ADC inputs need less hold: 0.79 ns (slow) and 0.37 ns (fast) against
+  0.92 and 0.42 ns.
 - The timing models, parasitics, clock insertion delays, spare places and chain
   orders are the derivative's own.
 
@@ -481,6 +480,14 @@ Release  Change for the chip
 4.2      Proofs only: each level's final netlist proved equal to the RTL, and
          the surviving mutants proved unobservable or listed. It changes no
          view.
+4.3      A core reset at any moment leaves every adjacency word intact. The new
+         netlist is laid out again at both levels, in the same outlines and with
+         the same pin places, so every view is new: timing models, parasitics,
+         clock insertion delays (about 0.18 ns longer), spare places, ``ID``
+         tie places and chain orders. Each ADC sample passes a delay cell ahead
+         of its register, so the samples need less hold than in release 4.2
+         (0.92 and 0.42 ns on the L, 0.79 and 0.37 ns on the derivative). Figures
+         from run S32.
 =======  ==========================================================================
 
 The L's outline was the same in releases 1.0 and 1.1 and has been the same since
@@ -488,7 +495,7 @@ release 2.0. Release 3.0's synthesis at 6.667 ns snapped to release 2.0's box at
 52% initial utilization, so the outline and the die area did not change.
 
 =====================  ==========================  ==========================
-Figure                 Releases 1.0 and 1.1        Releases 2.0 to 4.2
+Figure                 Releases 1.0 and 1.1        Releases 2.0 to 4.3
 =====================  ==========================  ==========================
 box                    2,261.76 x 1,413.72 um      2,237.76 x 1,398.60 um
 notch (southwest)      1,130.88 x 706.86 um        1,118.88 x 699.30 um
@@ -497,24 +504,24 @@ L area                 2.398 mm2                   2.347 mm2
 =====================  ==========================  ==========================
 
 The L's figures of release 2.0 compare with those of release 3.0, which releases
-4.0 to 4.2 keep, as follows:
+4.0 to 4.2 keep, and with release 4.3's as follows:
 
-===========================================  =====================  =====================
-Figure                                       Release 2.0            Releases 3.0 to 4.2
-===========================================  =====================  =====================
-``core_clk`` period                          7.5 ns                 6.667 ns
-``core_clk`` mean insertion delay, slow      1.764 ns               1.651 ns
-``core_clk`` mean insertion delay, fast      0.755 ns               0.712 ns
-``fabric_clk`` mean insertion delay, slow    0.643 ns               0.624 ns
-``fabric_clk`` mean insertion delay, fast    0.302 ns               0.283 ns
-ADC hold after the edge, slow                0.820 to 1.400 ns      0.783 to 0.968 ns
-ADC hold after the edge, fast                0.356 to 0.630 ns      0.395 to 0.449 ns
-samples stable after the edge, slow          1.40 ns                0.97 ns
-samples stable after the edge, fast          0.63 ns                0.45 ns
-workload power                               35.5 mW                40.4 mW
-static drop on VDD and VSS                   0.090% and 0.070%      0.103% and 0.103%
-spare cells                                  432 in 36 clusters     444 in 37 clusters
-===========================================  =====================  =====================
+===========================================  ===================  ===================  ===================
+Figure                                       Release 2.0          Releases 3.0 to 4.2  Release 4.3
+===========================================  ===================  ===================  ===================
+``core_clk`` period                          7.5 ns               6.667 ns             6.667 ns
+``core_clk`` mean insertion delay, slow      1.764 ns             1.651 ns             1.832 ns
+``core_clk`` mean insertion delay, fast      0.755 ns             0.712 ns             0.788 ns
+``fabric_clk`` mean insertion delay, slow    0.643 ns             0.624 ns             0.681 ns
+``fabric_clk`` mean insertion delay, fast    0.302 ns             0.283 ns             0.307 ns
+ADC hold after the edge, slow                0.820 to 1.400 ns    0.783 to 0.968 ns    0.732 to 0.912 ns
+ADC hold after the edge, fast                0.356 to 0.630 ns    0.395 to 0.449 ns    0.358 to 0.411 ns
+samples stable after the edge, slow          1.40 ns              0.97 ns              0.92 ns
+samples stable after the edge, fast          0.63 ns              0.45 ns              0.42 ns
+workload power                               35.5 mW              40.4 mW              40.3 mW
+static drop on VDD and VSS                   0.090% and 0.070%    0.103% and 0.103%    0.112% and 0.084%
+spare cells                                  432 in 36 clusters   444 in 37 clusters   444 in 37 clusters
+===========================================  ===================  ===================  ===================
 
 The kit's newer cell Liberty (revision 0.1.4) timed release 1.0's layout about
 0.29 ns slower at the slow corner than revision 0.1.3.

@@ -1,13 +1,9 @@
 Wetland-DEMUX interface
 =======================
 
-Wetland-DEMUX is delivered as release 4.2. It is release 4.1's netlist,
-layouts and views byte for byte, with the same function, register map, ``ID``
-(0x57440002), constraints and figures. It adds proofs only. ``make signoff``
-proves each level's delivered final netlist equal to the RTL with the
-equivalence checker, and the four mutants that survive the testbench are each
-proved unobservable or else listed as unproved. The figures of these proofs are
-given in the README's table of targets.
+Wetland-DEMUX is delivered as release 4.3. Its function, register map, ``ID``
+(0x57440002), ports and latencies are release 4.2's, cycle for cycle, and a core
+reset at any moment leaves every word of the adjacency SRAM intact (Resets).
 
 The netlist is laid out as the L (``wetland_demux``) and as the rectangular
 derivative (``wetland_demux_rect``). Both have the ports and registers below,
@@ -273,9 +269,10 @@ Event                         Effect
 ============================  ==================================================================
 ``core_rst_n`` alone          Every core register, counter and the datapath are cleared, the
                               target FIFO is emptied and ``tgt_valid`` is low. The adjacency SRAM
-                              keeps its contents. ADC samples are ignored until ENABLE is set
-                              again. The fabric side sees the core in reset within four
-                              ``fabric_clk`` cycles: its readies go low, and a transfer whose
+                              keeps its contents, and the word of an ``ADJ`` write that the reset
+                              cuts holds its old or its new value. ADC samples are ignored until
+                              ENABLE is set again. The fabric side sees the core in reset within
+                              four ``fabric_clk`` cycles: its readies go low, and a transfer whose
                               request is up without an acknowledge ends with SLVERR. A write that
                               the core had performed just before the reset may still have taken
                               effect (only an ADJ write survives a core reset).
@@ -329,6 +326,8 @@ Release  ID          core_clk    Change at the ports and registers
 4.1      0x57440002  6.667 ns    None. ``fabric_clk`` is timed at its specified 15 ns, where
                                  releases 3.0 and 4.0 timed it at 13.25 ns.
 4.2      0x57440002  6.667 ns    None. Adds proofs only and changes no view.
+4.3      0x57440002  6.667 ns    None. A core reset at any moment leaves every adjacency word
+                                 intact. Both levels are laid out again.
 =======  ==========  ==========  ================================================================
 
 Release 2.0 computes the DFT one butterfly a cycle, and its latency from a

@@ -69,6 +69,12 @@ a miter of their unit and a mutated copy (``make prove-survivors``). The RTL,
 constraints, both layouts and every hand-off view are release 4.1's byte for
 byte.
 
+Release 4.3 makes every input of the adjacency SRAM change only on ``core_clk``
+edges, so that a core reset at any moment leaves its words intact (Clocks and
+resets). Its ports, registers, latencies and ``ID`` are release 4.2's. The new
+netlist of 44,392 cells is laid out again at both levels, in the same outlines
+and with the same pins, so every hand-off view is new.
+
 Data flow
 ---------
 
@@ -574,10 +580,10 @@ Up to release 2.0 ``core_clk`` ran at 7.5 ns. Releases 3.0 and 4.0 timed
 ``fabric_clk`` at 13.25 ns, because their testbench clocked it at twice the core
 period. From release 4.1 the functional constraints time ``fabric_clk`` at its
 specified 15 ns, and no run of the testbench clocks it faster. Synthesis,
-placement, clock trees and routing keep 13.25 ns as their own target for
-``fabric_clk`` (the flow setting ``layout_fabric_period``), so that the netlist
-and both layouts of release 4.0 are rebuilt unchanged, with their scan chains,
-clock branches and SRAM leads. Every AXI budget keeps its figure in nanoseconds.
+placement, clock trees and routing keep 13.25 ns as their own, tighter target
+for ``fabric_clk`` (the flow setting ``layout_fabric_period``), to which every
+layout since release 3.0 was built. Every AXI budget keeps its figure in
+nanoseconds.
 The two clocks are asynchronous.
 Every signal between them passes a ``sync_2ff``, or is a payload held stable by
 the handshake while the other side samples it. Setup uncertainty is 225 ps on
@@ -599,6 +605,17 @@ Reset             Minimum assertion           Reason
 ``core_rst_n``    8 ``fabric_clk`` periods    the fabric side must see the core in
                   (120 ns)                    reset (4 fabric cycles) before it ends
 ================  ==========================  =======================================
+
+The adjacency SRAM keeps its contents through a core reset, which can arrive at
+any moment, so its inputs change only on ``core_clk`` edges. Its input registers
+have no asynchronous clear, and neither have the registers that form its
+address, write data and write select. The crossing's captured request, the
+assignment unit's candidate and the data register of peak-table read port R0
+have no reset. The access sequence of the adjacency port, the assignment unit's
+sequence and the register block's adjacency request take the reset at a clock
+edge, as does the SRAM's enable. The arrival of the reset can then only catch the
+enable of an access whose address, data and write select are settled, and the
+access is done whole or not at all.
 
 In test mode the reset synchronizers pass the raw reset. Before you leave test
 mode, both resets must be asserted while ``test_mode`` falls and stay asserted for
@@ -957,3 +974,21 @@ core reset and both resets together in the middle of every core cycle of that
 span, one core period later at each step, and the fabric reset every half
 fabric period. It prints the core cycles that each sweep reset in and fails
 where a core or double reset sweep misses one.
+
+After the sweep, run ``resets`` part 1 loads all 256 adjacency words with
+distinct values and asserts the core reset across ADJ writes and candidate
+reads. For the writes the reset falls 0.1, 0.84, 3.3 and 6.0 ns into each core
+cycle from 0 to 8 after the first core edge past the write's AW handshake,
+which spans the macro's write edge about five cycles in. For the reads it falls
+0.84 and 6.0 ns into seven consecutive core cycles of a frame's assignment,
+found by reading STATUS.ASSIGN_BUSY, so that one of them holds a candidate's
+read. After each reset the written word must hold its old or its new value, the
+new one if the write was answered OKAY, and every other word must read back
+unchanged.
+
+In zero-delay simulation a macro input that a reset changes between clock
+edges corrupts no word, so ``make sim-monitors`` runs the testbench with
+monitors bound to the adjacency SRAM and to its unit (``tests/sram_inputs``).
+Every input of the macro but its clock, and the next address, write select,
+write data and its load enable that the unit forms for it, must change only in
+the time step of a rising clock edge.
