@@ -144,6 +144,15 @@ Minor
        keep their history.
      - Run ``strobes`` (strobes at all eight sample phases, with a completed frame
        still in the pipeline).
+   * - S5
+     - With the stream stalled past one frame, the next frame's last word found no
+       place, because the one kept place already held the last word of the frame
+       before.
+     - A frame's last word is dropped when all 256 places are taken, so a stall
+       that fills the path drops whole later frames, last words included, and a
+       consumer separates frames by the frame field as well as by last
+       (:doc:`interface`, Target stream).
+     - Run ``fifo_full`` (the stream held stalled while later frames arrive).
 
 Found during implementation
 ---------------------------

@@ -84,8 +84,11 @@ Bits     Field     Value
 15:0     power     upper 16 bits of I^2 + Q^2
 =======  ========  ================================================
 
-Every frame ends with exactly one word with last set. A frame with no surviving
-target sends one word with last set, its frame number and every other field zero.
+Every frame ends with exactly one word with last set, unless ``ENABLE`` or a
+core reset cuts it or its last word is dropped. A stall that fills the path drops
+whole later frames, last words included, so a consumer separates frames by the
+frame field as well as by last. A frame with no surviving target sends one word
+with last set, its frame number and every other field zero.
 The stream may stall for any time. The path holds at most 256 words. When it is
 full a word is dropped, ``DROP_COUNT`` is incremented and ``STATUS.OVERFLOW`` is
 set. One place is kept for words with last set, so a frame's last word is dropped
@@ -107,9 +110,12 @@ AXI4-Lite transfers
   its data phase waits.
 - ``s_axi_arready`` rises for one cycle when ``s_axi_arvalid`` is high.
 - One transfer is handled at a time. When a write and a read are both valid in an
-  idle cycle, the write is taken first.
-- The readies stay low while either clock domain is in reset, and after a reset
-  until the handshake is idle.
+  idle cycle, the write is taken first. A write counts as valid once
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
+- The readies stay low while the fabric domain is in reset, and from at most four
+  ``fabric_clk`` cycles after ``core_rst_n`` falls until the core reset ends. A
+  transfer accepted after ``core_rst_n`` falls ends with SLVERR and has no effect.
+  After either reset the readies stay low until the handshake is idle.
 - Responses: OKAY (2'b00), SLVERR (2'b10), DECERR (2'b11). Read data is zero with
   any error response.
 - ``s_axi_bresp`` holds from one write response to the next, and ``s_axi_rresp``
@@ -118,7 +124,9 @@ AXI4-Lite transfers
 
 A transfer takes about four ``fabric_clk`` and four ``core_clk`` cycles of
 handshake, plus the wait for the assignment unit on an adjacency access (at most
-one frame, 512 ``core_clk`` cycles).
+one frame, 512 ``core_clk`` cycles). A write takes effect in the core between its
+address handshake and its response, so an event in those cycles may see the old
+or the new value.
 
 Registers
 ---------
@@ -242,7 +250,8 @@ COEF write while ENABLE is set                  Ignored, SLVERR.
 THRESHOLD write while frames run                Applies from the first frame whose first FFT stage 3 result
                                                 reaches the detector after the write is performed.
 CTRL write clearing ENABLE in mid-frame         The datapath is cleared at once, see ENABLE.
-Write with WSTRB other than 4'b1111             Ignored, SLVERR (DECERR on an unmapped address).
+Write with WSTRB other than 4'b1111             Ignored, SLVERR, on read-only registers too (DECERR on an
+                                                unmapped address).
 Unmapped address                                DECERR, read data zero, write ignored.
 Write and read valid in one idle cycle          The write is taken first, the read after its response.
 Target path full                                The word is dropped and counted, see Target stream.
@@ -251,8 +260,9 @@ Strobe in mid-frame                             The partial frame is discarded a
                                                 completed are still transformed and reported.
 Strobe while a completed frame is still in      The completed frame is finished from its own samples. The new
 the channelizer                                 frame's taps before the strobe read zero.
-AXI access during a core reset                  Readies stay low. A transfer accepted before the core reset was
-                                                seen ends with SLVERR, see Resets.
+AXI access during a core reset                  Readies go low within four ``fabric_clk`` cycles. A transfer
+                                                accepted before the core reset was seen ends with SLVERR, see
+                                                Resets.
 STATUS W1C in the cycle a bit is set            The bit stays set.
 PEAK_LOST write in the cycle a lost-peak        The count restarts at that event's lost peaks.
 event reaches it
@@ -275,7 +285,9 @@ Event                         Effect
                               four ``fabric_clk`` cycles: its readies go low, and a transfer whose
                               request is up without an acknowledge ends with SLVERR. A write that
                               the core had performed just before the reset may still have taken
-                              effect (only an ADJ write survives a core reset).
+                              effect (only an ADJ write survives a core reset). The first transfer
+                              after the reset is accepted once the handshake is idle, within about
+                              four cycles of each clock.
 ``fabric_rst_n`` alone        The AXI slave returns to idle and gives no response for a transfer
                               in flight. A write already requested may still take effect in the
                               core, exactly once, with its own address and data. Core registers
@@ -283,15 +295,16 @@ Event                         Effect
                               had taken the cut request and is still performing it (an ADJ
                               access waiting for the assignment), it finishes that access without
                               acknowledging it, and the first transfer after the reset waits for
-                              it.
+                              it. The first transfer after the reset is accepted once the handshake
+                              is idle, within about four cycles of each clock.
 both                          Both of the above. The first transfer after the later reset is
                               accepted once the handshake is idle, within about four cycles of
                               each clock.
 ============================  ==================================================================
 
-Minimum assertion lengths: ``fabric_rst_n`` 4 ``fabric_clk`` periods (60 ns),
-``core_rst_n`` 8 ``fabric_clk`` periods (120 ns). No port accepts a transfer while
-the logic behind it is in reset.
+Minimum assertion lengths: ``fabric_rst_n`` 4 ``fabric_clk`` periods (60 ns at
+15 ns), ``core_rst_n`` 8 ``fabric_clk`` periods (120 ns at 15 ns). No port accepts
+a transfer while the logic behind it is in reset.
 
 Test mode
 ---------

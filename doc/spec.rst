@@ -602,8 +602,9 @@ asynchronous assertion is sampled cleanly. The minimum lengths are:
 Reset             Minimum assertion           Reason
 ================  ==========================  =======================================
 ``fabric_rst_n``  4 ``fabric_clk`` periods    fabric synchronizers and handshake
+                  (60 ns at 15 ns)
 ``core_rst_n``    8 ``fabric_clk`` periods    the fabric side must see the core in
-                  (120 ns)                    reset (4 fabric cycles) before it ends
+                  (120 ns at 15 ns)           reset (4 fabric cycles) before it ends
 ================  ==========================  =======================================
 
 The adjacency SRAM keeps its contents through a core reset, which can arrive at
