@@ -659,6 +659,17 @@ something is linked from its row.
      - 53,084 (L), 52,866 (derivative)
      - 827,588 (L), 829,451 (derivative)
      - :doc:`s32_signoff_4_3`
+   * - S33
+     - 26624bf (release 4.3)
+     - clean checkout, both levels, release run with --release, own checks, hand-off views, SRAM input monitors, mutant proofs and the bench's kills: SIGNOFF PASS for both levels, 30 passed each, record 16 of 16, 10 of 10 proof cases, layouts S32's byte for byte
+     - +0.221 (L), +0.255 (derivative), sign-off
+     - 0
+     - +0.058 (L), +0.020 (derivative), sign-off
+     - 0
+     - 0 (deck and router)
+     - 53,084 (L), 52,866 (derivative)
+     - 827,588 (L), 829,451 (derivative)
+     - :doc:`s33_release_4_3`
 
 CI times
 --------
@@ -688,4 +699,6 @@ e038dbd    record of S28                             863 s       mutant proofs, 
 061d608    bench kills, record of S30                890 s       nothing
 4c5bd10    mutants applied by prove.py alone         927 s       nothing
 898f475    RTL mend, new layouts, input monitors     1,540 s     sign-off run S32, own checks
+26624bf    release 4.3                               1,484 s     release run S33
+342aa87    interface corrected, six gaps closed      1,380 s     release run S33
 =========  ========================================  ==========  =============================
