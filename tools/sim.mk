@@ -113,18 +113,7 @@ clock-trees-broken:
 
 # Every bench run on the RTL with the SRAM input monitors bound in, which fail a run where an input of the
 # adjacency SRAM, or the next address, write select or write data formed for it, changes between rising edges
-SIM_MONITORS_DIR ?= build/sim_monitors
 SRAM_MONITORS := tests/sram_inputs/sram_input_monitors.sv
 
 sim-monitors:
-	@mkdir -p $(SIM_MONITORS_DIR) && $(BENCH_RUNS) | while read -r run; do \
-		log=$(SIM_MONITORS_DIR)/sim-monitors_$$(echo "$$run" | tr -c 'a-zA-Z0-9\n' '_').log; \
-		start=$$(date +%s.%N); \
-		$(SIM) $(RTL_FILES) $(SRAM_MONITORS) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
-		seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
-			grep -m 3 '^ERROR' $$log || tail -5 $$log; \
-			echo "sim-monitors: $$run failed (exit $$status) after $$seconds s, log $$log"; exit 1; \
-		fi; \
-		echo "sim-monitors: $$run passed in $$seconds s"; \
-	done
+	$(call bench_runs,sim-monitors,$(RTL_FILES) $(SRAM_MONITORS))

@@ -85,7 +85,8 @@ bench_runs = @mkdir -p $(SIM_DIR) && $(BENCH_RUNS) | while read -r run; do \
 		echo "$(1): $$run"; \
 		$(SIM) $(2) $(BENCH_FILES) $$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		grep -E '^BENCH (PASS|FAIL)' $$log; \
-		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || { echo "$(1): $$run failed (exit $$status), log $$log"; exit 1; }; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || { grep -m 3 '^ERROR' $$log; \
+			echo "$(1): $$run failed (exit $$status), log $$log"; exit 1; }; \
 	done
 
 .PHONY: sim sim-gates
