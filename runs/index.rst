@@ -701,4 +701,5 @@ e038dbd    record of S28                             863 s       mutant proofs, 
 898f475    RTL mend, new layouts, input monitors     1,540 s     sign-off run S32, own checks
 26624bf    release 4.3                               1,484 s     release run S33
 342aa87    interface corrected, six gaps closed      1,380 s     release run S33
+1b985ec    sim-monitors on make sim's loop           1,383 s     nothing
 =========  ========================================  ==========  =============================
